@@ -170,10 +170,16 @@ neighbouring signal net, weighted by that net's slack. A drop hot spot wider
 or taller than two strap pitches of its net is searched as tiles of one pitch,
 each around its own worst node, so one large hot spot can take a group in
 every tile. An iteration searches the 32 worst open hot spots or tiles, and
-the next 32 only when none of these gives a group. The best group of each searched spot that does not conflict with the
-groups already taken joins the batch. The grid is solved again and the loop
-repeats until nothing fails, no candidate is left, or the iteration limit is
-reached.
+the next 32 only when none of these gives a group. The best group of each
+searched spot that does not conflict with the groups already taken joins the
+batch. The grid is solved again and the loop repeats until nothing fails, no
+candidate is left, or the iteration limit is reached.
+
+A hot spot or tile whose search finds no legal site is not searched again
+until metal is added or withdrawn within the region that its search covered,
+since only such a change can free a track or give a new crossing of its net.
+A kept-out net that is set free comes with a new round, which starts with no
+such record.
 
 Selection never takes an edit back within one run, so a group can take the only
 site of another hot spot. Before a hot spot is reported as unfixable, it is
@@ -366,7 +372,7 @@ Record                                     Meaning                              
 ``CLOCK_CLEARANCE_TRACKS <n>``             extra clearance in track pitches                                2
 ``KEEPOUT <x0> <y0> <x1> <y1> <reason>``   a region that takes no new metal                                none
 ``KEEPOUT_NET <net> <reason>``             a net whose clearance no new shape may enter (section 6)        none
-``MAX_ITERATIONS <n>``                     limit of selection iterations                                   50
+``MAX_ITERATIONS <n>``                     limit of selection iterations                                   400
 ``MAX_GROUPS <n>``                         limit of kept edit groups                                       2000
 =========================================  ==============================================================  ==============
 

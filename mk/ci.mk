@@ -91,6 +91,7 @@ ci-block-tool: ci-block-start
 	      $(CI_SRAM)/lib/$${macro}_slow_1p08V_125C.lib $(CI_SRAM)/lib/$${macro}_fast_1p32V_m55C.lib; done)"
 	@[ -f $(CI_TOOL)/result/6_final.odb ] && [ -f $(CI_TOOL)/result/6_final.gds ] \
 	  || { echo "test-block: pgstrap_run.sh left no result in $(CI_TOOL)/result"; exit 1; }
+	tclsh scripts/timing_agreement.tcl --timing $(CI_TOOL)/start/timing --report $(CI_BLOCK)/start/full/report.json
 
 # The result is held to the bars, to the start's items and slack, and to
 # the start's cells and pins.

@@ -71,6 +71,8 @@ fullsize-pgstrap/%: fullsize-start/%
 	  MODES="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_SDC))" \
 	  POWER="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_DIR)/$*/start/$(mode)/power/instances.tsv)" \
 	  RUN_ARGS="--drop-limit-pct $(full_limit) $(full_macros)"
+	-tclsh scripts/timing_agreement.tcl --timing $(FULL_DIR)/$*$(full_tag)/pgstrap/start/timing \
+	  --report $(FULL_DIR)/$*/start/full/report.json | tee $(FULL_DIR)/$*$(full_tag)/pgstrap/timing_agreement.txt
 	-scripts/judge.sh --config signoff/packet_buffer_result.toml --frozen -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag) \

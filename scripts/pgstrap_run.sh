@@ -104,19 +104,21 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF)
 EOF
 
+# The export reads the clocks of its mode at one corner, and takes the net
+# slacks of both corners from the one-corner timing sessions
 cat > "$OUT/tcl/export.tcl" <<'EOF'
 source $::env(PGSTRAP_TCL)
-define_corners slow fast
+define_corners slow
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB)
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+read_spef $::env(SLOW_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(MODE)
+set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-pgstrap::export -def $::env(DEF) -sidecar $::env(SIDECAR) -mode $::env(MODE) -power $::env(TABLE)
+pgstrap::export -def $::env(DEF) -sidecar $::env(SIDECAR) -mode $::env(MODE) -power $::env(TABLE) \
+    -slacks $::env(SLACKS)
 EOF
 
 cat > "$OUT/tcl/apply.tcl" <<'EOF'
@@ -141,6 +143,9 @@ set ::env(SIGNOFF_ROLE) $::env(CORNER)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 pgstrap::write_timing -out $::env(TIMING) -mode $::env(MODE)
+if {$::env(SLACKS) ne ""} {
+    pgstrap::write_slacks -out $::env(SLACKS) -mode $::env(MODE)
+}
 EOF
 
 cat > "$OUT/tcl/guard.tcl" <<'EOF'
@@ -178,17 +183,20 @@ extract() {
     sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' "$folder/nominal.spef" > "$folder/fast.spef"
 }
 
-# Timing of a database in every mode at both corners, at most CORES at once
+# Timing of a database in every mode at both corners, at most CORES at once,
+# with the net slacks too when a third argument is given
 timing() {
-  local odb=$1 folder=$2 failed=0 mode corner libs
+  local odb=$1 folder=$2 with_slacks=${3:-} failed=0 mode corner libs slacks
   mkdir -p "$folder/timing"
   for mode in "${MODE_NAMES[@]}"; do
     for corner in slow fast; do
       libs=$SLOW_LIBS
       [ $corner = fast ] && libs=$FAST_LIBS
+      slacks=
+      [ -n "$with_slacks" ] && slacks=$folder/timing/$mode.$corner.slacks
       while [ "$(jobs -rp | wc -l)" -ge "$CORES" ]; do wait -n || failed=1; done
       CORNER=$corner LIBS=$libs ODB=$odb SPEF=$folder/$corner.spef SDC=${SDC[$mode]} MODE=$mode \
-        TIMING=$folder/timing/$mode.$corner.timing \
+        TIMING=$folder/timing/$mode.$corner.timing SLACKS=$slacks \
         openroad -exit -no_init -threads 1 "$OUT/tcl/timing.tcl" > "$folder/timing/$mode.$corner.log" 2>&1 &
     done
   done
@@ -196,6 +204,10 @@ timing() {
   for mode in "${MODE_NAMES[@]}"; do
     for corner in slow fast; do
       [ -s "$folder/timing/$mode.$corner.timing" ] || { echo "no timing of $mode $corner, see $folder/timing/$mode.$corner.log"; failed=1; }
+      if [ -n "$with_slacks" ] && [ ! -s "$folder/timing/$mode.$corner.slacks" ]; then
+        echo "no net slacks of $mode $corner, see $folder/timing/$mode.$corner.log"
+        failed=1
+      fi
     done
   done
   return $failed
@@ -251,15 +263,14 @@ engine() {
 # -----------------------------------------------------------------------------
 
 step start_extract extract "$ODB" "$OUT/start"
+step start_timing timing "$ODB" "$OUT/start" slacks
 
 for mode in "${MODE_NAMES[@]}"; do
   step "start_export_$mode" env ODB="$ODB" SDC="${SDC[$mode]}" MODE="$mode" TABLE="${TABLE[$mode]}" \
-    SLOW_SPEF="$OUT/start/slow.spef" FAST_SPEF="$OUT/start/fast.spef" \
+    SLOW_SPEF="$OUT/start/slow.spef" SLACKS="$OUT/start/timing/$mode.slow.slacks $OUT/start/timing/$mode.fast.slacks" \
     DEF="$OUT/start/6_final.def" SIDECAR="$OUT/start/$mode.sidecar" \
     openroad -exit -no_init -threads "$CORES" "$OUT/tcl/export.tcl"
 done
-
-step start_timing timing "$ODB" "$OUT/start"
 
 # A given first list lets the run go on without the engine, until a round
 # needs it

@@ -5,7 +5,7 @@
 package provide pgstrap 1.0
 
 namespace eval pgstrap {
-    namespace export export apply write_timing guard
+    namespace export export apply write_slacks write_timing guard
 }
 
 # -----------------------------------------------------------------------------
@@ -71,11 +71,13 @@ proc pgstrap::is_number {text} {
     regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $text
 }
 
+# Seven digits, because a fixed 0.1 ps rounds a slack of -0.04 ps to zero
+# and loses a failing endpoint that signoff counts
 proc pgstrap::ns {seconds} {
     if {abs($seconds) >= 1e20} {
         return inf
     }
-    format %.4f [expr {$seconds * 1e9}]
+    format %.7g [expr {$seconds * 1e9}]
 }
 
 # The flat database net of a timer pin, or NULL
@@ -98,7 +100,7 @@ proc pgstrap::db_net {pin} {
 proc pgstrap::export {args} {
     set command pgstrap::export
     set options [options $command $args \
-        {-def -sidecar -mode -power -feeds -clock_nets -supplies} \
+        {-def -sidecar -mode -power -feeds -clock_nets -supplies -slacks} \
         {-def -sidecar -mode -power}]
     set feeds     [expr {[dict exists $options -feeds] ? [dict get $options -feeds] : "auto"}]
     set clocks    [expr {[dict exists $options -clock_nets] ? [dict get $options -clock_nets] : "auto"}]
@@ -196,14 +198,18 @@ proc pgstrap::export {args} {
         }
     }
 
-    # Mode and corners
+    # Mode, corners and net slacks
     lappend records "MODE $mode"
     set corners [sta::scenes]
     if {![llength $corners]} {
         error "$command: no timing corner is loaded; read Liberty, parasitics and the SDC first"
     }
-    foreach corner $corners {
-        lappend records "CORNER $corner"
+    if {[dict exists $options -slacks]} {
+        foreach path [dict get $options -slacks] {
+            lappend records {*}[read_slacks $command $path $mode]
+        }
+    } else {
+        lappend records {*}[slack_records $block $corners $mode]
     }
 
     # Instance currents
@@ -211,26 +217,6 @@ proc pgstrap::export {args} {
     foreach {name amps} $currents {
         lappend records "CURRENT $name $mode $amps"
     }
-
-    # Net slacks
-    set started [clock milliseconds]
-    set slacks [slacks $corners]
-    foreach net [$block getNets] {
-        if {[is_supply $net]} continue
-        set name [$net getName]
-        foreach corner $corners {
-            set setup inf
-            set hold inf
-            if {[dict exists $slacks $name $corner max]} {
-                set setup [ns [dict get $slacks $name $corner max]]
-            }
-            if {[dict exists $slacks $name $corner min]} {
-                set hold [ns [dict get $slacks $name $corner min]]
-            }
-            lappend records "SLACK $name $corner $mode $setup $hold"
-        }
-    }
-    puts "pgstrap::export: slacks of [dict size $slacks] timed nets in [expr {([clock milliseconds] - $started) / 1000.0}] s"
 
     # Clock network
     if {$clocks eq "auto"} {
@@ -267,6 +253,81 @@ proc pgstrap::export {args} {
     write_def [dict get $options -def]
     write_file [dict get $options -sidecar] $records
     puts "pgstrap::export: [llength $records] records in [dict get $options -sidecar]"
+}
+
+# CORNER and SLACK records of the loaded corners
+proc pgstrap::slack_records {block corners mode} {
+    set started [clock milliseconds]
+    set records {}
+    foreach corner $corners {
+        lappend records "CORNER $corner"
+    }
+    set slacks [slacks $corners]
+    foreach net [$block getNets] {
+        if {[is_supply $net]} continue
+        set name [$net getName]
+        foreach corner $corners {
+            set setup inf
+            set hold inf
+            if {[dict exists $slacks $name $corner max]} {
+                set setup [ns [dict get $slacks $name $corner max]]
+            }
+            if {[dict exists $slacks $name $corner min]} {
+                set hold [ns [dict get $slacks $name $corner min]]
+            }
+            lappend records "SLACK $name $corner $mode $setup $hold"
+        }
+    }
+    puts "pgstrap: slacks of [dict size $slacks] timed nets in [expr {([clock milliseconds] - $started) / 1000.0}] s"
+    return $records
+}
+
+# CORNER and SLACK records of a slack file, which must be of the given mode
+proc pgstrap::read_slacks {command path mode} {
+    set records {}
+    set header 0
+    set corner {}
+    set number 0
+    foreach line [read_lines $command $path] {
+        incr number
+        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        if {![llength $fields]} continue
+        set where "$path:$number"
+        if {!$header} {
+            if {$fields ne {PGSTRAP_SIDECAR 1}} {
+                error "$command: $where: the first record must be 'PGSTRAP_SIDECAR 1'"
+            }
+            set header 1
+            continue
+        }
+        switch -- [lindex $fields 0] {
+            UNITS - DESIGN {}
+            MODE {
+                if {[lindex $fields 1] ne $mode} {
+                    error "$command: $where: slacks of mode [lindex $fields 1], where the export is of mode $mode"
+                }
+            }
+            CORNER {
+                set corner [lindex $fields 1]
+                lappend records "CORNER $corner"
+            }
+            SLACK {
+                lassign $fields - name slack_corner slack_mode setup hold
+                if {[llength $fields] != 6 || $slack_mode ne $mode || $slack_corner ne $corner
+                    || !([is_number $setup] || $setup eq "inf") || !([is_number $hold] || $hold eq "inf")} {
+                    error "$command: $where: malformed SLACK record, or not of mode $mode and corner '$corner'"
+                }
+                lappend records [join $fields]
+            }
+            default {
+                error "$command: $where: unexpected record '[lindex $fields 0]' in a slack file"
+            }
+        }
+    }
+    if {$corner eq ""} {
+        error "$command: $path holds no CORNER record"
+    }
+    return $records
 }
 
 # Instance currents from a power table of signoff's power check. The table
@@ -745,6 +806,24 @@ proc pgstrap::make_via {block tech cut name values} {
 # -----------------------------------------------------------------------------
 # Timing guard
 # -----------------------------------------------------------------------------
+
+# Net slacks of the loaded mode and corner, as a sidecar that the export
+# takes with -slacks. A session with several corners gives a generated
+# clock the latency of the slowest, so each corner is timed on its own.
+proc pgstrap::write_slacks {args} {
+    set command pgstrap::write_slacks
+    set options [options $command $args {-out -mode} {-out -mode}]
+    set block [block $command]
+    set corners [sta::scenes]
+    if {[llength $corners] != 1} {
+        error "$command: load exactly one corner in the session (loaded: $corners), because\
+            a generated clock's latency mixes corners when several are loaded"
+    }
+    set records [list "PGSTRAP_SIDECAR 1" "UNITS [$block getDbUnitsPerMicron]" "DESIGN [$block getName]" \
+        "MODE [dict get $options -mode]"]
+    lappend records {*}[slack_records $block $corners [dict get $options -mode]]
+    write_file [dict get $options -out] $records
+}
 
 # Endpoint slacks of the loaded mode and corner, with the nets of every
 # failing endpoint's worst path, launch and capture clock branches included

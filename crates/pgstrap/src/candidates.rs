@@ -112,7 +112,7 @@ impl<'a> Generator<'a> {
         positions
     }
 
-    fn region(&self, spot: &Spot) -> Rect {
+    pub fn region(&self, spot: &Spot) -> Rect {
         let half = self.pitch[spot.net] / 2;
         // an overloaded branch is relieved only by metal next to it, so a current spot searches around its worst branch
         let core = if spot.kind == crate::spots::SpotKind::Current {

@@ -37,7 +37,7 @@ impl Default for Rules {
             clock_clearance_tracks: 2.0,
             keepouts: Vec::new(),
             keepout_nets: Vec::new(),
-            max_iterations: 50,
+            max_iterations: 400,
             max_groups: 2000,
         }
     }

@@ -39,6 +39,13 @@ pub struct Run {
     pub checker: Checker,
     pub pitch: Vec<i64>,
     pub next_id: u32,
+    /// tiles whose search found no legal site, with the region it covered
+    pub dead: HashMap<String, Rect>,
+}
+
+fn tile_key(spot: &Spot) -> String {
+    let b = &spot.bbox;
+    format!("{} {} {} {} {}", spot.id, b.x0, b.y0, b.x1, b.y1)
 }
 
 fn extras(design: &Design, nets: usize, groups: &[Group]) -> Vec<Extra> {
@@ -133,7 +140,15 @@ fn block_text(b: &Block) -> String {
 }
 
 impl Run {
+    /// A change of metal within a dead tile's region can open a site there, by freeing a track or
+    /// by adding a crossing of its own net, so such tiles are searched again.
+    fn reopen(&mut self, g: &Group) {
+        let reach = g.bbox(&self.design.tech).expand(self.design.tech.to_dbu(3.0));
+        self.dead.retain(|_, region| !region.overlaps(&reach));
+    }
+
     fn add_to_layout(&mut self, g: &Group) {
+        self.reopen(g);
         let net = self.states.get(g.net).map(|s| s.graph.net).unwrap_or_else(|| self.design.layout.net_ids[&self.nets[g.net]]);
         for (layer, rect, _) in g.shapes(&self.design.tech) {
             self.design.layout.add(layer, rect, net, Kind::Added);
@@ -143,6 +158,7 @@ impl Run {
     fn remove_from_layout(&mut self, groups: &[Group]) {
         // shapes are matched by rectangle, layer and net
         for g in groups {
+            self.reopen(g);
             let net = self.design.layout.net_ids[&self.nets[g.net]];
             for (layer, rect, _) in g.shapes(&self.design.tech) {
                 let shapes = &mut self.design.layout.shapes[layer];
@@ -506,7 +522,9 @@ impl Run {
             if self.kept.len() >= max_groups {
                 return Ok(true);
             }
-            let mut all_open: Vec<Spot> = open_ids.iter().flat_map(|i| self.tiles(&book.spots[*i])).collect();
+            let tiles: Vec<Spot> = open_ids.iter().flat_map(|i| self.tiles(&book.spots[*i])).collect();
+            let skipped = tiles.iter().filter(|t| self.dead.contains_key(&tile_key(t))).count();
+            let mut all_open: Vec<Spot> = tiles.into_iter().filter(|t| !self.dead.contains_key(&tile_key(t))).collect();
             all_open.sort_by(|a, b| (b.after / b.limit).partial_cmp(&(a.after / a.limit)).unwrap_or(std::cmp::Ordering::Equal));
 
             // the worst spots first, and the next ones only when these give nothing
@@ -530,6 +548,19 @@ impl Run {
                     }).collect()
                 };
                 t_search += t.elapsed().as_secs_f64();
+                for (spot, search) in chunk.iter().zip(chunk_searches.iter()) {
+                    if search.groups.is_empty() {
+                        let region = Generator {
+                            design: &self.design,
+                            checker: &self.checker,
+                            layout: &self.design.layout,
+                            states: &self.states,
+                            pitch: &self.pitch,
+                        }
+                        .region(spot);
+                        self.dead.insert(tile_key(spot), region);
+                    }
+                }
                 let t = Instant::now();
                 self.score(chunk, &mut chunk_searches);
                 t_score += t.elapsed().as_secs_f64();
@@ -556,9 +587,10 @@ impl Run {
             *times.entry("candidates".into()).or_default() += t_search;
             *times.entry("scoring".into()).or_default() += t_score;
             eprintln!(
-                "select: iteration {}, {} open spots, {} searched, batch of {}, {} kept, excess {:.4}, search {:.1} s, scoring {:.1} s",
+                "select: iteration {}, {} open spots, {} without a site skipped, {} searched, batch of {}, {} kept, excess {:.4}, search {:.1} s, scoring {:.1} s",
                 iteration + 1,
-                all_open.len(),
+                all_open.len() + skipped,
+                skipped,
                 open.len(),
                 batch.len(),
                 self.kept.len() + batch.len(),
@@ -661,6 +693,7 @@ pub fn run_fix(options: &Options) -> Result<()> {
         checker,
         pitch,
         next_id: 0,
+        dead: HashMap::new(),
     };
     let mut book = SpotBook::new();
     book.update(&run.states, &run.design.modes, &run.pitch);
