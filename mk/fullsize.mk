@@ -10,7 +10,8 @@
 #
 # START is platform or floorplan. Results go to build/fullsize/START, or to
 # build/fullsize/START-shareN for FULL_SHARE=N below 5, the block's share of a
-# hierarchy's drop budget in percent of VDD. The engine aims at FULL_AIM of the
+# hierarchy's drop budget in percent of VDD, with FULL_SUFFIX appended to keep
+# the results of another try. The engine aims at FULL_AIM of the
 # share, because signoff's Metal1 rails read up to 23% more drop than the
 # engine's on the reduced block (runs/correlation_small.md).
 
@@ -24,7 +25,7 @@ FULL_MODES   := full half
 FULL_SHARE   ?= 5
 FULL_AIM     ?= 0.8
 full_limit    = $(shell echo "$(FULL_SHARE) * $(FULL_AIM)" | bc -l | sed 's/^\./0./')
-full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))
+full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))$(FULL_SUFFIX)
 full_base     = $(BUILD)/packet_buffer/full/$(1)/results/ihp-sg13g2/packet_buffer/base
 full_macros   = $$(for macro in $$(jq -r '.macros[]' $(FULL_DESIGN)); do \
   printf -- '--macro-lef %s --macro-gds %s --macro-lib-slow %s --macro-lib-fast %s ' \
