@@ -70,20 +70,42 @@ Every metal and cut shape of the block, whatever its net, is entered into a
 per-layer index with its net. Macro obstructions and pin shapes are placed from
 the LEF with the instance's orientation.
 
-For each supply net a resistive graph is built. Nodes sit at wire ends, at the
-crossings of supply wires with vias, and at cell taps along the Metal1 rails.
-Cell taps closer than one placement site are merged. A wire piece has
-R = Rsq L / W, with Rsq the layer's ``RESISTANCE RPERSQ``, and a via array has
-R = Rcut / cuts, with Rcut the cut layer's ``RESISTANCE``. Nodes that touch a
-feed rectangle on its layer are held at the supply voltage (0 V for a ground
-net).
+For each supply net the engine solves the resistive network that openroad's
+power-grid analysis (``analyze_power_grid``) builds, which is the network that
+signoff's drop check solves. The export runs that analysis once per supply net
+with the layer resistances of the technology LEF (``RESISTANCE RPERSQ`` for a
+wire, ``RESISTANCE`` per cut for a via) and writes the network with
+``write_pg_spice``, together with the node of every instance terminal. In that
+network each cell terminal is joined by 1 mohm links to every Metal1 node under
+its pin, and the rails are cut at the edges of the cells' pin shapes. Both
+change the drop by far more than the margin of a tool run. With a network of
+its own (one tap per pin on the drawn rail), the engine read 15 to 25% more
+drop than signoff on the full packet buffer and up to 23% less at short rail
+pieces of the reduced one (Engine and signoff correlation records). Solving
+openroad's network removes that difference at its cause.
 
-The current of a standard cell enters at the rail node nearest each of its
-supply pins. The current of a macro is split by the Liberty first: it goes only
-to the supply pins that its signal pins name as ``related_power_pin`` or
-``related_ground_pin`` (a LEF pin ``VDD!`` matches the Liberty pin ``VDD``).
-Within one pin it is shared over the pin's shapes in proportion to their area,
-and enters at the grid nodes that those shapes touch.
+Each resistor of the network is entered as follows:
+
+* between two nodes of one routing layer, as a piece of the DEF shape of the
+  net that holds both ends, which gives the piece its width for the current
+  limit and lets new metal join the shape between the ends,
+* between two layers, as a via with Rcut / R cuts,
+* from a terminal node, or on one layer where no single shape holds it (a
+  detour through a cell's pin metal), as a link with no current limit.
+
+The nodes that the analysis holds as sources are held at the supply voltage
+(0 V for a ground net). The export feeds each net at its block pins, where
+signoff feeds it at the source boxes of its configuration, so the engine reads
+about 1 to 2% less drop than signoff (section 2.8).
+
+An instance's current is shared equally over its terminals on the net, as the
+analysis shares it, so an SRAM draws half of its current at ``VDD!`` and half
+at ``VDDARRAY!``. New metal of an edit group is built by the engine's own rules
+(R = Rsq L / W for a wire, Rcut / cuts for a via array). Where a new via lands
+on an existing shape between two nodes of the network, the resistor between
+them is split in proportion to length. Where it lands on a shape with no
+resistor under it (a macro pin, which the analysis models only between its own
+vias), the shape is extended from its nearest node.
 
 Before every factorization the graph is checked for pieces that no path joins to
 a feed. Such a piece in the input stops the run with its net, layer and place,
@@ -175,9 +197,10 @@ searched spot that does not conflict with the groups already taken joins the
 batch. The grid is solved again and the loop repeats until nothing fails, no
 candidate is left, or the iteration limit is reached.
 
-A hot spot or tile whose search finds no legal site is not searched again
-until metal is added or withdrawn within the region that its search covered,
-since only such a change can free a track or give a new crossing of its net.
+A hot spot or tile whose search finds no legal site that relieves it is not
+searched again until metal is added or withdrawn within the region that its
+search covered, since only such a change can free a track or give a new
+crossing of its net.
 A kept-out net that is set free comes with a new round, which starts with no
 such record.
 
@@ -201,6 +224,29 @@ With ``--withdraw-only``, a kept group whose own wire or via would then exceed
 its current limit is dropped too, and this repeats until no group of the list
 fails, so a withdrawal never leaves a new current-density violation on the
 tool's own metal.
+
+2.8 Aim
+-------
+
+The engine works to a limit somewhat below the judged one, because its
+network is fed at the block pins where signoff feeds it at its source boxes,
+and because openroad places the nodes of new metal a little differently from
+the engine's own pieces. The residuals measured so far are given in the table
+below, as the engine's worst drop minus signoff's.
+
+==========================================  ==================  =================================================
+Case                                        Residual            Source
+==========================================  ==================  =================================================
+Reduced block start, both nets and modes    -1.1 to -1.6%       Engine and signoff correlation on the reduced
+                                                                packet buffer, section 4
+Full block start, re-solved at the pins     -1.6% (VDD),        openroad's network solved with the block pins as
+                                            -1.5% (VSS)         sources against signoff's ir, mode full
+Full block, 84 groups added                 -0.08 to +0.10 mV   the engine's pieces against openroad's network
+                                                                of the edited layout, at every loaded terminal
+==========================================  ==================  =================================================
+
+The engine therefore aims at 97% of the judged share, which covers the
+feeding residual and the node placement of new metal with about 1% to spare.
 
 3 Limits
 ========
@@ -280,7 +326,17 @@ Record                                                 Meaning
 ``SLACK <net> <corner> <mode> <setup_ns> <hold_ns>``   worst slack of a signal net's pins (``inf`` when untimed)
 ``CLOCK_NET <net> <mode>``                             a net of the clock network in a mode
 ``DONT_TOUCH <x0> <y0> <x1> <y1> <reason>``            a region that takes no new metal
+``NETWORK <net> <network> <terminals>``                openroad's network of a supply net and its terminal nodes,
+                                                       as paths from the sidecar's folder
 =====================================================  ============================================================
+
+The network file is the resistor list of ``write_pg_spice`` and must end with
+``.END``, because openroad's writer can stop part way. The terminals file has
+the version line ``PGSTRAP_TERMINALS 1``, a ``NET <net>`` record and one
+``TERMINAL <instance> <pin> <node>`` record for each instance terminal of the
+net. Either every supply net has a ``NETWORK`` record or none has, and without
+them the engine builds a network of its own from the DEF as in earlier
+versions.
 
 An instance that draws current in one mode must have a ``CURRENT`` record in
 every mode. An instance that the DEF lacks, or one that is not placed, is an
@@ -408,11 +464,15 @@ The Tcl layer is sourced into openroad and provides the commands below.
 ==========================================================  ====================================================
 Command                                                     Action
 ==========================================================  ====================================================
+``pgstrap::write_network -dir DIR -lef FILE``               writes openroad's network and the terminal nodes of
+                                                            every supply net into DIR
+``pgstrap::write_slacks -out FILE -mode NAME``              writes the net slacks of the one loaded corner
 ``pgstrap::export -def FILE -sidecar FILE -mode NAME``      writes the routed DEF and a sidecar for one mode:
 ``-power FILE [-feeds auto|LIST] [-clock_nets auto]``       supplies, feeds (the supply block pins by default),
-                                                            instance currents from a power table (instance and
+``[-slacks FILES] [-network DIR]``                          instance currents from a power table (instance and
                                                             watts, as signoff's power check writes it), clock
-                                                            nets, slacks of the loaded corners, dont-touch
+                                                            nets, net slacks (from the slack files, or else of
+                                                            the loaded corners), the networks, dont-touch
                                                             regions
 ``pgstrap::apply -changes FILE``                            checks the whole change list against the database,
                                                             then adds every wire and via as special wiring of

@@ -16,11 +16,9 @@ CI_MODES  := full half
 
 # The reduced block meets the whole 5% with a wide margin, so it is judged as
 # a lower level of a hierarchy with 0.5% of VDD as its drop share. The engine
-# aims at 80% of the share, because signoff's Metal1 rails read up to 23% more
-# drop than the engine's (Engine and signoff correlation on the reduced packet
-# buffer, section 3.1).
+# aims at 97% of the share (pgstrap specification, section 2.8).
 CI_SHARE  := 0.5
-CI_AIM    := 0.8
+CI_AIM    := 0.97
 CI_LIMIT  := $(shell awk 'BEGIN { print $(CI_SHARE) * $(CI_AIM) }')
 
 .PHONY: test-early test-block test-faults ci-block-inputs ci-block-flow ci-block-start \

@@ -11,9 +11,8 @@
 # START is platform or floorplan. Results go to build/fullsize/START, or to
 # build/fullsize/START-shareN for FULL_SHARE=N below 5, the block's share of a
 # hierarchy's drop budget in percent of VDD, with FULL_SUFFIX appended to keep
-# the results of another try. The engine aims at FULL_AIM of the
-# share, because signoff's Metal1 rails read up to 23% more drop than the
-# engine's on the reduced block (runs/correlation_small.md).
+# the results of another try. The engine aims at FULL_AIM of the share
+# (pgstrap specification, section 2.8).
 
 FULL_STARTS  := platform floorplan
 FULL_DIR     := $(BUILD)/fullsize
@@ -23,7 +22,7 @@ FULL_SDC     := blocks/packet_buffer/flow/packet_buffer.sdc
 FULL_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FULL_MODES   := full half
 FULL_SHARE   ?= 5
-FULL_AIM     ?= 0.8
+FULL_AIM     ?= 0.97
 full_limit    = $(shell echo "$(FULL_SHARE) * $(FULL_AIM)" | bc -l | sed 's/^\./0./')
 full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))$(FULL_SUFFIX)
 full_base     = $(BUILD)/packet_buffer/full/$(1)/results/ihp-sg13g2/packet_buffer/base

@@ -118,7 +118,17 @@ set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 pgstrap::export -def $::env(DEF) -sidecar $::env(SIDECAR) -mode $::env(MODE) -power $::env(TABLE) \
-    -slacks $::env(SLACKS)
+    -slacks $::env(SLACKS) -network $::env(NETWORK)
+EOF
+
+# openroad's own network of each supply net, as signoff's drop analysis
+# builds it, which the engine solves in place of a model of its own
+cat > "$OUT/tcl/network.tcl" <<'EOF'
+source $::env(PGSTRAP_TCL)
+define_corners slow
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+read_db $::env(ODB)
+pgstrap::write_network -dir $::env(NETWORK) -lef $::env(TECH_LEF)
 EOF
 
 cat > "$OUT/tcl/apply.tcl" <<'EOF'
@@ -245,6 +255,7 @@ guard() {
 }
 
 ENGINE=$ROOT/target/release/pgstrap
+export PGSTRAP_THREADS=$CORES
 engine() {
   local folder=$1
   shift
@@ -264,10 +275,13 @@ engine() {
 
 step start_extract extract "$ODB" "$OUT/start"
 step start_timing timing "$ODB" "$OUT/start" slacks
+step start_network env ODB="$ODB" NETWORK="$OUT/start/network" TECH_LEF="$PLATFORM/lef/sg13g2_tech.lef" \
+  openroad -exit -no_init -threads "$CORES" "$OUT/tcl/network.tcl"
 
 for mode in "${MODE_NAMES[@]}"; do
   step "start_export_$mode" env ODB="$ODB" SDC="${SDC[$mode]}" MODE="$mode" TABLE="${TABLE[$mode]}" \
     SLOW_SPEF="$OUT/start/slow.spef" SLACKS="$OUT/start/timing/$mode.slow.slacks $OUT/start/timing/$mode.fast.slacks" \
+    NETWORK="$OUT/start/network" \
     DEF="$OUT/start/6_final.def" SIDECAR="$OUT/start/$mode.sidecar" \
     openroad -exit -no_init -threads "$CORES" "$OUT/tcl/export.tcl"
 done

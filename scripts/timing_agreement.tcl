@@ -38,8 +38,11 @@ if {![file readable $report_path]} {
     fail "cannot read $report_path"
 }
 set channel [open $report_path]
-set report [json::json2dict [read $channel]]
+set text [read $channel]
 close $channel
+if {[catch {json::json2dict $text} report]} {
+    fail "$report_path is not valid JSON: [lindex [split $report \n] 0]"
+}
 if {![dict exists $report checks slack items] || ![dict exists $report figures]} {
     fail "$report_path has no slack check or no figures"
 }
@@ -107,6 +110,11 @@ foreach path $files {
             CORNER   { set corner [lindex $fields 1] }
             ENDPOINT {
                 lassign $fields - check pin slack
+                if {[llength $fields] != 4 || $check ni {setup hold}
+                    || !([string is double -strict $slack] || $slack eq "inf")} {
+                    close $channel
+                    fail "$path:$number: malformed ENDPOINT record '$line'"
+                }
                 if {$slack ne "inf"} {
                     dict lappend slacks $check $slack
                 }

@@ -5,7 +5,7 @@
 package provide pgstrap 1.0
 
 namespace eval pgstrap {
-    namespace export export apply write_slacks write_timing guard
+    namespace export export write_network apply write_slacks write_timing guard
 }
 
 # -----------------------------------------------------------------------------
@@ -100,7 +100,7 @@ proc pgstrap::db_net {pin} {
 proc pgstrap::export {args} {
     set command pgstrap::export
     set options [options $command $args \
-        {-def -sidecar -mode -power -feeds -clock_nets -supplies -slacks} \
+        {-def -sidecar -mode -power -feeds -clock_nets -supplies -slacks -network} \
         {-def -sidecar -mode -power}]
     set feeds     [expr {[dict exists $options -feeds] ? [dict get $options -feeds] : "auto"}]
     set clocks    [expr {[dict exists $options -clock_nets] ? [dict get $options -clock_nets] : "auto"}]
@@ -198,6 +198,20 @@ proc pgstrap::export {args} {
         }
     }
 
+    # openroad's network of each supply net, by paths from the sidecar's folder
+    if {[dict exists $options -network]} {
+        set folder [file normalize [dict get $options -network]]
+        set from [file dirname [file normalize [dict get $options -sidecar]]]
+        dict for {name volts} $voltage {
+            foreach suffix {network terminals} {
+                if {![file readable [file join $folder $name.$suffix]]} {
+                    error "$command: no $name.$suffix in $folder; write it with pgstrap::write_network"
+                }
+            }
+            lappend records "NETWORK $name [relative $from $folder/$name.network] [relative $from $folder/$name.terminals]"
+        }
+    }
+
     # Mode, corners and net slacks
     lappend records "MODE $mode"
     set corners [sta::scenes]
@@ -253,6 +267,139 @@ proc pgstrap::export {args} {
     write_def [dict get $options -def]
     write_file [dict get $options -sidecar] $records
     puts "pgstrap::export: [llength $records] records in [dict get $options -sidecar]"
+}
+
+# Path of a file from a folder, both absolute
+proc pgstrap::relative {folder path} {
+    set from [file split $folder]
+    set to [file split $path]
+    set common 0
+    while {$common < [llength $from] && [lindex $from $common] eq [lindex $to $common]} {
+        incr common
+    }
+    set parts [lrepeat [expr {[llength $from] - $common}] ..]
+    lappend parts {*}[lrange $to $common end]
+    file join {*}$parts
+}
+
+# Ohms a square or a cut, from the technology LEF, because a flow's
+# set_layer_rc changes the database's values and signoff reads the LEF's
+proc pgstrap::lef_resistances {command path} {
+    set ohms [dict create]
+    set layer {}
+    foreach line [read_lines $command $path] {
+        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        switch -- [lindex $fields 0] {
+            LAYER {
+                # a via's geometry names its layers with a semicolon, a layer's own block without
+                if {[llength $fields] == 2} {
+                    set layer [lindex $fields 1]
+                }
+            }
+            END {
+                if {[lindex $fields 1] eq $layer} {
+                    set layer {}
+                }
+            }
+            RESISTANCE {
+                set value [lindex $fields end-1]
+                if {$layer ne "" && [is_number $value]} {
+                    dict set ohms $layer $value
+                }
+            }
+        }
+    }
+    if {![dict size $ohms]} {
+        error "$command: $path gives no layer a RESISTANCE"
+    }
+    return $ohms
+}
+
+# -----------------------------------------------------------------------------
+# Network
+# -----------------------------------------------------------------------------
+
+# openroad's resistive network of every supply net, as signoff's drop
+# analysis builds it, with the node of each instance terminal. The layer
+# resistances are set in the session only, and the database is not written.
+proc pgstrap::write_network {args} {
+    set command pgstrap::write_network
+    set options [options $command $args {-dir -lef -supplies} {-dir -lef}]
+    set supplies [expr {[dict exists $options -supplies] ? [dict get $options -supplies] : {VDD 1.2 VSS 0}}]
+    set block [block $command]
+    set tech [[ord::get_db] getTech]
+    set units [$block getDbUnitsPerMicron]
+    set folder [dict get $options -dir]
+    file mkdir $folder
+
+    dict for {name value} [lef_resistances $command [dict get $options -lef]] {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            $layer setResistance $value
+        }
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {![is_supply $net]} continue
+        set name [$net getName]
+        if {[dict exists $supplies $name]} {
+            set volts [dict get $supplies $name]
+        } elseif {[$net getSigType] eq "GROUND"} {
+            set volts 0
+        } else {
+            error "$command: supply net $name has no voltage; give it with -supplies"
+        }
+        if {![llength [$net getBTerms]]} {
+            error "$command: supply net $name has no block pin to feed it"
+        }
+        set_pdnsim_net_voltage -net $name -voltage $volts
+        lappend nets $name
+    }
+
+    # The writer looks up a current for every terminal and stops half way
+    # through the file when an instance has none, so every instance gets 0 W.
+    set scene [sta::cmd_scene]
+    foreach inst [$block getInsts] {
+        psm::set_inst_power $inst $scene 0
+    }
+
+    foreach name $nets {
+        set started [clock milliseconds]
+        set stem [file join $folder $name]
+        file delete -force $stem.network $stem.terminals $stem.voltage.csv
+        analyze_power_grid -net $name -voltage_file $stem.voltage.csv
+        write_pg_spice -net $name $stem.network
+        set resistors 0
+        set sources 0
+        set ended 0
+        foreach line [read_lines $command $stem.network] {
+            switch -glob -- $line {
+                R*   { incr resistors }
+                V*   { incr sources }
+                .END { set ended 1 }
+            }
+        }
+        if {!$resistors || !$sources || !$ended} {
+            error "$command: $stem.network of $name is not whole ($resistors resistors, $sources sources,\
+                [expr {$ended ? "" : "no "}].END)"
+        }
+
+        # Terminals, named as the network names their nodes
+        set records [list "PGSTRAP_TERMINALS 1" "NET $name"]
+        set lines [read_lines $command $stem.voltage.csv]
+        if {[lindex $lines 0] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+            error "$command: $stem.voltage.csv does not begin with the expected header: [lindex $lines 0]"
+        }
+        foreach line [lrange $lines 1 end] {
+            if {$line eq ""} continue
+            lassign [split $line ,] instance terminal layer x y
+            lappend records [format "TERMINAL %s %s ITermNode_%s_%d_%d" $instance $terminal $layer \
+                [expr {round($x * $units)}] [expr {round($y * $units)}]]
+        }
+        write_file $stem.terminals $records
+        puts "pgstrap::write_network: $name, $resistors resistors and [expr {[llength $records] - 2}] terminals\
+            in [expr {([clock milliseconds] - $started) / 1000.0}] s"
+    }
 }
 
 # CORNER and SLACK records of the loaded corners

@@ -917,6 +917,109 @@ def spot_batches():
 
 
 # -----------------------------------------------------------------------------
+# Hot spots without a legal site
+# -----------------------------------------------------------------------------
+
+def dead_tiles_batch(design, plan):
+    # The spot_batches rails at a 0.4% limit (4.8 mV). A rail of kind "multi"
+    # carries 0.30 mA and has three windows two tracks apart at its loaded
+    # end, each of which takes it only part of the way (about 9.4, 5.6 and
+    # 4.0 mV with one, two and three stacks), so it takes one group in each
+    # of three iterations. The others carry 0.36 mA upwards and have no legal
+    # site: no window, a dont-touch window, or a stack site crossed on Metal3.
+    loads = [0.30e-3 if kind == "multi" else 0.36e-3 + 0.001e-3 * k for k, kind in enumerate(plan)]
+    block, currents = batch_block(design, loads)
+    windows, extra, signals = [], [], []
+    vdd_y = 20.0 + ROW_H
+    for k, kind in enumerate(plan):
+        x = batch_window(k)
+        if kind == "multi":
+            windows += [(x - 1.5 - 4.56 * w, x + 1.5 - 4.56 * w) for w in range(3)]
+        elif kind != "no_window":
+            windows.append((x - 1.5, x + 1.5))
+        if kind == "dont_touch":
+            extra.append(f"DONT_TOUCH {dbu(x - 10.0)} 0 {dbu(x + 10.0)} {dbu(BATCH_HEIGHT)} bump_field")
+        if kind == "stack_blocked":
+            name = f"q_lane{k}"
+            block.net(name, [(f"s{k}_u3", "A")], [block.route("Metal3", x - 4.0, vdd_y, x + 4.0, vdd_y)])
+            signals.append(name)
+    tm1_blockages(block, (0.0, 0.0, block.width, block.height), windows)
+    return block, block.sidecar_text(currents, extra=relaxed_slack(signals) + extra)
+
+
+def crossing_block():
+    # Two VDD rails of 300 um fed at their left ends and loaded by 0.36 mA at
+    # their right ends, one per mode, because in one mode the two rails form
+    # a single hot spot whose search finds neither fix. TopMetal1 ring bars
+    # run along the left and right edges and a TopMetal2 bar along the top,
+    # all fed, and there is no bottom bar.
+    #   rail A (mode full)  y 23.78, x 20 to 320, under an unfed TopMetal1
+    #                       piece from y 10 to 27 with a stack onto it; TopMetal2
+    #                       is free only from y 19 to 25, so the only fix is a
+    #                       TopMetal2 strap there from ring bar to ring bar
+    #   rail B (mode half)  y 31.34, x 1220 to 1520, with one TopMetal1 window
+    #                       near its loaded end; a strap there reaches the top
+    #                       bar but nothing below rail B until rail A's strap
+    #                       is added
+    width, height = 1600.0, 60.0
+    block = Block("dead_tiles_crossing", width, height)
+    for x in (4.5, width - 4.5):
+        block.wire("VDD", "TopMetal1", 5.0, x, 2.0, x, height - 2.0)
+        block.feed("VDD", "TopMetal1", x - 2.5, 2.0, x + 2.5, height - 2.0)
+    block.wire("VDD", "TopMetal2", 5.0, 2.0, 55.5, width - 2.0, 55.5)
+    block.feed("VDD", "TopMetal2", 2.0, 53.0, width - 2.0, 58.0)
+    block.pin("VDD", "TopMetal1", 4.5, height / 2, 2.5, 2.5)
+    block.pin("VSS", "Metal1", 10.5, 20.0, 0.5, 0.22)
+
+    cells = {}
+    for rail, (x0, y) in (("a", (20.0, 20.0)), ("b", (1220.0, 20.0 + 2 * ROW_H))):
+        block.row(x0, y, "N", int(round(300.0 / SITE_W)))
+        block.wire("VSS", "Metal1", 0.44, x0 - 10.0, y, x0 + 310.0, y, "FOLLOWPIN")
+        block.feed("VSS", "Metal1", x0 - 10.0, y - 0.22, x0 + 310.0, y + 0.22)
+        vdd_y = y + ROW_H
+        block.wire("VDD", "Metal1", 0.44, x0, vdd_y, x0 + 300.0, vdd_y, "FOLLOWPIN")
+        block.feed("VDD", "Metal1", x0 - 1.0, vdd_y - 0.22, x0 + 0.1, vdd_y + 0.22)
+        cells[rail] = []
+        for j in range(4):
+            name = f"{rail}_u{j}"
+            block.cell(name, x0 + 300.0 - SITE_W * (j + 1), y)
+            cells[rail].append(name)
+
+    piece_x = track_x(int(round((314.0 - 1.46) / 2.28)))
+    window_x = track_x(int(round((1514.0 - 1.46) / 2.28)))
+    block.wire("VDD", "TopMetal1", 2.2, piece_x, 10.0, piece_x, 27.0)
+    block.stack("VDD", piece_x, 20.0 + ROW_H)
+    tm1_blockages(block, (10.0, 0.0, width - 10.0, height),
+                  [(piece_x - 1.5, piece_x + 1.5), (window_x - 1.5, window_x + 1.5)])
+    for y0, y1 in ((8.0, 19.0), (25.0, 52.0)):
+        block.blockage("TopMetal2", 10.0, y0, width - 10.0, y1)
+    return block, cells
+
+
+def dead_tiles():
+    write("dead_tiles/tm1.rules",
+          rules_text("STRAP_LAYERS TopMetal1", "STRAP_WIDTH TopMetal1 2.2", "DROP_LIMIT_PCT 0.4"))
+    for name, plan in (("siteless", ["no_window", "dont_touch", "multi", "no_window"]),
+                       ("stack_blocked", ["stack_blocked", "multi"])):
+        block, sidecar = dead_tiles_batch(f"dead_tiles_{name}", plan)
+        write(f"dead_tiles/{name}.def", block.def_text())
+        write(f"dead_tiles/{name}.sidecar", sidecar)
+
+    # Rail A draws nothing in the control, so no TopMetal2 strap is added.
+    write("dead_tiles/crossing.rules",
+          rules_text("STRAP_LAYERS TopMetal1 TopMetal2", "STRAP_WIDTH TopMetal1 2.2", "DROP_LIMIT_PCT 2"))
+    block, cells = crossing_block()
+    write("dead_tiles/crossing.def", block.def_text())
+    for name, rail_a_amps in (("crossing", 0.09e-3), ("crossing_control", 0.0)):
+        lines = block.sidecar_text([], modes=("full", "half")).rstrip("\n").split("\n")
+        for mode, rail in (("full", "a"), ("half", "b")):
+            for other in ("a", "b"):
+                amps = (rail_a_amps if other == "a" else 0.09e-3) if other == rail else 0.0
+                lines += [f"CURRENT {cell} {mode} {num(amps)}" for cell in cells[other]]
+        write(f"dead_tiles/{name}.sidecar", "\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 
@@ -1041,6 +1144,7 @@ def main():
     rules_records(ring)
     timing_clearance()
     spot_batches()
+    dead_tiles()
 
 
 if __name__ == "__main__":

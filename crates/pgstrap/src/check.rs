@@ -32,6 +32,7 @@ pub fn edge_limit(tech: &Tech, kind: &EdgeKind) -> f64 {
     match kind {
         EdgeKind::Wire { layer, width, .. } => tech.wire_limit(*layer, *width).unwrap_or(f64::INFINITY),
         EdgeKind::Via { layer, cuts, .. } => tech.cut_limit(*layer).map(|c| c * *cuts as f64).unwrap_or(f64::INFINITY),
+        EdgeKind::Link => f64::INFINITY,
     }
 }
 

@@ -9,6 +9,7 @@ use crate::error::{Error, Result};
 use crate::layout::Layout;
 use crate::lef::Lef;
 use crate::liberty::Liberty;
+use crate::network::Network;
 use crate::rules::Rules;
 use crate::sidecar::Sidecar;
 use crate::tech::Tech;
@@ -35,6 +36,8 @@ pub struct Design {
     pub drop_limit_pct: f64,
     pub site_width: i64,
     pub times: Vec<(String, f64)>,
+    /// openroad's network of each supply net that the export gave one
+    pub networks: HashMap<String, Network>,
 }
 
 impl Design {
@@ -70,6 +73,10 @@ impl Design {
         for path in &inputs.liberty {
             liberty.read(path)?;
         }
+        let mut networks = HashMap::new();
+        for (net, (network, terminals)) in &sidecar.networks {
+            networks.insert(net.clone(), Network::read(net, network, terminals)?);
+        }
         let parse_time = start.elapsed().as_secs_f64();
 
         let layout = Layout::build(&tech, &def)?;
@@ -93,6 +100,7 @@ impl Design {
             drop_limit_pct,
             site_width,
             times: vec![("parse".into(), parse_time)],
+            networks,
         };
         design.check_sidecar(inputs)?;
         design.times.push(("index".into(), start.elapsed().as_secs_f64() - parse_time));
@@ -114,6 +122,14 @@ impl Design {
         }
         if sc.modes.is_empty() {
             return Err(Error::input(format!("{first}: no MODE record")));
+        }
+        for net in sc.networks.keys() {
+            if sc.supply(net).is_none() {
+                return Err(Error::input(format!("{first}: NETWORK names {net}, which has no SUPPLY record")));
+            }
+        }
+        if !sc.networks.is_empty() && sc.supplies.iter().any(|s| !sc.networks.contains_key(&s.net)) {
+            return Err(Error::input(format!("{first}: some supply nets have a NETWORK record and others none")));
         }
 
         // feeds and supplies against the DEF

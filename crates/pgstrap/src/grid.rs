@@ -8,6 +8,8 @@ use crate::geom::{Rect, Transform};
 use crate::index::BinIndex;
 use crate::layout::{via_instance, ViaInstance};
 use crate::lef::PinUse;
+use crate::network::{Network, NodeKind};
+use std::collections::HashMap;
 
 #[derive(Debug, Clone, Copy, PartialEq, Eq)]
 pub enum Source {
@@ -57,6 +59,8 @@ impl Conductor {
 pub enum EdgeKind {
     Wire { layer: usize, width: i64, conductor: u32 },
     Via { layer: usize, cuts: u32, group: u32 },
+    /// a cell terminal's link to the grid node under its pin, in openroad's network
+    Link,
 }
 
 #[derive(Debug, Clone, Copy)]
@@ -138,6 +142,8 @@ struct Builder {
     uf: UnionFind,
     fixed_elements: Vec<u32>,
     vias: Vec<(u32, u32, usize, u32, u32)>,
+    /// elements that lie on no conductor, with their node
+    placed: HashMap<u32, Node>,
 }
 
 impl Builder {
@@ -172,7 +178,9 @@ impl NetGraph {
             uf: UnionFind { parent: Vec::new() },
             fixed_elements: Vec::new(),
             vias: Vec::new(),
+            placed: HashMap::new(),
         };
+        let network = design.networks.get(&name);
 
         // wires and vias of the DEF and of the edit groups
         let mut via_list: Vec<(ViaInstance, u32)> = Vec::new();
@@ -182,6 +190,10 @@ impl NetGraph {
                 if tech.layers[layer].routing && w.rect.width() > 0 && w.rect.height() > 0 {
                     b.conductor(layer, w.rect, Source::Wire, compact_length);
                 }
+            }
+            // openroad's network holds the DEF's vias already
+            if network.is_some() {
+                continue;
             }
             for v in &n.vias {
                 if let Some(inst) = via_instance(tech, def, &v.via, v.x, v.y) {
@@ -268,6 +280,10 @@ impl NetGraph {
                     return;
                 }
                 let cj = &conductors[j as usize];
+                let added = |c: &Conductor| matches!(c.source, Source::Added { .. });
+                if network.is_some() && !added(&ci) && !added(cj) {
+                    return;
+                }
                 if let Some(x) = ci.rect.intersection(&cj.rect) {
                     if x.width() > 0 || x.height() > 0 {
                         let (px, py) = x.center();
@@ -284,7 +300,7 @@ impl NetGraph {
 
         // feeds
         let mut feed_hits: Vec<(u32, Rect)> = Vec::new();
-        for f in design.sidecar.feeds.iter().filter(|f| f.net == name) {
+        for f in design.sidecar.feeds.iter().filter(|f| f.net == name && network.is_none()) {
             let layer = tech.layer_id(&f.layer).unwrap();
             if let Some(index) = &conductor_index[layer] {
                 let mut hits = Vec::new();
@@ -306,7 +322,7 @@ impl NetGraph {
         let mut taps: Vec<(u32, u32)> = Vec::new();
         let mut missing: Vec<(u32, String)> = Vec::new();
         for (ci, c) in def.components.iter().enumerate() {
-            if !c.placed {
+            if !c.placed || network.is_some() {
                 continue;
             }
             let m = match tech.lef.macros.get(&c.master) {
@@ -363,8 +379,19 @@ impl NetGraph {
             }
         }
 
+        let base_count = b.conductors.len();
+        let mut network_edges: Vec<(u32, u32, f64, EdgeKind)> = Vec::new();
+        let mut network_segments: Vec<Vec<(i64, i64, u32, u32, f64)>> = vec![Vec::new(); base_count];
+        let mut terminal_elements: Vec<u32> = Vec::new();
+        if let Some(network) = network {
+            attach_network(design, network, &mut b, &conductor_index, &mut network_edges, &mut network_segments, &mut terminal_elements)?;
+        }
+
         // a wire or pad without any joint still gets a node, so an unfed piece cannot hide
         for i in 0..b.conductors.len() {
+            if network.is_some() && !matches!(b.conductors[i].source, Source::Added { .. }) {
+                continue;
+            }
             if b.conductors[i].points.is_empty() && !matches!(b.conductors[i].source, Source::MacroPin { .. }) {
                 let (x, y) = b.conductors[i].rect.center();
                 b.point(i as u32, x, y);
@@ -379,6 +406,12 @@ impl NetGraph {
                 continue;
             }
             c.points.sort();
+            if network.is_some() && ci < base_count {
+                if !matches!(c.source, Source::Added { .. }) {
+                    split_segments(c, &mut network_segments[ci], &mut b.uf, &b.placed, merge, &mut chain, ci as u32, tech.layers[c.layer].sheet_resistance);
+                    continue;
+                }
+            }
             if c.compact {
                 let first = c.points[0].1;
                 for k in 1..c.points.len() {
@@ -409,11 +442,16 @@ impl NetGraph {
         for e in 0..element_count as u32 {
             let root = b.uf.find(e);
             if node_of[root as usize] == u32::MAX {
-                let (conductor, coord) = b.elements[root as usize];
-                let c = &b.conductors[conductor as usize];
-                let (x, y) = c.position(coord);
                 node_of[root as usize] = nodes.len() as u32;
-                nodes.push(Node { layer: c.layer, x, y });
+                match b.placed.get(&root) {
+                    Some(node) => nodes.push(*node),
+                    None => {
+                        let (conductor, coord) = b.elements[root as usize];
+                        let c = &b.conductors[conductor as usize];
+                        let (x, y) = c.position(coord);
+                        nodes.push(Node { layer: c.layer, x, y });
+                    }
+                }
             }
             node_of[e as usize] = node_of[root as usize];
         }
@@ -438,6 +476,13 @@ impl NetGraph {
                 edges.push(Edge { a, b: bn, g: 1.0 / r.max(1e-9), kind: EdgeKind::Via { layer: *cut_layer, cuts: *cuts, group: *group } });
             }
         }
+        for (ea, eb, g, kind) in &network_edges {
+            let (a, bn) = (node_of[*ea as usize], node_of[*eb as usize]);
+            if a != bn {
+                edges.push(Edge { a, b: bn, g: *g, kind: *kind });
+            }
+        }
+        let terminal_nodes: Vec<u32> = terminal_elements.iter().map(|e| node_of[*e as usize]).collect();
         let mut fixed = vec![false; nodes.len()];
         for e in &b.fixed_elements {
             fixed[node_of[*e as usize] as usize] = true;
@@ -482,7 +527,10 @@ impl NetGraph {
         if strict || graph.unfed_pieces().iter().any(|(node, _, _)| graph.piece_groups(*node).is_empty()) {
             graph.check_connected(design)?;
         }
-        graph.assign_loads(design, &taps, &macro_pins, &missing)?;
+        match network {
+            Some(network) => graph.assign_network_loads(design, network, &terminal_nodes, &macro_pins)?,
+            None => graph.assign_loads(design, &taps, &macro_pins, &missing)?,
+        }
         Ok(graph)
     }
 
@@ -730,6 +778,241 @@ impl NetGraph {
             used.sort();
             used.dedup();
             instance_nodes.push((ci, used));
+        }
+        self.loads = loads;
+        self.instance_nodes = instance_nodes;
+        Ok(())
+    }
+}
+
+// -----------------------------------------------------------------------------
+// openroad's network
+// -----------------------------------------------------------------------------
+
+/// Elements for the network's nodes, held where they are sources, and its resistors as edges:
+/// one layer's resistors as segments of the DEF shape that holds both ends, so that new metal
+/// can split them, the others as vias and terminal links. Returns the element of each terminal.
+#[allow(clippy::too_many_arguments)]
+fn attach_network(
+    design: &Design,
+    network: &Network,
+    b: &mut Builder,
+    index: &[Option<BinIndex>],
+    edges: &mut Vec<(u32, u32, f64, EdgeKind)>,
+    segments: &mut [Vec<(i64, i64, u32, u32, f64)>],
+    terminals: &mut Vec<u32>,
+) -> Result<()> {
+    let tech = &design.tech;
+    let base_count = segments.len();
+    let is_base = |b: &Builder, j: u32| (j as usize) < base_count && !matches!(b.conductors[j as usize].source, Source::Added { .. });
+
+    let mut element = Vec::with_capacity(network.nodes.len());
+    let mut layer_of = Vec::with_capacity(network.nodes.len());
+    for node in &network.nodes {
+        let layer = tech
+            .layer_id(&node.layer)
+            .ok_or_else(|| Error::input(format!("network of {}: unknown layer {}", network.net, node.layer)))?;
+        let e = b.uf.push();
+        b.elements.push((u32::MAX, 0));
+        b.placed.insert(e, Node { layer, x: node.x, y: node.y });
+        element.push(e);
+        layer_of.push(layer);
+    }
+    for node in &network.sources {
+        b.fixed_elements.push(element[*node as usize]);
+    }
+
+    // grid nodes on the shapes under them
+    for (k, node) in network.nodes.iter().enumerate() {
+        if node.kind == NodeKind::Terminal {
+            continue;
+        }
+        let Some(layer_index) = &index[layer_of[k]] else { continue };
+        let mut hits = Vec::new();
+        layer_index.query(&Rect::new(node.x, node.y, node.x, node.y), |j| b.conductors[j as usize].rect, |j| {
+            if is_base(b, j) && b.conductors[j as usize].rect.contains_point(node.x, node.y) {
+                hits.push(j);
+            }
+        });
+        for j in hits {
+            let c = &mut b.conductors[j as usize];
+            let coord = c.axis(node.x, node.y);
+            c.points.push((coord, element[k]));
+        }
+    }
+
+    for (a, z, ohms) in &network.resistors {
+        let (na, nz) = (&network.nodes[*a as usize], &network.nodes[*z as usize]);
+        let (ea, ez) = (element[*a as usize], element[*z as usize]);
+        let g = 1.0 / ohms.max(1e-9);
+        if na.kind == NodeKind::Terminal || nz.kind == NodeKind::Terminal {
+            edges.push((ea, ez, g, EdgeKind::Link));
+            continue;
+        }
+        let (la, lz) = (layer_of[*a as usize], layer_of[*z as usize]);
+        if la != lz {
+            let cut = tech.layers.iter().position(|l| {
+                !l.routing && ((l.below == Some(la) && l.above == Some(lz)) || (l.below == Some(lz) && l.above == Some(la)))
+            });
+            let Some(cut) = cut else {
+                return Err(Error::input(format!(
+                    "network of {}: a resistor joins {} and {}, which no cut layer joins",
+                    network.net, na.layer, nz.layer
+                )));
+            };
+            let cuts = ((tech.layers[cut].cut_resistance / ohms.max(1e-9)).round() as u32).max(1);
+            edges.push((ea, ez, g, EdgeKind::Via { layer: cut, cuts, group: NO_GROUP }));
+            continue;
+        }
+
+        // the shape that holds both ends, along its own axis where there is a choice
+        let span = Rect::new(na.x.min(nz.x), na.y.min(nz.y), na.x.max(nz.x), na.y.max(nz.y));
+        let horizontal = na.y == nz.y;
+        let mut best: Option<(bool, i64, u32)> = None;
+        if let Some(layer_index) = &index[la] {
+            layer_index.query(&span, |j| b.conductors[j as usize].rect, |j| {
+                let c = &b.conductors[j as usize];
+                if !is_base(b, j) || !c.rect.contains(&span) {
+                    return;
+                }
+                let along = !c.compact && c.horizontal == horizontal;
+                let key = (along, c.rect.width().max(c.rect.height()), j);
+                if best.map(|k| (key.0, key.1) > (k.0, k.1)).unwrap_or(true) {
+                    best = Some(key);
+                }
+            });
+        }
+        match best {
+            Some((_, _, j)) => {
+                let c = &b.conductors[j as usize];
+                let (fa, fz) = (c.axis(na.x, na.y), c.axis(nz.x, nz.y));
+                let piece = if fa <= fz { (fa, fz, ea, ez, g) } else { (fz, fa, ez, ea, g) };
+                segments[j as usize].push(piece);
+            }
+            // a detour through cell pin metal, which no grid shape holds, carries no current limit
+            None => edges.push((ea, ez, g, EdgeKind::Link)),
+        }
+    }
+    terminals.extend(network.terminals.iter().map(|t| element[t.node as usize]));
+    Ok(())
+}
+
+/// The network's segments of one shape as chain edges, each split where new metal joins the
+/// shape between its ends.
+fn split_segments(
+    c: &Conductor,
+    segments: &mut Vec<(i64, i64, u32, u32, f64)>,
+    uf: &mut UnionFind,
+    placed: &HashMap<u32, Node>,
+    merge: i64,
+    chain: &mut Vec<(u32, u32, f64, usize, i64, u32, i64, i64)>,
+    conductor: u32,
+    sheet_resistance: f64,
+) {
+    let joined: Vec<(i64, u32)> = c.points.iter().filter(|p| !placed.contains_key(&p.1)).copied().collect();
+    for (coord, e) in joined {
+        match segments.iter().position(|s| s.0 <= coord && coord <= s.1) {
+            Some(k) => {
+                let (from, to, ea, ez, g) = segments[k];
+                if coord - from <= merge {
+                    uf.union(ea, e);
+                } else if to - coord <= merge {
+                    uf.union(ez, e);
+                } else {
+                    let length = (to - from) as f64;
+                    segments[k] = (from, coord, ea, e, g * length / (coord - from) as f64);
+                    segments.push((coord, to, e, ez, g * length / (to - coord) as f64));
+                }
+            }
+            // a macro pin has resistors only between its own vias, so the pin is extended
+            None => {
+                if let Some(p) = c.points.iter().filter(|p| placed.contains_key(&p.1)).min_by_key(|p| (p.0 - coord).abs()) {
+                    let length = (p.0 - coord).abs();
+                    if length <= merge {
+                        uf.union(p.1, e);
+                    } else {
+                        let r = sheet_resistance * length as f64 / c.width() as f64;
+                        let (from, to, ea, ez) = if coord < p.0 { (coord, p.0, e, p.1) } else { (p.0, coord, p.1, e) };
+                        chain.push((ea, ez, 1.0 / r.max(1e-9), c.layer, c.width(), conductor, from, to));
+                    }
+                }
+            }
+        }
+    }
+    for (from, to, ea, ez, g) in segments.drain(..) {
+        chain.push((ea, ez, g, c.layer, c.width(), conductor, from, to));
+    }
+}
+
+impl NetGraph {
+    /// Loads of openroad's network: an instance's current shared equally over its terminals of
+    /// the net, as signoff's analysis shares it.
+    fn assign_network_loads(
+        &mut self,
+        design: &Design,
+        network: &Network,
+        terminal_nodes: &[u32],
+        macro_pins: &[(u32, u16, u32)],
+    ) -> Result<()> {
+        let modes = design.modes.len();
+        let n = self.nodes.len();
+        let mut loads = vec![vec![0.0; n]; modes];
+        self.macro_node = vec![u32::MAX; n];
+
+        let mut by_instance: std::collections::BTreeMap<usize, Vec<u32>> = std::collections::BTreeMap::new();
+        for (terminal, node) in network.terminals.iter().zip(terminal_nodes) {
+            let ci = *design.def.component_index.get(&terminal.instance).ok_or_else(|| {
+                Error::input(format!(
+                    "network of {}: terminal {} of instance {}, which is not in the DEF",
+                    self.name, terminal.pin, terminal.instance
+                ))
+            })?;
+            by_instance.entry(ci).or_default().push(*node);
+        }
+        for (ci, c) in design.def.components.iter().enumerate() {
+            if c.placed && !by_instance.contains_key(&ci) && design.currents[ci].iter().any(|a| *a != 0.0) {
+                let pins: Vec<&str> = match design.tech.lef.macros.get(&c.master) {
+                    Some(m) => m
+                        .pins
+                        .iter()
+                        .filter(|p| (p.usage == PinUse::Ground) == self.ground && matches!(p.usage, PinUse::Power | PinUse::Ground))
+                        .map(|p| p.name.as_str())
+                        .collect(),
+                    None => Vec::new(),
+                };
+                if !pins.is_empty() {
+                    return Err(Error::input(format!(
+                        "net {}: instance {} draws current but has no terminal in the network, so its supply pins {} reach no shape of the net",
+                        self.name,
+                        c.name,
+                        pins.join(" ")
+                    )));
+                }
+            }
+        }
+
+        let mut instance_nodes = Vec::new();
+        for (ci, mut nodes) in by_instance {
+            nodes.sort();
+            nodes.dedup();
+            let share = 1.0 / nodes.len() as f64;
+            for node in &nodes {
+                for (m, load) in loads.iter_mut().enumerate() {
+                    load[*node as usize] += design.currents[ci][m] * share;
+                }
+            }
+            let is_block = design.tech.lef.macros.get(&design.def.components[ci].master).map(|m| m.is_block()).unwrap_or(false);
+            if is_block {
+                for node in &nodes {
+                    self.macro_node[*node as usize] = ci as u32;
+                }
+            }
+            instance_nodes.push((ci as u32, nodes));
+        }
+        for (ci, _, conductor) in macro_pins {
+            for p in &self.conductors[*conductor as usize].points {
+                self.macro_node[p.1 as usize] = *ci;
+            }
         }
         self.loads = loads;
         self.instance_nodes = instance_nodes;

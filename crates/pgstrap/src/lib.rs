@@ -14,6 +14,7 @@ pub mod layout;
 pub mod lef;
 pub mod lexer;
 pub mod liberty;
+pub mod network;
 pub mod report;
 pub mod rules;
 pub mod sidecar;

@@ -39,7 +39,7 @@ pub struct Run {
     pub checker: Checker,
     pub pitch: Vec<i64>,
     pub next_id: u32,
-    /// tiles whose search found no legal site, with the region it covered
+    /// tiles whose search found no legal site that relieves them, with the region it covered
     pub dead: HashMap<String, Rect>,
 }
 
@@ -188,6 +188,19 @@ impl Run {
             if k >= g.wires.len() && !cut && g.wires.iter().any(|(l, r)| *l == layer && r.contains(&rect)) {
                 continue;
             }
+
+            // a landing pad inside grid metal of its own net adds no metal, as in the selection
+            if k >= g.wires.len() && !cut {
+                let mut inside = false;
+                self.design.layout.query(layer, &rect, |s| {
+                    if s.net == net && s.rect.contains(&rect) {
+                        inside = true;
+                    }
+                });
+                if inside {
+                    continue;
+                }
+            }
             let blocks = if cut {
                 self.checker.cut(&self.design, &self.design.layout, layer, &rect, net)
             } else if k >= g.wires.len() {
@@ -277,10 +290,11 @@ impl Run {
                         for (k, e) in s.graph.edges.iter().enumerate() {
                             let group = match e.kind {
                                 EdgeKind::Via { group, .. } => group,
-                                EdgeKind::Wire { conductor, .. } => match s.graph.conductors[conductor as usize].source {
-                                    Source::Added { group } => group,
+                                EdgeKind::Wire { conductor, .. } => match s.graph.conductors.get(conductor as usize).map(|c| c.source) {
+                                    Some(Source::Added { group }) => group,
                                     _ => NO_GROUP,
                                 },
+                                EdgeKind::Link => NO_GROUP,
                             };
                             if group != NO_GROUP && s.current(m, k).abs() > s.limits[k] * crate::check::FAIL_MARGIN {
                                 over.push(group);
@@ -548,6 +562,9 @@ impl Run {
                     }).collect()
                 };
                 t_search += t.elapsed().as_secs_f64();
+                let t = Instant::now();
+                self.score(chunk, &mut chunk_searches);
+                t_score += t.elapsed().as_secs_f64();
                 for (spot, search) in chunk.iter().zip(chunk_searches.iter()) {
                     if search.groups.is_empty() {
                         let region = Generator {
@@ -561,9 +578,6 @@ impl Run {
                         self.dead.insert(tile_key(spot), region);
                     }
                 }
-                let t = Instant::now();
-                self.score(chunk, &mut chunk_searches);
-                t_score += t.elapsed().as_secs_f64();
 
                 // worst first, one group per spot, none in conflict with the batch
                 for search in chunk_searches.iter() {

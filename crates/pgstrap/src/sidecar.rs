@@ -51,6 +51,8 @@ pub struct Sidecar {
     pub slacks: HashMap<String, Vec<Slack>>,
     pub clock_nets: HashMap<String, Vec<String>>,
     pub dont_touch: Vec<DontTouch>,
+    /// net -> (network file, terminals file), as paths from the working folder
+    pub networks: HashMap<String, (String, String)>,
 }
 
 impl Sidecar {
@@ -139,6 +141,22 @@ impl Sidecar {
                 let setup = l.slack(4, "setup_ns")?;
                 let hold = l.slack(5, "hold_ns")?;
                 self.slacks.entry(net).or_default().push(Slack { setup, hold });
+            }
+            "NETWORK" => {
+                l.count(4)?;
+                let net = l.field(1, "net")?.to_string();
+                let folder = std::path::Path::new(l.file).parent().unwrap_or(std::path::Path::new(""));
+                let path = |k: usize| -> Result<String> { Ok(folder.join(l.field(k, "file")?).to_string_lossy().into_owned()) };
+                let files = (path(2)?, path(3)?);
+                if let Some(previous) = self.networks.get(&net) {
+                    if *previous != files {
+                        return Err(Error::input(format!(
+                            "{}:{}: net {} has the network {} and {} already",
+                            l.file, l.number, net, previous.0, previous.1
+                        )));
+                    }
+                }
+                self.networks.insert(net, files);
             }
             "CLOCK_NET" => {
                 l.count(3)?;

@@ -46,6 +46,7 @@ judged against 60 mV (5% of 1.2 V) unless a case sets another limit.
 | `rules_records` | rules for the `strap_only` block (`STRAP_LAYERS Metal4` with a hand-made Metal4 strap, `MAX_GROUPS 1`, a `KEEPOUT` region of 230 um around the middle track) | straps on Metal4 only and no `no_free_track`, at most one group with the other spot open for `iteration_limit`, no new shape in the region with both nets fixed |
 | `timing_clearance` | the `clock_keepout` block, TopMetal1 open only at the middle track (and 20 tracks off in one variant), under it on Metal2, Metal4 or Metal5 a net of worst slack -0.25 ns (`q_late`), 0.25 ns (`q_ready`) or 0.05 ns (`q_near`), or the clock `clk_div` of -0.25 ns named only by `CLOCK_NET` | the strap takes the middle track over every `q_ready` and over the Metal2 and Metal4 nets, and over a Metal5 net of the other kinds the spot is open for `timing_keepout` with the net in the detail, or the strap moves to the far track |
 | `spot_batches` | one row of separate 300 um VDD rails 499.2 um apart, each fed at its left end, loaded at its right end and given one TopMetal1 window, at a 2% limit (24 mV): 40 rails of 29.4 to 36.5 mV, or 32 blocked rails of 33.0 to 35.9 mV (no window, a dont-touch window, or `q_lane<k>` on Metal3 at the stack site) and one free rail of 27.5 mV | every spot fixed from its own window, or the free rail fixed and the 32 others open for `no_free_track`, `dont_touch` or `stack_blocked` |
+| `dead_tiles` | the `spot_batches` rails at a 0.4% limit (4.8 mV): one rail of 0.30 mA with three windows two tracks apart, beside rails with no window, a dont-touch window or a stack site crossed by `q_lane0` on Metal3; and a block of two rails in two modes, rail A under an unfed TopMetal1 piece with TopMetal2 free only from y 19 to 25 um, rail B with one TopMetal1 window and a fed TopMetal2 bar above it but nothing below, at a 2% limit | the three-window rail takes one stack per iteration (about 9.4, 5.6 and 4.0 mV) while every siteless spot is skipped from iteration 2 on and ends open with its reason; rail A's TopMetal2 strap crosses rail B's window, and rail B is searched again in iteration 2 and fixed by a strap from that strap to the top bar, where alone it is open for `no_free_track` |
 
 ## 3 Readings of the specification
 
@@ -85,3 +86,18 @@ The tests rest on the readings below where the specification leaves a choice.
     the new shape's, so only the net name is checked.
 15. The failing ends of the `spot_batches` rails lie about 390 um apart, which
     is read as more than one strap pitch, so each rail makes its own hot spot.
+16. A hot spot open for `stack_blocked` has no legal site, as one open for
+    `no_free_track` or `dont_touch` has, so it is skipped until metal changes
+    within its region.
+17. A strap may end on a strap that another group of the same run added.
+
+## 4 Timing agreement case
+
+`timing_agreement` holds a hand-written signoff `report.json` and the timing
+files of modes full and half at the slow and fast corners. Every set of mode,
+corner and check agrees with signoff within the script's tolerances. The slow
+setup sets sum setup with output_setup (mode full) or with recovery (mode
+half), and the fast hold set of mode half is a removal endpoint. The typ
+corner's figures and the pulse-width items are set to fail, so that a script
+that reads them differs. `tests/tcl/test_agreement.tcl` copies the case with
+one edit for each way to differ or to fail.
