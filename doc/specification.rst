@@ -248,6 +248,19 @@ Full block, 84 groups added                 -0.08 to +0.10 mV   the engine's pie
 The engine therefore aims at 97% of the judged share, which covers the
 feeding residual and the node placement of new metal with about 1% to spare.
 
+2.9 Probe of open hot spots
+---------------------------
+
+After the last round the engine selects once more on the result, with no
+timing clearance and no kept-out net (``pgstrap fix --replay --without-timing``).
+A hot spot that this probe still leaves open for ``stack_blocked``,
+``no_free_track``, ``dont_touch`` or ``macro_internal`` has no legal site of
+the tool's edit kinds within its reach, whatever the timing rules. Such a hot
+spot is reported as unfixable, and an instance of the judged result over the
+drop limit is accepted only inside one of them (one placement site beside it
+at most). A hot spot that the probe leaves open for ``iteration_limit`` or
+``timing_keepout``, or relieves, is not unfixable.
+
 3 Limits
 ========
 

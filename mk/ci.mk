@@ -99,12 +99,18 @@ ci-block-result: ci-block-tool
 	  --frozen -D share=$(CI_SHARE) -D result=$(CI_TOOL)/result -D tag=ci
 	$(MAKE) --no-print-directory ci-result-check
 
+# A drop bar may stay failed only at instances inside hot spots that the
+# tool's probe shows to have no legal site (pgstrap specification, section 2.9).
 ci-result-check:
 	@for mode in $(CI_MODES); do \
 	  $(call ci_bars,result,$${mode}) || exit 1; \
-	  if [ $$failing -ne 0 ]; then echo "test-block: the result fails $$failing drop or current bars in mode $$mode"; exit 1; fi; \
+	  if [ $$failing -gt $$dropping ]; then echo "test-block: the result fails the current bar in mode $$mode"; exit 1; fi; \
+	  if [ $$dropping -ne 0 ]; then \
+	    tclsh scripts/open_spots.tcl --probe $(CI_TOOL)/probe/report --ir $(CI_BLOCK)/result/$$mode/ir \
+	      --mode $$mode --share $(CI_SHARE) || exit 1; \
+	  fi; \
 	done
-	@$(call ci_items,result,$(ci_failed))
+	@$(call ci_items,result,$(ci_beside))
 	@for mode in $(CI_MODES); do \
 	  lost=$$(jq -r -n --slurpfile start $(CI_BLOCK)/start/$$mode/report.json \
 	    --slurpfile result $(CI_BLOCK)/result/$$mode/report.json '$(ci_lost)'); \
@@ -114,7 +120,7 @@ ci-result-check:
 	@worse=$$(jq -r -n --slurpfile start $(CI_BLOCK)/start/full/report.json \
 	  --slurpfile result $(CI_BLOCK)/result/full/report.json '$(ci_worse)'); \
 	if [ -n "$$worse" ]; then echo "test-block: slack below the start's:"; echo "$$worse"; exit 1; fi
-	@echo "test-block: the result meets the drop bar at a share of $(CI_SHARE)% and the current bars with no new violation"
+	@echo "test-block: the result meets the drop bar at a share of $(CI_SHARE)% outside the hot spots that the probe shows unfixable, and the current bars, with no new violation"
 
 # $(call ci_bars,STAGE,MODE): prints the drop and current bars of one mode
 # and sets failing to the number that fail, dropping to the drop bars among

@@ -356,5 +356,17 @@ while :; do
   round=$((round + 1))
 done
 
+# -----------------------------------------------------------------------------
+# Probe of the open hot spots
+# -----------------------------------------------------------------------------
+
+# The engine selects again on the result with no timing clearance and no
+# kept-out net. A hot spot that it still leaves open has no legal site
+# within its reach, whatever the timing rules.
+if [ -x "$ENGINE" ]; then
+  step probe engine "$OUT/probe" --replay "$OUT/result/changes" ${RULES:+--rules "$RULES"} --without-timing
+  grep '^SPOT .* open ' "$OUT/probe/report" || echo "pgstrap_run: the probe leaves no hot spot open"
+fi
+
 echo "pgstrap_run: step times"
 cat "$OUT/times.txt"

@@ -19,6 +19,9 @@ pub struct Options {
     pub changes: Option<String>,
     pub replay: Option<String>,
     pub withdraw_only: bool,
+    /// selection with no timing clearance and no kept-out net, which tells the hot spots that no
+    /// legal site can relieve
+    pub without_timing: bool,
 }
 
 pub fn drop_limit(design: &Design) -> f64 {

@@ -11,7 +11,7 @@ const USAGE: &str = "usage:
                 [--rules FILE] [--drop-limit-pct PCT] --report FILE
   pgstrap fix   --lef FILE... --def FILE --sidecar FILE... [--liberty FILE...]
                 [--rules FILE] [--drop-limit-pct PCT] [--replay FILE]
-                [--withdraw-only] --changes FILE --report FILE";
+                [--withdraw-only] [--without-timing] --changes FILE --report FILE";
 
 fn parse(args: &[String]) -> Result<(String, Options), Error> {
     let usage = |m: String| Error::Usage(m);
@@ -30,6 +30,7 @@ fn parse(args: &[String]) -> Result<(String, Options), Error> {
     let mut changes = None;
     let mut replay = None;
     let mut withdraw_only = false;
+    let mut without_timing = false;
 
     let mut i = 1;
     while i < args.len() {
@@ -75,6 +76,12 @@ fn parse(args: &[String]) -> Result<(String, Options), Error> {
                 }
                 withdraw_only = true;
             }
+            "--without-timing" if fix => {
+                if !values.is_empty() {
+                    return Err(usage("--without-timing takes no value".into()));
+                }
+                without_timing = true;
+            }
             _ => return Err(usage(format!("unknown option '{flag}' for {command}"))),
         }
         i = j;
@@ -95,7 +102,7 @@ fn parse(args: &[String]) -> Result<(String, Options), Error> {
         return Err(usage("--withdraw-only needs --replay".into()));
     }
     let inputs = Inputs { lef, def, sidecar, liberty, rules, drop_limit_pct: drop_limit };
-    Ok((command, Options { inputs, report, changes, replay, withdraw_only }))
+    Ok((command, Options { inputs, report, changes, replay, withdraw_only, without_timing }))
 }
 
 fn main() {

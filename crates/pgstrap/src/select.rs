@@ -696,7 +696,10 @@ pub fn run_fix(options: &Options) -> Result<()> {
     let mut times: HashMap<String, f64> = HashMap::new();
     times.insert("build_and_solve".into(), t.elapsed().as_secs_f64());
 
-    let checker = Checker::new(&design);
+    let mut checker = Checker::new(&design);
+    if options.without_timing {
+        checker = checker.without_timing(&design);
+    }
     let mut run = Run {
         design,
         nets,
