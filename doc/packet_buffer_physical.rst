@@ -434,8 +434,7 @@ The flow's own last repair, at global route, had met setup with 0.15 to
 0.2 ns to spare in mode full. The worst paths after extraction are single-drive
 gates and repair buffers on wires that came out longer than global routing had
 them, most on the platform start, whose denser strap pitch puts a via stack
-through Metal2 to Metal5 at 1.7 times as many places. The setup margin is now
-1.0 ns for the next build.
+through Metal2 to Metal5 at 1.7 times as many places.
 
 The run times of the stages are given in the table below (six cores each, in
 seconds).
@@ -456,7 +455,34 @@ Both starts drop less than 1.1% of VDD on the workload of mode full, far
 within the specification's 5%, so neither gives the drop check anything to
 fail.
 
-10 Open items
+10 Drop shares
+==============
+
+In a hierarchy the drop limit is shared out between the levels, because their
+drops add. The packet buffer is judged as a lower level of such a hierarchy,
+with a share of VDD for its own grid. The share of each size was set after both
+full starts and the reduced start had been built and seen to meet the
+specification's 5% with a wide margin (section 8 and section 9), and it was
+chosen so that the start of each size fails it and gives the tool work. The
+shares are given in the table below.
+
+=============  ===========  ====================  ==========================================
+Size           Share        Start drop            Reason
+=============  ===========  ====================  ==========================================
+Full           1% (12 mV)   0.82% platform,       between the two starts, so the floorplan
+                            1.07% floorplan       start fails it and the platform start
+                                                  shows a start that meets it
+Full, reach    0.6%         as above              a share that the tool may not fully meet,
+                                                  to show where it stops and why
+Reduced        0.5% (6 mV)  0.74%                 below the reduced start, which meets 1%
+=============  ===========  ====================  ==========================================
+
+The reduced block has its own share, because it is a test configuration and
+not a level of the full block's hierarchy. It draws 14.6 mW where the full
+block draws 50.5 mW, and its grid has other pitches (section 5.2), so at 1% it
+would meet the share at its start and give the tool nothing to do in CI.
+
+11 Open items
 =============
 
 The open items are given in the table below.

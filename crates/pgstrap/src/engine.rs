@@ -104,6 +104,27 @@ pub fn trace(design: &Design, states: &[NetState]) {
         }
         let total: f64 = g.loads[0].iter().sum();
         eprintln!("  load {:.3} mA in mode {}", total * 1e3, design.modes[0]);
+
+        // worst loaded node of each mode, with an instance drawing there
+        for (m, mode) in design.modes.iter().enumerate() {
+            let worst = g
+                .instance_nodes
+                .iter()
+                .flat_map(|(ci, nodes)| nodes.iter().map(move |n| (*ci, *n)))
+                .max_by(|a, b| s.drops[m][a.1 as usize].partial_cmp(&s.drops[m][b.1 as usize]).unwrap());
+            if let Some((ci, n)) = worst {
+                let node = g.nodes[n as usize];
+                eprintln!(
+                    "  worst loaded node in mode {}: {:.3} mV at {} ({:.3} {:.3}), instance {}",
+                    mode,
+                    s.drops[m][n as usize] * 1e3,
+                    tech.layers[node.layer].name,
+                    tech.um(node.x),
+                    tech.um(node.y),
+                    design.def.components[ci as usize].name
+                );
+            }
+        }
     }
 }
 
