@@ -41,6 +41,7 @@ if {![file readable $probe]} {
 }
 set units {}
 set spots {}
+set nets [dict create]
 set channel [open $probe]
 set number 0
 while {[gets $channel line] >= 0} {
@@ -50,9 +51,14 @@ while {[gets $channel line] >= 0} {
         UNITS {
             set units [lindex $fields 1]
         }
+        NET {
+            dict set nets [lindex $fields 1] 1
+        }
         SPOT {
             lassign $fields - id net spot_mode kind x0 y0 x1 y1 before after limit status reason
-            if {[llength $fields] < 14 || ![string is integer -strict $x0] || ![string is integer -strict $y1]} {
+            set numbers [expr {[string is integer -strict $x0] && [string is integer -strict $y0]
+                && [string is integer -strict $x1] && [string is integer -strict $y1]}]
+            if {[llength $fields] < 14 || !$numbers} {
                 close $channel
                 fail "$probe:$number: malformed SPOT record"
             }
@@ -74,28 +80,44 @@ if {![string is integer -strict $units]} {
 set limit [expr {$share / 100.0 * $supply}]
 set over 0
 set outside 0
-set files [glob -nocomplain -directory $ir *.voltage.csv]
-if {![llength $files]} {
-    fail "no voltage file (*.voltage.csv) in $ir"
+if {![dict size $nets]} {
+    fail "$probe has no NET record"
 }
-foreach path $files {
-    set net [lindex [split [file tail $path] .] 0]
+foreach net [dict keys $nets] {
+    set path [file join $ir $net.voltage.csv]
+    if {![file readable $path]} {
+        fail "no voltage file $path of net $net"
+    }
     set channel [open $path]
     gets $channel header
     if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
         close $channel
         fail "$path: unexpected header '$header'"
     }
-    set ground [expr {$net eq "VSS"}]
+    set rows {}
+    set total 0.0
     set number 1
     while {[gets $channel line] >= 0} {
         incr number
         if {$line eq ""} continue
         lassign [split $line ,] instance terminal layer x y volts
-        if {![string is double -strict $x] || ![string is double -strict $y] || ![string is double -strict $volts]} {
+        if {[llength [split $line ,]] != 6 || ![string is double -strict $x] || ![string is double -strict $y]
+            || ![string is double -strict $volts]} {
             close $channel
             fail "$path:$number: unparsed line '$line'"
         }
+        lappend rows [list $instance $x $y $volts]
+        set total [expr {$total + $volts}]
+    }
+    close $channel
+    if {![llength $rows]} {
+        fail "$path holds no terminal"
+    }
+
+    # a ground net sits near 0 V and a power net near the supply
+    set ground [expr {$total / [llength $rows] < $supply / 2.0}]
+    foreach row $rows {
+        lassign $row instance x y volts
         set drop [expr {$ground ? $volts : $supply - $volts}]
         if {$drop <= $limit} continue
         incr over
@@ -108,7 +130,8 @@ foreach path $files {
         foreach spot $spots {
             lassign $spot id spot_net x0 y0 x1 y1 reason
             if {$spot_net eq $net && $x >= $x0 - $margin && $x <= $x1 + $margin
-                && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+                && $y >= $y0 - $margin && $y <= $y1 + $margin
+                && ($held eq "" || $reason in $unfixable)} {
                 set held $spot
             }
         }
@@ -122,7 +145,6 @@ foreach path $files {
             }
         }
     }
-    close $channel
 }
 
 foreach spot $spots {

@@ -366,6 +366,8 @@ done
 if [ -x "$ENGINE" ]; then
   step probe engine "$OUT/probe" --replay "$OUT/result/changes" ${RULES:+--rules "$RULES"} --without-timing
   grep '^SPOT .* open ' "$OUT/probe/report" || echo "pgstrap_run: the probe leaves no hot spot open"
+else
+  echo "pgstrap_run: no engine ($ENGINE), so the open hot spots were not probed" >&2
 fi
 
 echo "pgstrap_run: step times"

@@ -1096,6 +1096,196 @@ def bad_inputs():
 
 
 # -----------------------------------------------------------------------------
+# Openroad's network
+# -----------------------------------------------------------------------------
+
+NETWORK_MACRO_LEF = """VERSION 5.8 ;
+# {stamp}
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO pgmacro
+  CLASS     BLOCK ;
+  ORIGIN    0 0 ;
+  FOREIGN   pgmacro 0 0 ;
+  SIZE      100.56 BY 3.78 ;
+  SYMMETRY  X Y ;
+  PIN VDD!
+    DIRECTION INOUT ;
+    USE       POWER ;
+    PORT
+      LAYER Metal1 ;
+        RECT 0.00 3.56 0.48 4.00 ;
+    END
+  END VDD!
+  PIN VDDARRAY!
+    DIRECTION INOUT ;
+    USE       POWER ;
+    PORT
+      LAYER Metal1 ;
+        RECT 100.00 3.56 100.48 4.00 ;
+    END
+  END VDDARRAY!
+  PIN VSS!
+    DIRECTION INOUT ;
+    USE       GROUND ;
+    PORT
+      LAYER Metal1 ;
+        RECT 50.00 -0.22 50.48 0.22 ;
+    END
+  END VSS!
+END pgmacro
+
+END LIBRARY
+"""
+
+
+def node(layer, x, y, kind="Node"):
+    return f"{kind}_{layer}_{dbu(x)}_{dbu(y)}"
+
+
+def spice_text(net, resistors, sinks, sources):
+    # Laid out as write_pg_spice writes it. Some resistors carry a bare value
+    # and the sinks are not the sidecar's currents, which the engine must ignore.
+    out = [f"* Netlist for {net} on slow", f"* {STAMP}", "", "* Resistive network"]
+    for index, (a, b, ohms, bare) in enumerate(resistors):
+        value = f"{ohms:.6e}" if bare else f"R={ohms:.6e}"
+        out.append(f"R{index} {a} {b} {value}")
+    out += ["", "* Sinks"]
+    for index, (instance, terminal) in enumerate(sinks):
+        out.append(f"* Sink for {instance}")
+        out.append(f"I{index} {terminal} 0 DC 1.000e-03")
+    out += ["", "* Sources"]
+    for index, (at, volts) in enumerate(sources):
+        out.append(f"V{index} {at} 0 DC {volts:.6f}")
+    out += ["", "* Footer", ".OPTION NUMDGT=6", ".OP", ".SAVE TYPE=IC FILE=compare.ic", ".END"]
+    return "\n".join(out) + "\n"
+
+
+def terminals_text(net, terminals):
+    out = ["PGSTRAP_TERMINALS 1", f"# {STAMP}", f"NET {net}"]
+    out += [f"TERMINAL {instance} {pin} {at}" for instance, pin, at in terminals]
+    return "\n".join(out) + "\n"
+
+
+def network_block():
+    # One row from x 18 to 420 um. VDD: 0.44 um Metal1 rail fed through a
+    # Via1 1x4 and a Metal2 strap at x 20, and held by a source at its right
+    # end; a fed TopMetal1 strap crosses it at x 81.26 with no stack. VSS:
+    # 1 um Metal1 rail in two pieces (18 to 196 and 196.2 to 420) bridged
+    # under u1's pin, fed only through a Via1 1x2 and a Metal2 strap at x 24.
+    # u0, u1 and the macro m0 (VDD! at 220, VDDARRAY! at 320, VSS! at 270).
+    block = Block("network", 440.0, 45.0)
+    row_y, vdd_y = 20.0, 20.0 + ROW_H
+    block.row(20.16, row_y, "N", 835)
+
+    block.wire("VDD", "Metal1", 0.44, 18.0, vdd_y, 420.0, vdd_y, "FOLLOWPIN")
+    block.place_via("VDD", "Via1", 1, 4, 20.0, vdd_y)
+    block.wire("VDD", "Metal2", 2.0, 20.0, vdd_y, 20.0, 34.78)
+    block.wire("VDD", "TopMetal1", 2.2, track_x(35), 10.0, track_x(35), 37.0)
+    block.feed("VDD", "Metal2", 19.0, 33.28, 21.0, 34.28)
+    for y in (10.0, 37.0):
+        block.feed("VDD", "TopMetal1", track_x(35) - 1.1, y - 0.5, track_x(35) + 1.1, y + 0.5)
+    block.pin("VDD", "Metal2", 20.0, 34.28, 1.0, 0.5)
+
+    block.wire("VSS", "Metal1", 1.0, 18.0, row_y, 196.0, row_y, "FOLLOWPIN")
+    block.wire("VSS", "Metal1", 1.0, 196.2, row_y, 420.0, row_y, "FOLLOWPIN")
+    block.place_via("VSS", "Via1", 1, 2, 24.0, row_y)
+    block.wire("VSS", "Metal2", 2.0, 24.0, 9.0, 24.0, row_y)
+    block.feed("VSS", "Metal2", 23.0, 9.5, 25.0, 10.5)
+    block.pin("VSS", "Metal2", 24.0, 9.5, 1.0, 0.5)
+
+    block.cell("u0", 119.76, row_y)
+    block.cell("u1", 195.76, row_y)
+    block.cell("m0", 219.76, row_y)
+    return block
+
+
+def network_def(block):
+    text = block.def_text()
+    for old, new in (("- m0 pgload", "- m0 pgmacro"),
+                     ("- VDD ( * VDD )", "- VDD ( * VDD ) ( m0 VDD! ) ( m0 VDDARRAY! )"),
+                     ("- VSS ( * VSS )", "- VSS ( * VSS ) ( m0 VSS! )")):
+        assert text.count(old) == 1, old
+        text = text.replace(old, new)
+    return text
+
+
+def network():
+    block = network_block()
+    row_y, vdd_y = 20.0, 20.0 + ROW_H
+    tm1 = track_x(35)
+    m1 = lambda x, y: node("Metal1", x, y)
+    term = lambda x, y: node("Metal1", x, y, "ITermNode")
+
+    # VDD: rail nodes at the via, u0, u1, m0's two pins and the right end
+    rail = [20.0, 120.0, 196.0, 220.0, 320.0, 420.0]
+    resistors = [(node("Metal2", 20.0, 33.78), node("Metal2", 20.0, vdd_y), 0.103 * 10.0 / 2.0, False),
+                 (node("Metal2", 20.0, vdd_y), m1(20.0, vdd_y), 20.0 / 4, False)]
+    resistors += [(m1(a, vdd_y), m1(b, vdd_y), 0.135 * (b - a) / 0.44, k % 2 == 1)
+                  for k, (a, b) in enumerate(zip(rail, rail[1:]))]
+    resistors.append((node("TopMetal1", tm1, 10.0), node("TopMetal1", tm1, 37.0), 0.021 * 27.0 / 2.2, False))
+    resistors.append((m1(220.0, vdd_y), node("Metal1", 220.0, 23.9, "BPinNode"), 1e-3, False))
+    vdd_terminals = [("u0", "VDD", 120.0), ("u1", "VDD", 196.0), ("m0", "VDD!", 220.0), ("m0", "VDDARRAY!", 320.0)]
+    resistors += [(term(x, vdd_y), m1(x, vdd_y), 1e-3, False) for _, _, x in vdd_terminals]
+    write("network/VDD.network", spice_text(
+        "VDD", resistors,
+        [(f"{i}/{p}", term(x, vdd_y)) for i, p, x in vdd_terminals],
+        [(node("Metal2", 20.0, 33.78), VDD_VOLTS), (m1(420.0, vdd_y), VDD_VOLTS),
+         (node("TopMetal1", tm1, 10.0), VDD_VOLTS), (node("TopMetal1", tm1, 37.0), VDD_VOLTS)]))
+    write("network/VDD.terminals", terminals_text(
+        "VDD", [(i, p, term(x, vdd_y)) for i, p, x in vdd_terminals]))
+
+    # VSS: u1's pin links the two rail pieces (195.9 on the first, 196.3 on
+    # the second), as openroad models a detour through pin metal
+    resistors = [(node("Metal2", 24.0, 10.0), node("Metal2", 24.0, row_y), 0.103 * 10.0 / 2.0, False),
+                 (node("Metal2", 24.0, row_y), m1(24.0, row_y), 20.0 / 2, True),
+                 (m1(24.0, row_y), m1(120.0, row_y), 0.135 * 96.0, False),
+                 (m1(120.0, row_y), m1(195.9, row_y), 0.135 * 75.9, False),
+                 (m1(195.9, row_y), m1(196.3, row_y), 0.05, False),
+                 (m1(196.3, row_y), m1(270.0, row_y), 0.135 * 73.7, True)]
+    vss_terminals = [("u0", "VSS", 120.0, 120.0), ("u1", "VSS", 196.0, 195.9), ("m0", "VSS!", 270.0, 270.0)]
+    resistors += [(term(x, row_y), m1(at, row_y), 1e-3, False) for _, _, x, at in vss_terminals]
+    write("network/VSS.network", spice_text(
+        "VSS", resistors,
+        [(f"{i}/{p}", term(x, row_y)) for i, p, x, _ in vss_terminals],
+        [(node("Metal2", 24.0, 10.0), 0.0)]))
+    write("network/VSS.terminals", terminals_text(
+        "VSS", [(i, p, term(x, row_y)) for i, p, x, _ in vss_terminals]))
+
+    write("network/pgmacro.lef", NETWORK_MACRO_LEF.format(stamp=STAMP))
+    write("network/block.def", network_def(block))
+    links = ["NETWORK VDD VDD.network VDD.terminals", "NETWORK VSS VSS.network VSS.terminals"]
+    for name, currents in (("nominal", [("u0", 0.10e-3), ("u1", 0.08e-3), ("m0", 0.24e-3)]),
+                           ("overload", [("u0", 0.14e-3), ("u1", 0.10e-3), ("m0", 0.60e-3)])):
+        write(f"network/{name}.sidecar", block.sidecar_text(currents, extra=links))
+
+    # A stack from the TopMetal1 strap onto the VDD rail, 38.74 um left of u0
+    head = changes_head(block.design)
+    body = ["GROUP g1 stack VDD.full.1"]
+    body += [via_record("g1", "VDD", cut, rows, cols, tm1, vdd_y) for cut, rows, cols in STACK]
+    write("network/stack.changes", "\n".join(head + body) + "\n")
+
+    # The same stack 0.76 um to the left, with a TopMetal1 pad of 1.26 um
+    # that leaves the strap by 0.29 um
+    body = ["GROUP g1 stack VDD.full.1"]
+    body += [via_record("g1", "VDD", cut, rows, cols, tm1 - 0.76, vdd_y) for cut, rows, cols in STACK[:4]]
+    body.append(via_record("g1", "VDD", "TopVia1", 2, 1, tm1 - 0.76, vdd_y))
+    write("network/wide_pad.changes", "\n".join(head + body) + "\n")
+
+    # q_keep on TopMetal1, 1.64 um beside the strap and kept out; TopMetal1 is
+    # open only at the strap
+    block.net("q_keep", [("u0", "A")], [block.route("TopMetal1", 84.82, 21.5, 84.82, 26.0)])
+    tm1_blockages(block, (0.0, 0.0, block.width, block.height), [(tm1 - 1.5, tm1 + 1.5)])
+    write("network/keepout.def", network_def(block))
+    write("network/keepout.sidecar",
+          block.sidecar_text([("u0", 0.10e-3), ("u1", 0.08e-3), ("m0", 0.24e-3)],
+                             extra=links + relaxed_slack(["q_keep"])))
+    write("network/keepout.rules", rules_text("STRAP_LAYERS TopMetal1", "STRAP_WIDTH TopMetal1 2.2",
+                                              "DROP_LIMIT_PCT 0.5", "KEEPOUT_NET q_keep setup_slow_full"))
+
+
+# -----------------------------------------------------------------------------
 
 def main():
     rail_uniform()
@@ -1145,6 +1335,7 @@ def main():
     timing_clearance()
     spot_batches()
     dead_tiles()
+    network()
 
 
 if __name__ == "__main__":

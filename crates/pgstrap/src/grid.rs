@@ -811,7 +811,7 @@ fn attach_network(
     for node in &network.nodes {
         let layer = tech
             .layer_id(&node.layer)
-            .ok_or_else(|| Error::input(format!("network of {}: unknown layer {}", network.net, node.layer)))?;
+            .ok_or_else(|| Error::input(format!("{}: node on layer {}, which the LEF does not define", node.place, node.layer)))?;
         let e = b.uf.push();
         b.elements.push((u32::MAX, 0));
         b.placed.insert(e, Node { layer, x: node.x, y: node.y });
@@ -856,8 +856,8 @@ fn attach_network(
             });
             let Some(cut) = cut else {
                 return Err(Error::input(format!(
-                    "network of {}: a resistor joins {} and {}, which no cut layer joins",
-                    network.net, na.layer, nz.layer
+                    "{}: a resistor joins {} and {}, which no cut layer joins",
+                    na.place, na.layer, nz.layer
                 )));
             };
             let cuts = ((tech.layers[cut].cut_resistance / ohms.max(1e-9)).round() as u32).max(1);
@@ -963,8 +963,8 @@ impl NetGraph {
         for (terminal, node) in network.terminals.iter().zip(terminal_nodes) {
             let ci = *design.def.component_index.get(&terminal.instance).ok_or_else(|| {
                 Error::input(format!(
-                    "network of {}: terminal {} of instance {}, which is not in the DEF",
-                    self.name, terminal.pin, terminal.instance
+                    "{}: terminal {} of instance {}, which is not in the DEF",
+                    terminal.place, terminal.pin, terminal.instance
                 ))
             })?;
             by_instance.entry(ci).or_default().push(*node);

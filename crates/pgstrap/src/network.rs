@@ -19,6 +19,8 @@ pub struct NetworkNode {
     pub layer: String,
     pub x: i64,
     pub y: i64,
+    /// file and line where the node first appears
+    pub place: String,
 }
 
 #[derive(Debug, Clone)]
@@ -26,6 +28,7 @@ pub struct Terminal {
     pub instance: String,
     pub pin: String,
     pub node: u32,
+    pub place: String,
 }
 
 #[derive(Debug, Default, Clone)]
@@ -52,7 +55,7 @@ fn parse_node(name: &str) -> Option<NetworkNode> {
     } else {
         return None;
     };
-    Some(NetworkNode { kind, layer: layer.to_string(), x, y })
+    Some(NetworkNode { kind, layer: layer.to_string(), x, y, place: String::new() })
 }
 
 impl Network {
@@ -65,8 +68,9 @@ impl Network {
             if let Some(i) = index.get(name) {
                 return Ok(*i);
             }
-            let node = parse_node(name)
+            let mut node = parse_node(name)
                 .ok_or_else(|| Error::input(format!("{place}: node name '{name}' is not LAYER_X_Y of a grid, terminal or source node")))?;
+            node.place = place.to_string();
             network.nodes.push(node);
             let i = (network.nodes.len() - 1) as u32;
             index.insert(name.to_string(), i);
@@ -155,7 +159,7 @@ impl Network {
                     let node = *index.get(fields[3]).ok_or_else(|| {
                         Error::input(format!("{place}: terminal node {} is not a node of {network_path}", fields[3]))
                     })?;
-                    network.terminals.push(Terminal { instance: fields[1].to_string(), pin: fields[2].to_string(), node });
+                    network.terminals.push(Terminal { instance: fields[1].to_string(), pin: fields[2].to_string(), node, place });
                 }
                 _ => return Err(Error::input(format!("{place}: malformed record '{}'", line.trim()))),
             }

@@ -47,6 +47,7 @@ judged against 60 mV (5% of 1.2 V) unless a case sets another limit.
 | `timing_clearance` | the `clock_keepout` block, TopMetal1 open only at the middle track (and 20 tracks off in one variant), under it on Metal2, Metal4 or Metal5 a net of worst slack -0.25 ns (`q_late`), 0.25 ns (`q_ready`) or 0.05 ns (`q_near`), or the clock `clk_div` of -0.25 ns named only by `CLOCK_NET` | the strap takes the middle track over every `q_ready` and over the Metal2 and Metal4 nets, and over a Metal5 net of the other kinds the spot is open for `timing_keepout` with the net in the detail, or the strap moves to the far track |
 | `spot_batches` | one row of separate 300 um VDD rails 499.2 um apart, each fed at its left end, loaded at its right end and given one TopMetal1 window, at a 2% limit (24 mV): 40 rails of 29.4 to 36.5 mV, or 32 blocked rails of 33.0 to 35.9 mV (no window, a dont-touch window, or `q_lane<k>` on Metal3 at the stack site) and one free rail of 27.5 mV | every spot fixed from its own window, or the free rail fixed and the 32 others open for `no_free_track`, `dont_touch` or `stack_blocked` |
 | `dead_tiles` | the `spot_batches` rails at a 0.4% limit (4.8 mV): one rail of 0.30 mA with three windows two tracks apart, beside rails with no window, a dont-touch window or a stack site crossed by `q_lane0` on Metal3; and a block of two rails in two modes, rail A under an unfed TopMetal1 piece with TopMetal2 free only from y 19 to 25 um, rail B with one TopMetal1 window and a fed TopMetal2 bar above it but nothing below, at a 2% limit | the three-window rail takes one stack per iteration (about 9.4, 5.6 and 4.0 mV) while every siteless spot is skipped from iteration 2 on and ends open with its reason; rail A's TopMetal2 strap crosses rail B's window, and rail B is searched again in iteration 2 and fixed by a strap from that strap to the top bar, where alone it is open for `no_free_track` |
+| `network` | one row from 18 to 420 um with u0, u1 and the macro m0 (`pgmacro.lef`, VDD! and VDDARRAY! at 220 and 320 um), and hand-made networks in openroad's format: VDD a 0.44 um rail fed through a Metal2 strap and a Via1 of 4 cuts at 20 um and held by a second source at 420 um, a BPinNode at m0's VDD! node and a fed TopMetal1 strap over 81.26 um; VSS a 1 um rail in two pieces joined by a 0.05 ohm link under u1's pin, fed through a Via1 of 2 cuts | drops of the tridiagonal ladder (VDD 9.7705 mV at 0.24 mA for m0), m0's current halved over its terminals, the rail end (0.471 mA against 0.44 mA) and the VSS via (0.42 mA per cut) as the only current spots at overload, 8.411 mV after the stack of `stack.changes` splits the rail resistor, a stack pad inside the TopMetal1 strap kept on replay beside the kept-out q_keep and one that leaves the strap dropped, and every fault of the network, terminal and NETWORK records an input error |
 
 ## 3 Readings of the specification
 
@@ -90,6 +91,13 @@ The tests rest on the readings below where the specification leaves a choice.
     `no_free_track` or `dont_touch` has, so it is skipped until metal changes
     within its region.
 17. A strap may end on a strap that another group of the same run added.
+18. A resistance of 0 ohm in a network file is either refused or read as a
+    short between its nodes.
+19. The message for a sidecar whose supply nets do not all have a `NETWORK`
+    record names the sidecar, and need not name the net.
+20. The network tests copy the good files of `network` with one edit each
+    into their own folder, so that the `NETWORK` paths resolve beside the
+    copied sidecar.
 
 ## 4 Timing agreement case
 
@@ -101,3 +109,14 @@ half), and the fast hold set of mode half is a removal endpoint. The typ
 corner's figures and the pulse-width items are set to fail, so that a script
 that reads them differs. `tests/tcl/test_agreement.tcl` copies the case with
 one edit for each way to differ or to fail.
+
+## 5 Open hot spots case
+
+`open_spots` holds a hand-written probe report and signoff's voltage files of
+VDD and VSS in mode full, at a share of 0.5% (6 mV at 1.2 V). The five
+instances over the share lie in spots open for `stack_blocked`,
+`no_free_track` (0.45 um beyond its edge), `macro_internal` (two terminals)
+and `dont_touch` (VSS), and the instances in the spots open for
+`timing_keepout` and `iteration_limit` stay under the share.
+`tests/tcl/test_open_spots.tcl` copies the case with one edit for each way to
+fail or to stop the check.
