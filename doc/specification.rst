@@ -162,8 +162,8 @@ each layer that carries the net and on the routing layers directly above and
 below. Nets that fail at the start get the same clearance and no more. Most of
 the capacitance that a new shape adds to a wire comes from its own and the
 adjacent layers, and a plan-view clearance on every layer closed every stack
-site of the reduced packet buffer, whose export reads 115 failing nets. The
-timing guard of section 6 holds what the clearance leaves. No new shape comes
+site of the reduced packet buffer. The timing guard of section 6 holds what the
+clearance leaves. No new shape comes
 closer to any routing shape of such a net (wire, via pad or pin) than the
 largest spacing of the new shape's layer plus the clearance. A new wire that lies
 inside metal of its own net is refused, because it adds no conductance. A new
@@ -511,10 +511,13 @@ apply and judging.
 
 When the bars are broken, the nets on the failing paths (launch and capture
 clock branches included) are kept out, and every group within the clearance of
-such a net is withdrawn. Of the nets on a failing path, only those whose
-extracted capacitance grew by more than 0.05% are kept out, because the new
-metal slows a path only through the capacitance it adds (a path with no such
-net keeps all of its nets out). A kept-out net gets the clearance of section
+such a net is withdrawn. Of the nets on a failing path, only the three whose
+extracted capacitance grew the most, each by more than 0.05%, are kept out,
+because the new metal slows a path only through the capacitance it adds (a
+path with no such net keeps all of its nets out). A long strap grows many nets
+of a path a little. In the fifth full-size try the first round's seven straps
+grew 5 to 16 nets on every path that they slowed, and keeping all 302 of them
+out left no site for the VSS hot spot. A kept-out net gets the clearance of section
 2.5 on every layer in plan view, because extraction adds the capacitance of a
 strap to a wire beneath it across empty layers. One round may select again
 around the kept-out nets.

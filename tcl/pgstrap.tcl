@@ -1103,19 +1103,23 @@ proc pgstrap::read_caps {command path} {
     return $caps
 }
 
-# Nets whose capacitance grew by more than 0.05%, which moves a stage's delay
-# by well under the picoseconds that flip an endpoint
+# The three path nets whose capacitance grew the most, each by more than
+# 0.05%, which moves a stage's delay by well under the picoseconds that flip
+# an endpoint. Every long strap grows many nets on a path a little, and
+# keeping all of them out closes whole hot spots, so only the largest are
+# taken.
 proc pgstrap::grown_nets {caps nets} {
     lassign $caps before after
     set grown {}
-    foreach net $nets {
+    foreach net [lsort -unique $nets] {
         if {![dict exists $before $net] || ![dict exists $after $net]} continue
         set old [dict get $before $net]
-        if {[dict get $after $net] - $old > 5e-4 * $old} {
-            lappend grown $net
+        set growth [expr {$old > 0 ? ([dict get $after $net] - $old) / $old : 0}]
+        if {$growth > 5e-4} {
+            lappend grown [list $net $growth]
         }
     }
-    return $grown
+    lmap entry [lrange [lsort -real -decreasing -index 1 $grown] 0 2] {lindex $entry 0}
 }
 
 proc pgstrap::guard {args} {
