@@ -9,7 +9,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through the plan and
 reported only faults shown by a failing case. A second set of cases came from a
 later reading of the plan and the requirements. The plan was fixed as each row
-says, and no requirement was eased.
+says, and no requirement was eased. Rows NR-2 to NR-8 come from concrete cases
+worked through the change to solving openroad's own network, on the full
+block's networks and layouts, before that change was built. Rows TA, RP, SR,
+GB and PR come from the full-size runs and the tests that followed them.
 
 2 Findings
 ==========
@@ -135,6 +138,124 @@ table below. A row whose cover is a run names the record in runs/.
      - Baseline run record with its repair log: on the full block's
        floorplan start the repair round changed 3,232 cells and 6,205 nets
        (runs/fullsize_floorplan_share1.md).
+   * - NR-1
+     - high
+     - The engine's own network of the Metal1 rails, one tap per cell pin,
+       read 15 to 25% more drop than signoff on the full block and 23 to 43%
+       off on the reduced one, with its worst VDD node 270 um from signoff's.
+     - The engine solves openroad's own network of each supply net, written
+       by the export, and adds its edit groups to it (pgstrap specification,
+       section 2.2).
+     - runs/correlation_network.md: 1.1 to 1.6% below signoff on both
+       blocks, worst node within 9.3 um. Engine case test ``network_solve``.
+   * - NR-2
+     - high
+     - openroad's ``write_pg_spice`` stops after the resistors when an
+       instance has no power (``map::at``), and a reader that takes the cut
+       file solves a net with no sources.
+     - ``pgstrap::write_network`` sets 0 W on every instance and fails unless
+       the file has resistors, sources and ``.END``. The engine's reader
+       rejects a file without ``.END``.
+     - ``network_solve`` rejection tests (no ``.END``, anything after it).
+   * - NR-3
+     - medium
+     - The resistor list links a ``BPinNode`` to the ring, but the solver
+       holds other nodes, so holding the ``BPinNode`` reads up to 0.27 mV off
+       at the terminals.
+     - The engine holds the nodes of the file's ``V`` sources and treats a
+       ``BPinNode`` as an ordinary node.
+     - ``every_source_node_is_held``, ``network_drops_match_the_hand_ladder``.
+   * - NR-4
+     - medium
+     - The export feeds each net at its block pins, where signoff feeds it at
+       its configured source boxes, so the engine reads 1.5 to 1.6% low on
+       the full block.
+     - The engine aims at 97% of the judged share (pgstrap specification,
+       section 2.8).
+     - runs/correlation_network.md, sections 2 and 5.
+   * - NR-5
+     - medium
+     - A net with no block pin gets invented sources from the analysis with
+       only an information message, and reads a third of signoff's drop.
+     - ``pgstrap::write_network`` stops on a supply net with no block pin.
+     - Not covered by a test. The full and reduced blocks have pins on both
+       nets.
+   * - NR-6
+     - medium
+     - 26,163 Metal1 resistors of the full block lie on no single DEF shape
+       (detours through cell pin metal), and a width from their resistance
+       would flag 988 of them over the limit.
+     - Such a resistor carries no current limit, as pgcheck leaves branches
+       on cell-pin metal unjudged.
+     - ``wires_and_vias_are_judged_and_links_are_not``.
+   * - NR-7
+     - medium
+     - A new via on an SRAM pin finds no resistor to split, because openroad
+       models a macro pin only between its own vias.
+     - The pin is extended from its nearest node by the engine's own rule.
+     - Not covered by a test. The macro_feed groups of the full-size tries
+       use it.
+   * - NR-8
+     - low
+     - Two groups can place the same via at one point, which openroad counts
+       as two cuts (57 points in the third try's result, at most 0.064 mV).
+     - None. Listed in runs/correlation_network.md, section 6.
+     - None.
+   * - TA-1
+     - high
+     - The export timed both corners in one session, where a generated
+       clock's latency mixes corners: in mode half it read 9,179 failing nets
+       at the fast corner against 22, and on the reduced block 115 failing
+       nets where signoff meets setup, so the clearances closed sites beside
+       nets that do not fail.
+     - Net slacks come from one-corner sessions (``pgstrap::write_slacks``,
+       ``export -slacks``).
+     - ``test_slacks.tcl``. ``scripts/timing_agreement.tcl`` after every
+       tool run in CI and at full size: all 8 sets agree on the full block
+       (runs/fullsize_floorplan_share1.md, tries 4 to 6).
+   * - TA-2
+     - medium
+     - Slacks were written to 0.1 ps, which rounds -0.04 ps to zero and lost
+       one failing endpoint that signoff counts (236 against 237).
+     - Slacks are written to seven significant digits.
+     - ``slacks_tiny_negative`` in ``test_slacks.tcl``, and the agreement
+       check.
+   * - RP-1
+     - high
+     - A replay held each via landing pad to the timing clearance, although
+       a pad inside grid metal of its own net adds no metal. The fourth
+       full-size try's round 2 dropped 66 of round 1's groups this way.
+     - Replay skips the clearance of a pad inside own-net metal, as the
+       selection does.
+     - ``replay_keeps_a_pad_inside_its_own_strap`` and
+       ``replayed_pad_outside_its_own_strap_keeps_the_clearance``.
+   * - SR-1
+     - medium
+     - Tiles with no legal site were searched again in every iteration, and
+       the full block's reselection round hit its iteration limit after
+       1,926 s.
+     - A tile whose search confirms no group is skipped until metal changes
+       within its region. The iteration limit is 400.
+     - ``dead_tiles`` engine case. Round times in
+       runs/fullsize_floorplan_share1.md.
+   * - GB-1
+     - high
+     - A round of seven die-high straps grew 5 to 16 nets on every path that
+       it slowed, and keeping all 302 such nets out left no legal site for
+       the VSS hot spot, so the fifth try ended at the start's VSS drop.
+     - The guard keeps out the three nets of each blamed path whose
+       capacitance grew most.
+     - Sixth full-size try (runs/fullsize_floorplan_share1.md).
+   * - PR-1
+     - medium
+     - A hot spot left open for a reason that the timing rules give cannot
+       be told from one that no legal metal can relieve, so a block either
+       fails on an unfixable spot or passes on a fixable one.
+     - A probe without timing rules after the last round (pgstrap
+       specification, section 2.9), and signoff's failing instances must lie
+       in hot spots that it leaves open for a layout reason.
+     - ``test_open_spots.tcl``. The reduced block's rail above its SRAM in
+       CI's ``test-block``.
    * - RC-1
      - medium
      - Two hot spots compete for the last free track. The VDD strap takes it,
