@@ -198,10 +198,18 @@ searched spot that does not conflict with the groups already taken joins the
 batch. The grid is solved again and the loop repeats until nothing fails, no
 candidate is left, or the iteration limit is reached.
 
+In a round with kept-out nets, a drop hot spot or tile whose own region
+gives no group that relieves it is searched again over the whole die, for
+straps nearest first outside its region, with rail stacks only inside it.
+Such a strap shunts the grid between the spot and the ring, where the
+clearances of the kept-out nets close every site beside the spot. In the
+sixth full-size try this took the reselection from 11.896 to 11.582 mV on VDD
+against an aim of 11.640 mV.
+
 A hot spot or tile whose search finds no legal site that relieves it is not
 searched again until metal is added or withdrawn within the region that its
-search covered, since only such a change can free a track or give a new
-crossing of its net.
+search covered (the whole die for a search further out), since only such a
+change can free a track or give a new crossing of its net.
 A kept-out net that is set free comes with a new round, which starts with no
 such record.
 

@@ -21,6 +21,8 @@ pub struct Search {
     pub stacks_tried: usize,
     /// legal groups found before scoring
     pub legal: usize,
+    /// the region that the search covered, where it went beyond the spot's own
+    pub covered: Option<Rect>,
 }
 
 pub struct Generator<'a> {
@@ -138,12 +140,29 @@ impl<'a> Generator<'a> {
             .filter(|l| tech.layers[*l].routing)
             .collect();
         for layer in layers {
-            self.straps(spot, &region, layer, next_id, &mut search);
+            self.straps(spot, &region, &region, None, layer, next_id, &mut search);
         }
         self.stacks(spot, &region, next_id, &mut search);
         if spot.kind == crate::spots::SpotKind::Current {
             self.reinforce(spot, next_id, &mut search);
         }
+        search
+    }
+
+    /// Straps beyond a drop spot's own region, over the whole die and nearest first, with rail
+    /// stacks only inside that region. They shunt the grid between the spot and the ring where
+    /// the timing clearances close every site around it.
+    pub fn search_wide(&self, spot: &Spot, next_id: &mut u32) -> Search {
+        let mut search = Search::default();
+        let tech = &self.design.tech;
+        let region = self.region(spot);
+        let die = self.design.def.die;
+        let layers: Vec<usize> =
+            self.design.rules.strap_layers.iter().filter_map(|n| tech.layer_id(n)).filter(|l| tech.layers[*l].routing).collect();
+        for layer in layers {
+            self.straps(spot, &die, &region, Some(&region), layer, next_id, &mut search);
+        }
+        search.covered = Some(die);
         search
     }
 
@@ -261,7 +280,17 @@ impl<'a> Generator<'a> {
         pad
     }
 
-    fn straps(&self, spot: &Spot, region: &Rect, layer: usize, next_id: &mut u32, search: &mut Search) {
+    #[allow(clippy::too_many_arguments)]
+    fn straps(
+        &self,
+        spot: &Spot,
+        region: &Rect,
+        rails_in: &Rect,
+        searched: Option<&Rect>,
+        layer: usize,
+        next_id: &mut u32,
+        search: &mut Search,
+    ) {
         let tech = &self.design.tech;
         let die = self.design.def.die;
         let ni = spot.net;
@@ -275,7 +304,12 @@ impl<'a> Generator<'a> {
         let (r0, r1) = if vertical { (region.y0, region.y1) } else { (region.x0, region.x1) };
         let mut found: Vec<(usize, i64, Group)> = Vec::new();
         let mut legal_positions = 0;
-        for &p in positions.iter().take(TRACK_LIMIT) {
+        let skipped = |p: i64| match searched {
+            Some(r) if vertical => p >= r.x0 && p <= r.x1,
+            Some(r) => p >= r.y0 && p <= r.y1,
+            None => false,
+        };
+        for &p in positions.iter().filter(|p| !skipped(**p)).take(TRACK_LIMIT) {
             if legal_positions >= TRACK_TRIES {
                 break;
             }
@@ -343,7 +377,7 @@ impl<'a> Generator<'a> {
                 // stacks to the rails in the region
                 let mut stacks = 0;
                 if vertical {
-                    let rails = self.rails(ni, &strap, r0, r1);
+                    let rails = self.rails(ni, &strap, rails_in.y0, rails_in.y1);
                     for rail in rails {
                         search.stacks_tried += 1;
                         let (_, ry) = rail.center();

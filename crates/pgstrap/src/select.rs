@@ -565,16 +565,50 @@ impl Run {
                 let t = Instant::now();
                 self.score(chunk, &mut chunk_searches);
                 t_score += t.elapsed().as_secs_f64();
-                for (spot, search) in chunk.iter().zip(chunk_searches.iter()) {
-                    if search.groups.is_empty() {
-                        let region = Generator {
+
+                // In a round with kept-out nets, drop spots with nothing around them
+                // search further out, because the clearances of those nets can close
+                // every site beside the spot.
+                let reselecting = !self.design.rules.keepout_nets.is_empty();
+                let wide: Vec<usize> = (0..chunk.len())
+                    .filter(|k| {
+                        reselecting && chunk_searches[*k].groups.is_empty() && chunk[*k].kind == crate::spots::SpotKind::Drop
+                    })
+                    .collect();
+                if !wide.is_empty() {
+                    let t = Instant::now();
+                    let spots: Vec<Spot> = wide.iter().map(|k| chunk[*k].clone()).collect();
+                    let mut found: Vec<Search> = {
+                        let generator = Generator {
                             design: &self.design,
                             checker: &self.checker,
                             layout: &self.design.layout,
                             states: &self.states,
                             pitch: &self.pitch,
-                        }
-                        .region(spot);
+                        };
+                        spots.par_iter().map(|s| generator.search_wide(s, &mut 0)).collect()
+                    };
+                    t_search += t.elapsed().as_secs_f64();
+                    let t = Instant::now();
+                    self.score(&spots, &mut found);
+                    t_score += t.elapsed().as_secs_f64();
+                    for (k, search) in wide.into_iter().zip(found) {
+                        chunk_searches[k].groups = search.groups;
+                        chunk_searches[k].covered = search.covered;
+                    }
+                }
+                for (spot, search) in chunk.iter().zip(chunk_searches.iter()) {
+                    if search.groups.is_empty() {
+                        let region = search.covered.unwrap_or_else(|| {
+                            Generator {
+                                design: &self.design,
+                                checker: &self.checker,
+                                layout: &self.design.layout,
+                                states: &self.states,
+                                pitch: &self.pitch,
+                            }
+                            .region(spot)
+                        });
                         self.dead.insert(tile_key(spot), region);
                     }
                 }
