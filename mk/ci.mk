@@ -54,11 +54,19 @@ ci-block-inputs:
 	  scripts/pgstrap_run.sh tcl/pgstrap.tcl)
 	@$(call ci_need,test-block,$$(jq -r '.bench.files[]' $(CI_DESIGN)))
 
+# CI_FLOW_DONE is touched once the flow is built and checked. After it no
+# step of test-block runs the flow again, so .ci/run starts test-early and
+# test-sdc, which run the flow's synth stage under its lock, and the faults'
+# flow checks, which copy the flow, beside the rest of test-block.
+CI_FLOW_DONE := $(CI_DIR)/block_flow.done
+
 ci-block-flow: ci-block-inputs
+	@rm -f $(CI_FLOW_DONE)
 	$(MAKE) --no-print-directory packet-buffer-start SIZE=small START=floorplan NUM_CORES=$(CI_CORES)
 	@for file in 1_2_yosys.v 6_final.odb 6_final.gds; do \
 	  [ -f $(CI_START)/$$file ] || { echo "test-block: the flow left no $(CI_START)/$$file"; exit 1; }; \
 	done
+	@mkdir -p $(CI_DIR) && touch $(CI_FLOW_DONE)
 
 # The start must fail the drop bar at the share, or the run shows nothing.
 ci-block-start: ci-block-flow
@@ -170,7 +178,15 @@ ci_worse = $$start[0].figures | to_entries[] | select(.key | test("^(setup|hold)
 # Each row runs its check in a copy of the committed tree. The copies share
 # one cargo folder, which keeps the faulty engines apart from this build's,
 # and the Tcl tests' gcd fixture.
+#
+# .ci/run runs this group beside the groups that build what it shares. It
+# names in CI_FIXTURE_GATE a file that it makes once the tcl groups have
+# built the fixture, or have failed to, and the fixture is then not built
+# here; a check that reads the fixture waits for the file. It names in
+# CI_FLOW_GATE a file that it makes once test-block no longer runs the
+# reduced block's flow; a check that copies this build's flow waits for it.
 test-faults:
-	$(MAKE) --no-print-directory pgstrap-fixture
+	$(if $(CI_FIXTURE_GATE),,$(MAKE) --no-print-directory pgstrap-fixture)
 	tclsh tests/faults/run.tcl --table tests/faults/faults.tsv --work $(CI_DIR)/faults \
+	  $(if $(CI_FIXTURE_GATE),--fixture-gate $(CI_FIXTURE_GATE)) $(if $(CI_FLOW_GATE),--flow-gate $(CI_FLOW_GATE)) \
 	  --make "ENGINE_TARGET=$(CI_DIR)/faults/cargo PGSTRAP_FIXTURE=$(PGSTRAP_FIXTURE) CI_CORES=$(CI_CORES)"

@@ -181,6 +181,126 @@ reduced block's stock flow, two judgings and the tool take 1,155 s, and the
 planted faults 679 s, of which the three clean runs of the checks take about
 400 s.
 
-## 6 Not run
+## 6 Run 7
+
+### 6.1 What changed
+
+From run 7, `.ci/run` runs the groups of `make test` in five lanes side by
+side, each group with its own log and its own row of `build/ci/times.tsv`,
+and the groups of a lane one after the other. `build/ci/lanes.tsv` gives each
+group's lane, threads, start and end from the start of the run, and CPU time.
+
+| Lane     | Groups                                         | Threads, of C cores | Waits for                                        |
+|----------|------------------------------------------------|---------------------|--------------------------------------------------|
+| `block`  | `test-block`                                   | C                   |                                                  |
+| `tcl`    | `test-tcl`, `test-tcl-run`, `test-tcl-planted` | C/5                 |                                                  |
+| `engine` | `pgcheck-test`, `test-engine`                  | C/5                 |                                                  |
+| `early`  | `test-early`, `test-sdc`                       | C/3                 | the reduced block's flow                         |
+| `faults` | `test-faults`                                  | C/3                 | each check: the gcd fixture or the flow it reads |
+
+The threads are the lane's `CI_CORES`, `NUM_CORES`, `PGSTRAP_CORES` and
+`ENGINE_JOBS`, rounded up (15 cores: 15, 3, 3, 5, 5). The shared build
+products are built once:
+
+- The reduced block's stock flow is built by `test-block` alone. `test-early`
+  and `test-sdc` run its synth stage under the flow's lock, which fails a
+  second caller, so their lane starts once `ci-block-flow` has touched
+  `build/ci/block_flow.done`, after which `test-block` runs the flow no more;
+  both then find the synth stage kept. A planted fault's check that copies
+  the flow (`make ci-block-start`, for a `config.mk` row) waits for the same
+  gate, then copies the stages as before, and `run_flow.sh`'s stamps, a hash
+  of each stage's inputs, keep every stage whose inputs are equal and rerun
+  the flow from the stage that the fault changes. The current table has no
+  such row.
+- The gcd fixture is built by `test-tcl`. `test-faults` no longer builds it
+  itself when `.ci/run` runs the tcl lane; only its checks that may read the
+  fixture (all but `make test-engine`, `test-early` and `ci-block-start`) wait
+  for it, and `tests/faults/run.tcl` runs the clean runs and rows of the other
+  checks first.
+- The release engine in `target/` is built by `test-tcl-run`, long before
+  `test-block`'s tool, which finds it fresh (`engine_build 0 s`, against
+  145 s in the profile below); pgcheck's release build is made by
+  `pgcheck-test` before `test-block`'s judging. Both are cargo builds, which
+  wait on cargo's lock of their folder if they meet.
+- In the faults, a copy whose fault lies outside the engine's sources (its
+  `crates/`, its Cargo files and any file in the build's dep-info) links its
+  `target/` to one shared folder, so the release engine is built there once
+  from HEAD's sources; a copy with an engine fault keeps its own. F03 stops
+  at `test-tcl`, so the current table does not use the shared build beyond
+  the clean run.
+
+### 6.2 Measured
+
+Run 7 was of the uncommitted changes to `.ci/run`, `mk/ci.mk` (the
+`ci-block-flow` and `test-faults` recipes) and `tests/faults/run.tcl` over
+commit d56b284, copied into a fresh clone of it, and run as CI runs it
+(`env -i`, empty HOME, `CI=true`, no build folder), with `CI_CORES=7` under
+`taskset -c 0,1,2,5,7,10,12`. Other engineers' jobs loaded the machine
+throughout: the one-minute load average was 25 to 47 (34.9 on average) on 15
+cores, every core was busy, and the run's processes got 3.6 of their 7 cores
+on average (7,199 CPU seconds in 1,981 s). No Debian package was missing.
+
+| Group              | Lane   | Threads | Start, s | End, s | Time, s | CPU, s | Result                                   |
+|--------------------|--------|---------|----------|--------|---------|--------|------------------------------------------|
+| `test-early`       | early  | 3       | 1599     | 1668   | 69      | 28     | pass                                     |
+| `test-block`       | block  | 7       | 0        | 1981   | 1981    | 4890   | fail, known                              |
+| `test-faults`      | faults | 3       | 0        | 1158   | 1158    | 994    | pass: 4 of 4 faults caught               |
+| `test-engine`      | engine | 2       | 8        | 371    | 363     | 312    | pass                                     |
+| `pgcheck-test`     | engine | 2       | 0        | 8      | 8       | 10     | pass                                     |
+| `test-tcl`         | tcl    | 2       | 0        | 658    | 658     | 536    | pass (builds the gcd fixture)            |
+| `test-tcl-run`     | tcl    | 2       | 658      | 1124   | 466     | 398    | pass (builds the release engine)         |
+| `test-tcl-planted` | tcl    | 2       | 1124     | 1169   | 45      | 25     | pass                                     |
+| `test-sdc`         | early  | 3       | 1668     | 1681   | 13      | 6      | pass                                     |
+| Total              |        |         |          |        | 1981    | 7199   | 8 passed, 1 failed                       |
+
+`test-block` is the whole run: its flow took 1,595 s (synth 15, floorplan 22,
+place 325, clock tree 108, route 1,080, finish 45), the judged start 159 s,
+the tool 68 s and the judged result 157 s. Every other lane ended by 1,681 s.
+In the faults, the clean runs of `make test-early` and `make test-engine`
+and the rows F01, F02 and F04 took 506 s; the clean run of F03's check then
+waited for the fixture until 658 s and built the release engine in the
+copies' shared folder, and F03 took 17 s.
+
+`test-block` failed as listed under the README's known issues, but at a
+later check than in runs 5 and 6: the result's drop failures now pass,
+because all instances over the share lie in hot spots that the tool's probe
+shows unfixable (80 in mode full, 55 in mode half), and the group stops at
+the result's items, where the start's setup miss at the slow corner
+(-14.6 ps on 7 of 1,219 endpoints, in both modes) is listed.
+
+### 6.3 Estimate at 15 cores
+
+The run was not measured on 15 free cores, so its time there is an estimate,
+calibrated on one pair of runs of the same work. `test-block` of commit
+0976b78, whose flow, judging and tool are those of run 6, was run alone in a
+clone with `CI_CORES=7` under `taskset` on 7 cores while the machine's load
+average was 14 to 25 (17.5 on average): it took 1,771 s (flow 1,231, judged
+start 165, tool 259 of which the engine's build 145, judged result 115),
+against 1,155 s in run 6 on 15 free cores, a factor of 0.65.
+
+- `test-block` alone: the flow and the judging are the same work as in that
+  profile (the same stage stamps, a byte-identical `6_final.odb` and the same
+  start figures), and the tool now finds the engine built.
+  0.65 times the profile's flow and judging and run 7's tool gives
+  0.65 x (1,231 + 165 + 68 + 115) = 1,030 s.
+- Beside the other lanes: on 15 cores they run with 3, 3 and 5 threads and
+  take 2,309 CPU seconds, most of them in the first ten minutes, while
+  `test-block` places and routes with 15 threads. If every one of those
+  seconds were taken from `test-block`, it would lose 2,309 / 15 = 154 s; if
+  half, 77 s. That gives 1,030 to 1,180 s for `test-block`, about 1,110 s in
+  the middle.
+- The other lanes: scaled by the same factor, with no gain from their
+  threads counted, the faults end by about 750 s, the tcl lane by 760 s, the
+  engine lane by 240 s, and the early lane, which starts after the flow, by
+  about 1,090 s, all before `test-block`.
+
+CI at 15 free cores is therefore estimated to take 1,030 to 1,180 s, about
+1,110 s, against the aim of 1,200 s. Scaling run 7's whole time by the same
+factor instead gives 0.65 x 1,981 = 1,290 s; that figure is high, because run
+7's machine was about twice as loaded as the profile's, but it shows that
+the margin under twenty minutes is not established. Only a run on the free
+machine shows whether the aim is met.
+
+## 7 Not run
 
 The decks were not run in CI.
