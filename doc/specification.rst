@@ -468,12 +468,13 @@ The engine is one program with the subcommands below.
                  [--rules FILE] [--drop-limit-pct PCT] --report FILE
    pgstrap fix   --lef FILE... --def FILE --sidecar FILE... [--liberty FILE...]
                  [--rules FILE] [--drop-limit-pct PCT] [--replay FILE]
-                 [--withdraw-only] --changes FILE --report FILE
+                 [--withdraw-only] [--without-timing] --changes FILE --report FILE
 
 ``check`` solves the grid and writes the report with no edits. ``fix`` also
-chooses edits and writes the change list. ``--lef`` is given the technology LEF
-first. ``--liberty`` is needed for every macro with more than one supply pin of
-one kind. The exit status is 0 when the run completed (hot spots may remain
+chooses edits and writes the change list. ``--without-timing`` selects with no
+timing clearance and no kept-out net, for the probe of section 2.9. ``--lef``
+is given the technology LEF first. Without ``NETWORK`` records, ``--liberty``
+is needed for every macro with more than one supply pin of one kind. The exit status is 0 when the run completed (hot spots may remain
 open, as the report says), 1 on an input error and 2 on a usage error. On an
 input error the message names the file, the line where there is one, and the
 cause, and no output file is written or left behind.

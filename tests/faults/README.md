@@ -70,9 +70,12 @@ another row in its area. An engine fault that does not compile is added as
     tclsh tests/faults/run.tcl --work build/ci/faults [--only F01,F02]
 
 `draw.tcl` reads the committed tree, with the fixed seed 20261, and compiles
-each engine fault in `build/ci/faults/draw`. `run.tcl` first runs each check
-on a clean copy of the committed tree, where it must pass. It then plants
-each active row in a fresh copy (`git archive HEAD`), runs its check there,
-and counts the row as caught only when the check fails. A check that passes
+each engine fault in `build/ci/faults/draw`. `run.tcl` runs each check
+on a clean copy of the committed tree, where it must pass, and then plants
+each active row of that check in a fresh copy (`git archive HEAD`), runs the
+check there, and counts the row as caught only when the check fails. Checks
+that need neither the Tcl tests' fixture nor the reduced block's flow run
+first. Under `.ci/run` the others wait for the files named by `--fixture-gate`
+and `--flow-gate`, which CI makes once those products are built. A check that passes
 clean and fails planted for a fault that does not compile is reported as
 such and is not a catch.
