@@ -60,7 +60,7 @@ Step   Command                         Result
 5      ``pgstrap fix --replay``        a new change list without the groups near kept-out nets
 =====  ==============================  ==========================================================
 
-Steps 3 to 5 repeat while the timing bars are broken. Rounds 2 and 3 select
+Steps 3 to 5 repeat while the timing bars are broken. Rounds 2 to 4 select
 again around the kept-out nets, and every later round only withdraws
 (section 6).
 
@@ -529,16 +529,18 @@ of a path a little. In the fifth full-size try the first round's seven straps
 grew 5 to 16 nets on every path that they slowed, and keeping all 302 of them
 out left no site for the VSS hot spot. A kept-out net gets the clearance of section
 2.5 on every layer in plan view, because extraction adds the capacitance of a
-strap to a wire beneath it across empty layers. Two rounds may select again
+strap to a wire beneath it across empty layers. Three rounds may select again
 around the kept-out nets, because the metal that one reselection finds can
-slow paths that no earlier round blamed (10 new failing endpoints after the
-sixth try's round 2), and a withdrawal then also takes the groups that had
-fixed the VSS hot spot. Every later round only withdraws (``--withdraw-only``),
+slow paths that no earlier round blamed, and a withdrawal then also takes the
+groups that had fixed the VSS hot spot. In the seventh try round 2 slowed 10
+new endpoints and round 3 one, by a fraction of a picosecond of TNS in mode
+full, and the withdraw-only round 4 then left VSS at its start. Every later
+round only withdraws (``--withdraw-only``),
 and after it the grid is solved and the block is timed again. Withdrawal
 continues until both the grid check and the timing bars show nothing that the
 start did not have, which always ends, because the empty change list is the
-start. A withdraw-only round that removes nothing more, or the sixth round, is
-followed by the empty list.
+start. A withdraw-only round that removes nothing more, or the seventh round,
+is followed by the empty list.
 
 7 Input errors
 ==============

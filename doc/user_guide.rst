@@ -53,10 +53,10 @@ Step                   Action
 
 Round 1 selects edits on the start. When the guard finds a timing bar broken,
 round 2 replays round 1's list without the groups near the nets that the guard
-keeps out and selects again around them, and round 3 does the same on round
-2's list. Round 4 and later only withdraw groups. When a withdraw-only round
-removes nothing more, or after round 6, the next round applies the empty
-change list, which is the start itself. The first
+keeps out and selects again around them, and rounds 3 and 4 do the same on
+the previous round's list. Round 5 and later only withdraw groups. When a
+withdraw-only round removes nothing more, or after round 7, the next round
+applies the empty change list, which is the start itself. The first
 round that meets the timing bars becomes the result. The round structure is
 the one of the pgstrap specification, section 6. The probe runs after the
 result is chosen, and its change list is never applied (section 4.4).
@@ -565,8 +565,8 @@ header lines carry the same table.
 
 A later round runs ``pgstrap fix --replay`` on the previous round's change
 list, with the guard's rules file. Every replayed group is checked again and
-kept or dropped whole. Rounds 2 and 3 then select again around the kept-out
-nets. From round 4, ``--withdraw-only`` keeps or drops the replayed groups, and also
+kept or dropped whole. Rounds 2 to 4 then select again around the kept-out
+nets. From round 5, ``--withdraw-only`` keeps or drops the replayed groups, and also
 drops any group whose own wire or via would exceed its current limit once
 others are gone. Each round applies its list to the start database, never to
 an earlier result. A replay checks every group as the selection checked it,

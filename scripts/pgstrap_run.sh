@@ -301,7 +301,7 @@ fi
 # Rounds
 # -----------------------------------------------------------------------------
 
-# Round 1 selects, rounds 2 and 3 select again around the kept-out nets, and
+# Round 1 selects, rounds 2 to 4 select again around the kept-out nets, and
 # every later round only withdraws. Every round applies its list to the start.
 round=1
 rules=$RULES
@@ -320,7 +320,7 @@ while :; do
         else
           step round1_fix engine "$folder" ${rules:+--rules "$rules"}
         fi ;;
-      2|3) step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" --rules "$rules" ;;
+      2|3|4) step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" --rules "$rules" ;;
       *) step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" \
            --rules "$rules" --withdraw-only ;;
     esac
@@ -344,7 +344,7 @@ while :; do
   fi
 
   # Withdrawal goes on while it removes groups, then falls back to the start.
-  if [ $round -ge 4 ] && { cmp -s "$folder/changes" "$OUT/round$((round - 1))/changes" || [ $round -ge 6 ]; }; then
+  if [ $round -ge 5 ] && { cmp -s "$folder/changes" "$OUT/round$((round - 1))/changes" || [ $round -ge 7 ]; }; then
     echo "pgstrap_run: round $round withdrew nothing more or was the last, so the next round is the empty list"
     empty=1
   fi
