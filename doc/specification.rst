@@ -522,9 +522,11 @@ apply and judging.
 When the bars are broken, the nets on the failing paths (launch and capture
 clock branches included) are kept out, and every group within the clearance of
 such a net is withdrawn. Of the nets on a failing path, only the three whose
-extracted capacitance grew the most, each by more than 0.05%, are kept out,
-because the new metal slows a path only through the capacitance it adds (a
-path with no such net keeps all of its nets out). A long strap grows many nets
+extracted capacitance grew the most are kept out, because the new metal slows
+a path only through the capacitance it adds (a path with no net that grew
+keeps all of its nets out). In the seventh try the earlier rule, which kept
+every net of a path with no net grown by more than 0.05%, kept out 961 nets
+after round 3, and the withdrawal took the VSS groups. A long strap grows many nets
 of a path a little. In the fifth full-size try the first round's seven straps
 grew 5 to 16 nets on every path that they slowed, and keeping all 302 of them
 out left no site for the VSS hot spot. A kept-out net gets the clearance of section

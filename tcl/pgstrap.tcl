@@ -1103,11 +1103,10 @@ proc pgstrap::read_caps {command path} {
     return $caps
 }
 
-# The three path nets whose capacitance grew the most, each by more than
-# 0.05%, which moves a stage's delay by well under the picoseconds that flip
-# an endpoint. Every long strap grows many nets on a path a little, and
-# keeping all of them out closes whole hot spots, so only the largest are
-# taken.
+# The three path nets whose capacitance grew the most. Every long strap grows
+# many nets on a path a little, and keeping all of them out closes whole hot
+# spots, so only the largest are taken, also where none grew by more than
+# 0.05% and the endpoint moved by a fraction of a picosecond.
 proc pgstrap::grown_nets {caps nets} {
     lassign $caps before after
     set grown {}
@@ -1115,7 +1114,7 @@ proc pgstrap::grown_nets {caps nets} {
         if {![dict exists $before $net] || ![dict exists $after $net]} continue
         set old [dict get $before $net]
         set growth [expr {$old > 0 ? ([dict get $after $net] - $old) / $old : 0}]
-        if {$growth > 5e-4} {
+        if {$growth > 0} {
             lappend grown [list $net $growth]
         }
     }
