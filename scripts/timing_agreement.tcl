@@ -68,18 +68,20 @@ foreach item [dict get $report checks slack items] {
     if {$check eq ""} continue
     set key [list $mode $corner $check]
     if {![dict exists $signoff $key]} {
-        dict set signoff $key {0 0.0 0}
+        dict set signoff $key {0 0.0 0.0}
     }
-    lassign [dict get $signoff $key] failing total digits
+
+    # each item's total is shown to its own digits, so their rounding adds up
+    lassign [dict get $signoff $key] failing total shown
     if {[regexp {; ([0-9]+) of [0-9]+ endpoints miss, by ([0-9.]+) ns in all} $text - count sum]} {
         incr failing $count
         set total [expr {$total - $sum}]
-        set fraction [lindex [split $sum .] 1]
-        set digits [expr {max($digits, [string length $fraction])}]
+        set digits [string length [lindex [split $sum .] 1]]
+        set shown [expr {$shown + 0.5 * 10.0 ** -$digits}]
     } elseif {[dict get $item status] ne "pass"} {
         fail "slack item $name fails without an endpoint count: $text"
     }
-    dict set signoff $key [list $failing $total $digits]
+    dict set signoff $key [list $failing $total $shown]
 }
 
 # -----------------------------------------------------------------------------
@@ -153,11 +155,10 @@ foreach path $files {
                 incr failing
             }
         }
-        lassign [dict get $signoff $key] signoff_failing signoff_total digits
+        lassign [dict get $signoff $key] signoff_failing signoff_total shown
 
         # signoff gives its figures to 1 fs and its total to the digits it shows
         set worst_tolerance [expr {$noise_wns + 2e-6}]
-        set shown [expr {$digits ? 0.5 * 10.0 ** -$digits : 0.0}]
         set total_tolerance [expr {$noise_tns + $shown + 1e-6 * max($failing, 1)}]
         set agree [expr {abs($worst - [dict get $figures $figure]) <= $worst_tolerance
             && abs($total - $signoff_total) <= $total_tolerance && $failing == $signoff_failing}]

@@ -186,7 +186,7 @@ test agreement_hold_wns_differs {
 test agreement_tns_differs {
     set edits {}
     if {!$planted} {
-        set edits {{by 0.3882 ns} {by 0.3872 ns}}
+        set edits {{by 0.3882 ns} {by 0.3782 ns}}
     }
     expect_difference [agreement [agreement_case tns $edits {}]] {half slow setup}
 }
