@@ -12,15 +12,18 @@ the test block on which the first release is judged.
 
 | Path | Contents |
 |---|---|
-| `crates/pgstrap` | engine: readers, grid, solver, checks, edit selection, change list and report |
+| `crates/pgstrap` | engine: readers of openroad's grid network, grid, solver, checks, edit selection, change list and report |
 | `crates/pgcheck` | current-density check of signoff's per-segment currents against the kit's limits |
-| `tcl/` | Tcl layer: `pgstrap::export`, `pgstrap::apply`, `pgstrap::guard` |
-| `scripts/` | run script of a whole pgstrap run, judge script, baseline script |
+| `tcl/` | Tcl layer: `pgstrap::write_network`, `pgstrap::export`, `pgstrap::apply`, `pgstrap::write_slacks`, `pgstrap::write_timing`, `pgstrap::guard` |
+| `scripts/` | run script of a whole pgstrap run, judge script, timing agreement and open-spot checks, baseline scripts |
 | `blocks/packet_buffer` | RTL, testbench and flow of the packet buffer |
 | `designs/`, `signoff/` | design descriptions and judge configurations |
-| `doc/` | specification, packet buffer datasheets, plan review record |
+| `doc/` | user guide, specification, packet buffer datasheets, review record |
 | `tests/` | engine cases, Tcl tests, constraint tests, planted faults |
 | `runs/` | records of the runs that decided something |
+
+The user guide (`doc/user_guide.rst`) tells a block owner how to prepare the
+inputs, run the tool, read its report and judge the result.
 
 ## Test
 
@@ -32,19 +35,17 @@ make test
 unit and case tests, the Tcl tests in openroad, the early constraint check,
 the reduced packet buffer end to end (stock flow, start judged, pgstrap,
 result judged) and the planted faults. `.ci/run` installs what is missing and
-runs each group of `make test`.
+runs the groups of `make test` in five lanes side by side, with the products
+that several groups share built once.
 
 Full-size runs are outside CI:
 
 ```
 make fullsize                     # both starts, pgstrap, no-edit rerun, baseline
 make fullsize FULL_SHARE=1        # the same with a drop share of 1% of VDD
+make fullsize-pgstrap/floorplan FULL_SHARE=1 FULL_SUFFIX=-tryN   # one tool run kept beside the others
+make fullsize-decks/floorplan     # density, the kit's extra rules and equivalence of a layout
 ```
-
-The records of `runs/fullsize_floorplan_share1.md` come from
-`make fullsize-pgstrap/floorplan fullsize-noedit/floorplan
-fullsize-baseline/floorplan FULL_SHARE=1`. The platform start meets the 1%
-share at its start, so its tool and baseline runs were not made.
 
 ## Frozen sources
 
@@ -54,34 +55,34 @@ built from the sources and settings of commit c767e94 (`blocks/packet_buffer/rtl
 for the tool's runs. Commit 68ad3dd raised the flow's setup margin to 1.0 ns
 after those figures were taken, and commit 586c6e7 set it back to 0.2 ns, so
 the flow settings are again those of c767e94. No start was built with the
-1.0 ns margin.
+1.0 ns margin. Every start below was rebuilt from those sources with the
+figures of its first build.
 
 ## Status
 
 The bars and their state are given in the table below, with the record and
 commit that gave each figure. The drop and current bars are the
-specification's (5% of VDD and the kit's current limits). The share rows
-judge the block as a lower level of a hierarchy, with a smaller part of the
-drop budget, since the starts meet the 5% bar by a wide margin. The tool and
-the baseline run on every start that fails the share.
+specification's (5% of VDD and the kit's current limits). All three starts
+meet the 5% bar at their start with a wide margin. The share rows therefore
+judge the block as a lower level of a hierarchy, with a part of the drop
+budget that each start fails (packet buffer physical datasheet, section 10).
 
 | Bar | Reduced block (CI), 0.5% share | Full block, platform start, 1% share | Full block, floorplan start, 1% share |
 |---|---|---|---|
-| Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% (`runs/ci_time.md`) | met at the start: 0.82% (`runs/fullsize_starts.md`, c767e94) | met at the start: 1.07% (`runs/fullsize_starts.md`, c767e94) |
-| No current-density violation on grid straps and vias | met at the start: 0 | met at the start: 0, worst 0.76 of the limit | met at the start and after the tool: 0, worst 0.81 of the limit at the start and 0.77 after the tool |
-| Drop below the share | not met: VDD 0.74% at the start, 0.74% after pgstrap (CI run at 35dd11c) | met at the start (0.82%), so no tool run | met after pgstrap: VDD 0.957%, VSS 0.916% in mode full, from 1.068% and 1.013% (`runs/fullsize_floorplan_share1.md`, 35dd11c) |
-| No new setup or hold violation, WNS and TNS within noise | met | no tool run | met: WNS, TNS and failing endpoints the start's in both modes and corners, with a no-edit noise of 0 |
-| No new DRC or LVS error | met on the 0.5% run of `runs/reduced_block_share.md` | no tool run | met: DRC 0 and LVS pass after the tool (density not checked) |
-| Frozen netlist, placement, pins and outline | met | no tool run | met: 0 changes |
+| Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (`runs/fullsize_starts.md`, c767e94) | met at the start: 1.07% (`runs/fullsize_starts.md`, c767e94) |
+| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool, worst 0.69 of the limit after it (fourth try) |
+| Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (test-block, ace12d1 and 68b6a7a) | met at the start (0.82%) | met by the fourth try (e492d13): VDD 0.956%, VSS 0.908% in mode full. Not met by the tool at HEAD: the fifth to seventh tries (14d997a, d56b284, 336177f) end at 1.010 to 1.014% on VDD and 1.013% on VSS in mode full |
+| No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met at the start | met in every try: WNS, TNS and failing endpoints the start's, no-edit noise 0 |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the fourth try: DRC 0, LVS pass. Density and the kit's extra rules: no new marker on the third try's result (`runs/fullsize_decks.md`) |
+| Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
+| Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
+| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to seventh tries |
+| Tool run time, export to guarded result | 3 min on 3 cores | 6 min, empty change list (14d997a) | 21 to 26 min on 5 or 6 cores of a loaded machine (fourth to seventh tries) |
 
-The baseline on the floorplan start also meets the 1% share (0.989% and
-0.947%), but its setup WNS falls from -0.178 to -0.573 ns with 424 failing
-endpoints against 173, and it leaves 9,705 routing rule violations
-(`runs/fullsize_floorplan_share1.md`, cc08be0).
-
-Both full starts miss setup at the slow corner (WNS -0.75 and -0.18 ns in mode
-full), which belongs to the stock flow's result. The tool is held to no new
-violation against it.
+The fourth to eighth tries on the floorplan start, the platform start's run
+and the reach run at a 0.6% share are recorded in
+`runs/fullsize_floorplan_share1_network.md`. The baseline's new attempts are
+in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 
 ## Known issues
 
@@ -89,36 +90,52 @@ violation against it.
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
   hierarchy (0.5% or 1% of VDD), where the starts fail.
-- `test-block`: on the reduced block at a 0.5% share, pgstrap does not bring
-  signoff's drop under the share (8.87 mV at the start, 8.9 mV after the tool
-  in the CI run at 35dd11c). The worst instance sits beside an SRAM, and
-  signoff's Metal1 rail model has slivers that drop about 2.8 mV at one cell
-  by themselves (runs/reduced_block_share.md, runs/correlation_small.md).
-- tool: signoff's `ir` check (openroad's analyze_power_grid) models the
-  Metal1 rails differently from the engine. On the reduced block its slivers
-  read VDD up to 23% above the engine (runs/correlation_small.md). On the full
-  block its cell terminals join every rail node under their pins, and the
-  engine reads 15 to 25% more drop than signoff (runs/correlation_full.md). The
-  engine aims at 80% of the judged share, which the full block shows to be
-  extra margin there.
-- On the full block the engine's own drop ends at 12.5 mV against its 9.6 mV
-  aim. The first round's metal moves a few near-zero setup endpoints by 1 to
-  4 ps, the guard blames the nets whose capacitance grew, and the reselection
-  round finds few sites beside them. That round reached its iteration limit
-  after 1,926 s, because tiles with no legal site are searched again in every
-  iteration.
+- On the floorplan start at a 1% share, the tool at HEAD does not bring the
+  drop under the share with the timing bars held. Its first round meets the
+  engine's aim with seven die-wide TopMetal2 straps (engine 10.56 mV on VDD
+  and 11.30 mV on VSS), but these slow 1 and 6 endpoints by a fraction of a
+  picosecond to 3 ps, and the reselection and withdrawal rounds around the
+  blamed nets end at the start's VSS drop (fifth to seventh tries,
+  `runs/fullsize_floorplan_share1_network.md`). The fourth try (e492d13), whose
+  engine still solved a network of its own that read 15 to 25% more drop,
+  aimed at 80% of the share and spread 79 groups over the SRAM rows, met the
+  share with the timing unchanged.
+- The reduced block's rail above its SRAM at y = 461.16 um is fed only from
+  the ring at its two ends, and no legal stack site reaches it. The probe
+  without timing rules leaves it open for stack_blocked (signal wires on
+  Metal2 and Metal4), so CI accepts signoff's VDD drop of 8.58 mV (0.72%)
+  there. Every other instance meets the 0.5% share.
+- The engine reads 1.1 to 1.6% less drop than signoff, because the export
+  feeds each net at its block pins where signoff feeds it at the source boxes
+  of its configuration. The engine aims at 97% of the share to cover it.
+- In a withdraw-only round the engine's report names every open hot spot
+  `iteration_limit`, whether a limit was reached or not. The probe's report
+  (`probe/report` of a run) gives each open hot spot's real reason.
+- CI's time is estimated at about 1,110 s on 15 free cores from run 7, which
+  took 1,981 s on 7 cores of a loaded machine (`runs/ci_time.md`). A run on
+  the free machine was not made.
+- The owner's baseline of commit cc08be0 met the share but left 34,349 DRC
+  and 9,705 router violations, all minimum-area patches that its
+  extraction dropped from the signal wires. The new baseline keeps them and
+  routes clean, but its first attempt still added 50 and 341 failing setup
+  endpoints in modes full and half (`runs/fullsize_baseline.md`).
+- No layout has metal fill, so every start and result breaks the kit's
+  minimum-density rules. The density bar is held rule by rule against the
+  start (`runs/fullsize_decks.md`). Signoff's `--release` leaves the kit's
+  extra rules out above 10,000 cells, and no run here used it.
+- Two edit groups can place the same via at one point, which openroad counts
+  as two cuts (at most 0.064 mV on the third try's result). The engine does
+  not merge them.
+- pgstrap::write_network stops on a supply net with no block pin, and a new
+  via on an SRAM pin extends the pin from its nearest network node. Neither
+  is covered by a test.
 - The timing bars are held with the measured no-edit noise, which is 0 ns on
   the full block because the export, apply and judging are repeatable to the
   last digit. Any metal that moves an endpoint of the start by a femtosecond
-  across zero is withdrawn.
+  across zero, or the TNS of a mode by any amount, is withdrawn.
 - The rule that keeps new wires off cells whose pin access the placer
   reserves follows the detailed placer's placement check as read from its
-  source (a cell with a signal pin on Metal1 reserves Metal1 and Metal2).
-  Via enclosures are left out of the rule. The third full-size try passes
-  signoff's placement check with it.
-- CI takes 2,023 s on 15 free cores (runs/ci_time.md, run 6 at ba83c93)
-  against an aim of twenty minutes. The reduced block end to end takes
-  1,155 s and the planted faults 679 s.
+  source. Via enclosures are left out of the rule.
 - Planted faults F02 (block pins left out of the engine's geometry index) and
   F04 (a larger hold uncertainty in the SDC) were not caught by the first
   checks. An engine case with a block pin across the only strap track and a
@@ -133,9 +150,6 @@ violation against it.
   divided clock takes the slow corner's latency at the fast corner, and hold
   repair of mode half chased misses that no single corner shows. Mode half is
   judged by signoff.
-- The export times both corners in one session. On the full block its setup
-  WNS agrees with signoff's (-0.1781 ns), but on the reduced block it read
-  115 failing nets where signoff meets setup, and the cause was not found.
 - The scheduler-to-core paths of mode half have two clk_core cycles by design,
   but they are timed as single-cycle paths, since no assertion proves the
   multicycle.
@@ -145,8 +159,6 @@ violation against it.
   is the final layout itself"), because the rerun's database holds the
   start's layout unchanged. The rerun's timing and drop were read from its
   other checks.
-- The baseline on the full block leaves 34,349 DRC violations, nearly all
-  minimum area on Metal2 to Metal4 (27,006 on Metal2), and 9,705 router
-  violations of the same kinds after its repair round
-  (runs/fullsize_floorplan_share1.md). Its metal fill density was not
-  checked, because signoff's DRC leaves density out.
+- Both full starts miss setup at the slow corner (WNS -0.75 and -0.18 ns in
+  mode full), which belongs to the stock flow's result. The tool is held to
+  no new violation against it.
