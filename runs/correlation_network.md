@@ -11,8 +11,10 @@ below). From commit 14d997a the export writes openroad's own network of each
 supply net (`pgstrap::write_network`), and the engine solves that network with
 the instance currents of the sidecar and adds its edit groups to it
 (pgstrap specification, section 2.2). The engine now reads 1.1 to 1.6% less
-drop than signoff on both blocks, both nets and both modes, and its worst
-loaded node lies within 9.3 um of signoff's worst instance.
+drop than signoff on both blocks, both nets and both modes (up to 2.0% on the
+platform start's VDD), and its worst loaded node lies within 9.4 um of
+signoff's worst instance, or at the same drop on a rail where many instances
+share it.
 
 ## 1 Runs
 
@@ -29,6 +31,7 @@ the table below.
 | C5 | Reduced block, judged | `make ci-block-start CI_CORES=4` at commit 0976b78 in a clone (`/var/cache/badalona-pdn/dev-small`) |
 | C6 | Reduced block, export and network | `scripts/pgstrap_run.sh` of the working tree at commit 14d997a on C5's start, into `/var/cache/badalona-pdn/dev-small-run` |
 | C7 | Reduced block, engine | C4's command on C6's DEF and sidecars, with and without their NETWORK records |
+| C9 | Platform start | the fifth try's export of the platform start (`make fullsize-pgstrap/platform FULL_SHARE=1 FULL_SUFFIX=-try5` at commit 14d997a), and C4's command on it with its networks, against the judged platform start |
 | C8 | Full block after edits | the fifth full-size try: `make fullsize-pgstrap/floorplan FULL_SHARE=1 FULL_SUFFIX=-try5` at commit 14d997a, the engine's report of its last round against the judged result |
 
 Signoff's figures are read from its voltage files (`ir/NET.voltage.csv`), the
@@ -55,13 +58,18 @@ difference from signoff in percent.
 | Full | full | VSS | 12.157 | 15.092 | +24.1% | 11.970 | −1.54% |
 | Full | half | VDD | 11.245 | 13.289 | +18.2% | 11.086 | −1.41% |
 | Full | half | VSS | 10.811 | 13.551 | +25.3% | 10.647 | −1.52% |
+| Platform | full | VDD | 9.845 | not run | | 9.656 | −1.92% |
+| Platform | full | VSS | 9.234 | not run | | 9.234 | 0.00% |
+| Platform | half | VDD | 8.823 | not run | | 8.650 | −1.96% |
+| Platform | half | VSS | 8.320 | not run | | 8.320 | 0.00% |
 | Reduced | full | VDD | 8.872 | 6.819 | −23.1% | 8.770 | −1.15% |
 | Reduced | full | VSS | 5.627 | 8.034 | +42.8% | 5.542 | −1.51% |
 | Reduced | half | VDD | 8.790 | 6.600 | −24.9% | 8.692 | −1.11% |
 | Reduced | half | VSS | 5.342 | 7.597 | +42.2% | 5.266 | −1.42% |
 
 Every difference with openroad's network lies within the aim of 5% (or
-0.2 mV). It is negative everywhere, because the export feeds each net at its
+0.2 mV). On the platform start VSS agrees to the microvolt, because its block
+pins and signoff's source boxes fall on the same ring nodes. It is negative everywhere, because the export feeds each net at its
 block pins, where signoff feeds it at the source boxes of its configuration.
 A re-solve of openroad's network with the pins as sources read 1.6% (VDD) and
 1.5% (VSS) below signoff on the full block, which is the same residual. The
@@ -79,6 +87,10 @@ table below, with their distance. One strap pitch is 75.6 um.
 | Full | full | VSS | place15464 (883.65, 404.25) | place15465 (876.45, 404.67) | 7.2 um | clkbuf_6_54_0_clk_core_regs (867.12, 404.46) | 17 um |
 | Full | half | VDD | delaybuf_69_clk_core (805.68, 453.09) | delaybuf_69_clk_core (805.68, 453.09) | 0 um | delaybuf_67_clk_core (817.68, 453.60) | 12 um |
 | Full | half | VSS | place15464 (883.65, 404.25) | place15465 (876.45, 404.67) | 7.2 um | clkbuf_6_53_0_clk_core_regs (876.72, 404.46) | 7 um |
+| Platform | full | VDD | _22485_ (705.60, 544.74) | clkbuf_leaf_36_clk_core_regs (696.24, 543.81) | 9.4 um | not run | |
+| Platform | full | VSS | packet_count[77] register (830.99, 449.53) | packet_count[47] register (881.87, 449.53) | 51 um, same drop | not run | |
+| Platform | half | VDD | FILLER_116_1604 (787.92, 612.36) | _39067_ (779.57, 611.99) | 8.4 um | not run | |
+| Platform | half | VSS | place12374 (969.09, 450.03) | place12374 (969.09, 450.03) | 0 um | not run | |
 | Reduced | full | VDD | FILLER_117_918 (458.64, 461.16) | _6751_ (458.99, 460.83) | 0.5 um | in_packet register (274.32, 264.60) | 270 um |
 | Reduced | full | VSS | clkbuf_1_1_0_clk_port (240.72, 267.99) | clkbuf_1_0_0_clk_port (240.72, 268.77) | 0.8 um | clkbuf_5_29__f_clk_port (228.72, 268.38) | 12 um |
 | Reduced | half | VDD | FILLER_117_918 (458.64, 461.16) | _6751_ (458.99, 460.83) | 0.5 um | _5930_ (140.16, 385.56) | 325 um |
@@ -122,7 +134,7 @@ repeated by any test here.
 
 ## 6 Not checked
 
-The platform start was not correlated in this record. The source boxes of
+The platform start was not solved with the engine's own network. The source boxes of
 signoff's configuration are not used by the export, so the residual of
 section 2 remains and is covered by the aim. openroad's writer counts a via
 placed twice by two groups as two cuts, and 57 such points were found in the
