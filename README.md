@@ -73,7 +73,7 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool, worst 0.69 of the limit after it (fourth try) |
 | Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (test-block, ace12d1 and 68b6a7a) | met at the start (0.82%) | met by the fourth try (e492d13): VDD 0.956%, VSS 0.908% in mode full. Not met by the tool at HEAD: the fifth to seventh tries (14d997a, d56b284, 336177f) end at 1.010 to 1.014% on VDD and 1.013% on VSS in mode full |
 | No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met at the start | met in every try: WNS, TNS and failing endpoints the start's, no-edit noise 0 |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the fourth try: DRC 0, LVS pass. Density and the kit's extra rules: no new marker on the third try's result (`runs/fullsize_decks.md`) |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the fourth try: DRC 0, LVS pass, with the kit's extra rules. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
 | Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
 | Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to seventh tries |
@@ -120,9 +120,15 @@ in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   routes clean, but its first attempt still added 50 and 341 failing setup
   endpoints in modes full and half (`runs/fullsize_baseline.md`).
 - No layout has metal fill, so every start and result breaks the kit's
-  minimum-density rules. The density bar is held rule by rule against the
-  start (`runs/fullsize_decks.md`). Signoff's `--release` leaves the kit's
-  extra rules out above 10,000 cells, and no run here used it.
+  twelve minimum-density rules. The density bar is held rule by rule against
+  the start, and the tool's result adds no marker there, but the block's
+  density is not signed off (`runs/fullsize_decks.md`).
+- signoff's drc leaves the kit's extra rules, which hold the minimum-area
+  rules, out of a `--release` run of a block over 10,000 cells, whatever
+  `[decks] extra_rules` says, and measures density only with `[decks]
+  density = true`. The full block is therefore judged without `--release` and
+  with density by `make fullsize-decks-all/floorplan FULL_SHARE=1`. No deck had
+  to be called outside signoff.
 - Two edit groups can place the same via at one point, which openroad counts
   as two cuts (at most 0.064 mV on the third try's result). The engine does
   not merge them.
