@@ -212,7 +212,7 @@ table below. A row whose cover is a run names the record in runs/.
        ``export -slacks``).
      - ``test_slacks.tcl``. ``scripts/timing_agreement.tcl`` after every
        tool run in CI and at full size: all 8 sets agree on the full block
-       (runs/fullsize_floorplan_share1.md, tries 4 to 6).
+       (runs/fullsize_floorplan_share1_network.md, tries 4 to 8).
    * - TA-2
      - medium
      - Slacks were written to 0.1 ps, which rounds -0.04 ps to zero and lost
@@ -237,15 +237,19 @@ table below. A row whose cover is a run names the record in runs/.
      - A tile whose search confirms no group is skipped until metal changes
        within its region. The iteration limit is 400.
      - ``dead_tiles`` engine case. Round times in
-       runs/fullsize_floorplan_share1.md.
+       runs/fullsize_floorplan_share1_network.md (reselection 953 s in the
+       fourth try, 39 to 67 s in the eighth).
    * - GB-1
      - high
      - A round of seven die-high straps grew 5 to 16 nets on every path that
        it slowed, and keeping all 302 such nets out left no legal site for
        the VSS hot spot, so the fifth try ended at the start's VSS drop.
      - The guard keeps out the three nets of each blamed path whose
-       capacitance grew most.
-     - Sixth full-size try (runs/fullsize_floorplan_share1.md).
+       capacitance grew most, a drop spot closed by kept-out nets searches
+       straps over the whole die, and three rounds may select again before
+       withdrawal.
+     - Eighth full-size try: 0.986% and 0.985% with the start's timing
+       (runs/fullsize_floorplan_share1_network.md).
    * - PR-1
      - medium
      - A hot spot left open for a reason that the timing rules give cannot
