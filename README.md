@@ -70,14 +70,14 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | Bar | Reduced block (CI), 0.5% share | Full block, platform start, 1% share | Full block, floorplan start, 1% share |
 |---|---|---|---|
 | Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (`runs/fullsize_starts.md`, c767e94) | met at the start: 1.07% (`runs/fullsize_starts.md`, c767e94) |
-| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool, worst 0.69 of the limit after it (fourth try) |
-| Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (test-block, ace12d1 and 68b6a7a) | met at the start (0.82%) | met by the fourth try (e492d13): VDD 0.956%, VSS 0.908% in mode full. Not met by the tool at HEAD: the fifth to seventh tries (14d997a, d56b284, 336177f) end at 1.010 to 1.014% on VDD and 1.013% on VSS in mode full |
+| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool (EIGHTH_EM) |
+| Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 8 at 06dbb91) | met at the start (0.82%) | met by the eighth try (11bd927): VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (`runs/fullsize_floorplan_share1_network.md`) |
 | No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met at the start | met in every try: WNS, TNS and failing endpoints the start's, no-edit noise 0 |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the fourth try: DRC 0, LVS pass, with the kit's extra rules. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
-| Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | EIGHTH_DECKS. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
+| Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes in the eighth try. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
-| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to seventh tries |
-| Tool run time, export to guarded result | 3 min on 3 cores | 6 min, empty change list (14d997a) | 21 to 26 min on 5 or 6 cores of a loaded machine (fourth to seventh tries) |
+| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to eighth tries |
+| Tool run time, export to guarded result | 3 min on 3 cores | 7 min, empty change list (14d997a) | 18 min on 5 cores of a loaded machine (eighth try), 16 to 26 min in the fourth to eighth |
 
 The fourth to eighth tries on the floorplan start, the platform start's run
 and the reach run at a 0.6% share are recorded in
@@ -90,16 +90,18 @@ in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
   hierarchy (0.5% or 1% of VDD), where the starts fail.
-- On the floorplan start at a 1% share, the tool at HEAD does not bring the
-  drop under the share with the timing bars held. Its first round meets the
-  engine's aim with seven die-wide TopMetal2 straps (engine 10.56 mV on VDD
-  and 11.30 mV on VSS), but these slow 1 and 6 endpoints by a fraction of a
-  picosecond to 3 ps, and the reselection and withdrawal rounds around the
-  blamed nets end at the start's VSS drop (fifth to seventh tries,
-  `runs/fullsize_floorplan_share1_network.md`). The fourth try (e492d13), whose
-  engine still solved a network of its own that read 15 to 25% more drop,
-  aimed at 80% of the share and spread 79 groups over the SRAM rows, met the
-  share with the timing unchanged.
+- With the timing noise at 0, the floorplan start at a 1% share needs four
+  selection rounds: the first three rounds' metal met the engine's aim but
+  slowed endpoints by fractions of a picosecond to 3 ps, and the fifth to
+  seventh tries, with fewer reselection rounds, ended at 1.01% on both nets
+  (`runs/fullsize_floorplan_share1_network.md`). The margin of the eighth try
+  under the share is 1.4% of it.
+- The reach run at a 0.6% share (d56b284, one reselection round) ended at
+  the start, because its five rounds of withdrawal did not clear the last
+  0.1 ps of TNS. Without timing rules its metal reaches 0.69% on VDD, where
+  stack sites to the rails are blocked by signal wiring on Metal2
+  (`runs/fullsize_floorplan_share06.md`). It was not repeated with the three
+  reselection rounds of the eighth try.
 - The reduced block's rail above its SRAM at y = 461.16 um is fed only from
   the ring at its two ends, and no legal stack site reaches it. The probe
   without timing rules leaves it open for stack_blocked (signal wires on
@@ -111,9 +113,10 @@ in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 - In a withdraw-only round the engine's report names every open hot spot
   `iteration_limit`, whether a limit was reached or not. The probe's report
   (`probe/report` of a run) gives each open hot spot's real reason.
-- CI's time is estimated at about 1,110 s on 15 free cores from run 7, which
-  took 1,981 s on 7 cores of a loaded machine (`runs/ci_time.md`). A run on
-  the free machine was not made.
+- CI's twenty-minute aim is not shown by a measured run. Run 8 at 06dbb91
+  passed every group in 2,410 s on 15 cores while full-size runs loaded the
+  machine to 20 to 37, and run 7's figures give about 1,110 s on 15 free
+  cores as an estimate (`runs/ci_time.md`).
 - The owner's baseline of commit cc08be0 met the share but left 34,349 DRC
   and 9,705 router violations, all minimum-area patches that its
   extraction dropped from the signal wires. The new baseline keeps them and

@@ -301,6 +301,39 @@ factor instead gives 0.65 x 1,981 = 1,290 s; that figure is high, because run
 the margin under twenty minutes is not established. Only a run on the free
 machine shows whether the aim is met.
 
-## 7 Not run
+## 7 Run 8
+
+`.ci/run` was run once more at commit 06dbb91 in a fresh clone, under `env -i`
+with an empty HOME, `CI=true` and no `CI_CORES`, so every lane took its share
+of all 15 cores. Three full-size tool runs and their judging shared the
+machine, at a load of 20 to 37. Every group passed, `test-block` for the first
+time with the tool's result judged, and the run ended "9 passed, 0 failed" in
+2,410 s. The times are given in the table below, from `build/ci/lanes.tsv`.
+
+| Group              | Lane   | Cores | Start, s | End, s | CPU, s | Result |
+|--------------------|--------|-------|----------|--------|--------|--------|
+| `test-block`       | block  | 15    | 0        | 2410   | 6208   | pass   |
+| `test-faults`      | faults | 5     | 0        | 1281   | 1068   | pass   |
+| `test-tcl`         | tcl    | 3     | 0        | 828    | 596    | pass   |
+| `test-tcl-run`     | tcl    | 3     | 828      | 1254   | 428    | pass   |
+| `test-tcl-planted` | tcl    | 3     | 1254     | 1284   | 27     | pass   |
+| `pgcheck-test`     | engine | 3     | 0        | 33     | 14     | pass   |
+| `test-engine`      | engine | 3     | 33       | 491    | 355    | pass   |
+| `test-early`       | early  | 5     | 2053     | 2094   | 32     | pass   |
+| `test-sdc`         | early  | 5     | 2094     | 2105   | 5      | pass   |
+
+`test-block` set the run's time. It held the reduced block's result to the
+0.5% share outside the one rail that the probe shows unfixable:
+
+```
+test-block: the start fails 2 drop bars at a share of 0.5%
+test-block: the result meets the drop bar at a share of 0.5% outside the hot spots that the probe shows unfixable, and the current bars, with no new violation
+```
+
+The run used 8,733 CPU seconds in all, under 40% of 15 cores over its 2,410 s,
+so the other work on the machine, not the lanes, set most of its time. The
+twenty-minute aim is not shown to be met by a measured run.
+
+## 8 Not run
 
 The decks were not run in CI.
