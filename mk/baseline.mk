@@ -5,12 +5,12 @@
 # make baseline BASELINE_CONFIG=config.mk BASELINE_WORK=DIR BASELINE_VARIANT=NAME
 #      BASELINE_ODB=6_final.odb BASELINE_SDC=6_final.sdc
 #      BASELINE_REGIONS=FILE | BASELINE_VOLTAGE="ir/VDD.voltage.csv ir/VSS.voltage.csv"
-#      [BASELINE_DROP_PCT=5] [BASELINE_SUPPLY_V=1.2] [BASELINE_TM1_PITCH=25.2] [BASELINE_M5_PITCH=15.12]
+#      [BASELINE_DROP_PCT=5] [BASELINE_SUPPLY_V=1.2] [BASELINE_TM1_PITCH=25.2] [BASELINE_TM2_PITCH=25.2]
 #
 # The result is the flow variant BASELINE_VARIANT of the design under
 # BASELINE_WORK, with 6_final.odb, .def, .v, .spef, .sdc and .gds written by
-# the stock final steps. The log of the edit and repair round is
-# logs/PLATFORM/DESIGN/VARIANT/6_0_baseline.log.
+# the stock final steps. The straps, the extraction and the repair round run
+# in three sessions, logged as logs/PLATFORM/DESIGN/VARIANT/6_0_baseline*.log.
 
 BASELINE_CORES ?= 2
 BASELINE_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -20,7 +20,10 @@ BASELINE_INPUTS = BASELINE_REGIONS="$(if $(BASELINE_REGIONS),$(abspath $(BASELIN
                   BASELINE_VOLTAGE="$(abspath $(BASELINE_VOLTAGE))" \
                   BASELINE_DROP_PCT="$(BASELINE_DROP_PCT)" BASELINE_SUPPLY_V="$(BASELINE_SUPPLY_V)" \
                   BASELINE_TM1_PITCH="$(BASELINE_TM1_PITCH)" BASELINE_TM1_WIDTH="$(BASELINE_TM1_WIDTH)" \
-                  BASELINE_M5_PITCH="$(BASELINE_M5_PITCH)" BASELINE_M5_WIDTH="$(BASELINE_M5_WIDTH)"
+                  BASELINE_TM2_PITCH="$(BASELINE_TM2_PITCH)" BASELINE_TM2_WIDTH="$(BASELINE_TM2_WIDTH)" \
+                  BASELINE_STACKS="$(BASELINE_STACKS)" BASELINE_STACK_COLUMNS="$(BASELINE_STACK_COLUMNS)" \
+                  BASELINE_STACK_SLACK="$(BASELINE_STACK_SLACK)" BASELINE_SPEF="$(abspath $(dir $(BASELINE_ODB))6_final.spef)" \
+                  BASELINE_REPAIR_DESIGN="$(BASELINE_REPAIR_DESIGN)"
 
 .PHONY: baseline baseline-gcd
 
@@ -33,11 +36,15 @@ baseline:
 	results=$$($(BASELINE_ORFS) -s print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
 	[ -n "$$results" ]; \
 	mkdir -p $$results; \
-	rm -f $$results/6_1_fill.odb $$results/6_final.*; \
+	rm -f $$results/baseline_edit.* $$results/6_1_fill.odb $$results/6_final.*; \
 	cp $(BASELINE_ODB) $$results/baseline_in.odb; \
 	cp $(BASELINE_SDC) $$results/baseline_in.sdc; \
 	$(BASELINE_INPUTS) $(BASELINE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/baseline/baseline.tcl RUN_LOG_NAME_STEM=6_0_baseline; \
-	[ -f $$results/6_1_fill.odb ] || { echo "baseline: the edit and repair round failed, see its log"; exit 1; }; \
+	[ -f $$results/baseline_edit.odb ] || { echo "baseline: the straps failed, see 6_0_baseline.log"; exit 1; }; \
+	$(BASELINE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/baseline/extract.tcl RUN_LOG_NAME_STEM=6_0_baseline_extract; \
+	[ -f $$results/baseline_edit.spef ] || { echo "baseline: extraction failed, see 6_0_baseline_extract.log"; exit 1; }; \
+	$(BASELINE_INPUTS) $(BASELINE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/baseline/repair.tcl RUN_LOG_NAME_STEM=6_0_baseline_repair; \
+	[ -f $$results/6_1_fill.odb ] || { echo "baseline: the repair round failed, see 6_0_baseline_repair.log"; exit 1; }; \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	$(BASELINE_ORFS) do-6_report do-gds
 

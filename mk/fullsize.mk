@@ -100,12 +100,16 @@ fullsize-noedit/%: fullsize-start/%
 fullsize-baseline/%: fullsize-start/%
 	PACKET_BUFFER_SIZE=full PACKET_BUFFER_START=$* $(MAKE) --no-print-directory baseline \
 	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/packet_buffer/flow/config.mk \
-	  BASELINE_WORK=$(BUILD)/packet_buffer/full/$* BASELINE_VARIANT=baseline \
+	  BASELINE_WORK=$(BUILD)/packet_buffer/full/$* BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
 	  BASELINE_ODB=$(call full_base,$*)/6_final.odb BASELINE_SDC=$(call full_base,$*)/6_final.sdc \
 	  BASELINE_DROP_PCT=$(FULL_SHARE) \
 	  BASELINE_VOLTAGE="$(wildcard $(foreach mode,$(FULL_MODES),$(FULL_DIR)/$*/start/$(mode)/ir/*.voltage.csv))"
 	-scripts/judge.sh --config signoff/packet_buffer_baseline.toml -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
-	  -D result=$(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline -D tag=baseline \
-	  --odb $(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline/6_final.odb \
+	  -D result=$(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX) \
+	  -D tag=baseline$(FULL_SUFFIX) \
+	  --odb $(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX)/6_final.odb \
 	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge
+	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge \
+	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
+	  status=$$?; cat $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; exit $$status

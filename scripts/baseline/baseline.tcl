@@ -1,25 +1,25 @@
 # =============================================================================
-# baseline.tcl — fixed-pitch straps over failing regions, then repair
+# baseline.tcl — fixed-pitch top-metal straps over failing regions
 # =============================================================================
 
-# Runs under the stock flow's "make run" (see mk/baseline.mk), so that every
-# repair step takes the flow's own settings from its environment.
+# Runs under the stock flow's "make run" (see mk/baseline.mk). The repair
+# round follows in a session of its own (repair.tcl), because extraction in
+# this session would strip the router's patches from every wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] shapes.tcl]
 load_design baseline_in.odb baseline_in.sdc
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
-
 set block     [ord::get_db_block]
+set tech      [ord::get_db_tech]
 set dbu       [$block getDbUnitsPerMicron]
 set out_dir   $::env(RESULTS_DIR)
 set tm1_pitch [setting BASELINE_TM1_PITCH 25.2]
 set tm1_width [setting BASELINE_TM1_WIDTH 2.2]
-set m5_pitch  [setting BASELINE_M5_PITCH 15.12]
-set m5_width  [setting BASELINE_M5_WIDTH 1.0]
+set tm2_pitch [setting BASELINE_TM2_PITCH 25.2]
+set tm2_width [setting BASELINE_TM2_WIDTH 2.2]
+set stack_mode [setting BASELINE_STACKS clock]
+if {$stack_mode ni {all clock clear}} { error "baseline: BASELINE_STACKS is all, clock or clear, not '$stack_mode'" }
 
 # =============================================================================
 # Failing regions
@@ -127,32 +127,21 @@ close $stream
 puts "baseline: [llength $regions] regions after growth and merging"
 
 if {[llength $regions] == 0} {
-    puts "baseline: no failing region, the start is written unchanged"
-    write_db $out_dir/6_1_fill.odb
-    write_sdc -no_timestamp $out_dir/6_1_fill.sdc
+    puts "baseline: no failing region, the start goes to the repair round unchanged"
+    close [open $out_dir/baseline_touched_nets.txt w]
+    write_db $out_dir/baseline_edit.odb
     exit
 }
 
 # =============================================================================
-# Straps with the stock generator's via stacks
+# Straps with the stock generator
 # =============================================================================
 
-# Supply shapes before the edit, to tell the new ones apart afterwards
-proc supply_boxes {block} {
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] { dict set found [$box getId] $box }
-        }
-    }
-    return $found
-}
 set before [supply_boxes $block]
 
 # Metal fill that reaches into a region is removed, so none of it stands in
-# the way of the straps, and the area it covered is filled again at the end.
-# The stock fill elsewhere is kept, which keeps the density of the start.
+# the way of the straps, and the area it covered is filled again after the
+# repair round. The stock fill elsewhere is kept.
 set removed 0
 set refill $regions
 foreach fill [$block getFills] {
@@ -171,37 +160,27 @@ foreach fill [$block getFills] {
         incr index
     }
 }
+set stream [open $out_dir/baseline_refill.txt w]
+foreach box $refill {
+    puts $stream [join [lmap value $box { format %.3f [expr {double($value) / $dbu}] }]]
+}
+close $stream
 puts "baseline: removed $removed metal fill shapes in the regions"
 
 # pdngen has no strap area, so each region becomes a voltage domain of its
 # own, and the domain's grid is built inside the region only. The regions
 # are removed again once the grid exists, so placement never sees them.
+# Straps go on TopMetal1 and TopMetal2 only, where no signal is routed, and
+# the TopMetal1 straps reach the rails through stacks.
 set power  [lindex [lmap net [$block getNets] { expr {[$net getSigType] eq "POWER" ? [$net getName] : [continue]} }] 0]
 set ground [lindex [lmap net [$block getNets] { expr {[$net getSigType] eq "GROUND" ? [$net getName] : [continue]} }] 0]
 set_voltage_domain -name CORE -power $power -ground $ground
 define_pdn_grid -name baseline_existing -existing
 
-# Metal5 runs along the rails, so each Metal5 strap is centred between two
-# rails. One laid beside a rail blocks that rail's via stacks, and one laid
-# over a rail of its own net is taken by pdngen as an obstruction of the
-# stack there. The ground strap follows the power strap one row higher.
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
-set rail_y ""
-foreach swire [[$block findNet $power] getSWires] {
-    foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN"} {
-            set rail_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            break
-        }
-    }
-    if {$rail_y ne ""} break
-}
-if {$rail_y eq ""} { error "baseline: $power has no Metal1 rail" }
-set rows_per_pitch [expr {$m5_pitch / (2 * $row_height)}]
-if {abs($rows_per_pitch - round($rows_per_pitch)) > 1e-6} {
-    error "baseline: the Metal5 pitch $m5_pitch um is no multiple of two rows ([expr {2 * $row_height}] um)"
-}
-
+# Stacks to the rails are cut to three columns of vias, which displaces
+# fewer signal wires. Two would leave a Metal3 pad of 0.14 um2, under the
+# 0.144 um2 minimum area.
+set stack_columns [list -max_columns [setting BASELINE_STACK_COLUMNS 3]]
 set index 0
 foreach box $regions {
     incr index
@@ -211,14 +190,10 @@ foreach box $regions {
     set_voltage_domain -name $name -region $name -power $power -ground $ground
     define_pdn_grid -name $name -voltage_domains $name
     add_pdn_stripe -grid $name -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset [expr {$tm1_pitch / 2}]
-
-    # pdngen measures a strap's offset from the region's edge to its centre
-    set m5_offset [expr {fmod($rail_y + $row_height / 2 - double([lindex $box 1]) / $dbu, $m5_pitch)}]
-    if {$m5_offset < 0} { set m5_offset [expr {$m5_offset + $m5_pitch}] }
-    if {$m5_offset < $m5_width} { set m5_offset [expr {$m5_offset + $m5_pitch}] }
-    add_pdn_stripe -grid $name -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
-        -spacing [expr {$row_height - $m5_width}] -starts_with POWER
-    add_pdn_connect -grid $name -layers {Metal1 TopMetal1}
+    if {$tm2_pitch > 0} {
+        add_pdn_stripe -grid $name -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset [expr {$tm2_pitch / 2}]
+    }
+    add_pdn_connect -grid $name -layers {Metal1 TopMetal1} {*}$stack_columns
     add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
     add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
 }
@@ -240,262 +215,114 @@ puts "baseline: pdngen added [llength $added] supply shapes"
 if {[llength $added] == 0} { error "baseline: pdngen added no metal" }
 
 # =============================================================================
-# Signal nets shorted or crowded by the new metal
+# Stacks beside signal routing
 # =============================================================================
 
-# Boxes of a via master relative to its origin, cached by name
-proc via_boxes {via} {
-    global via_cache
-    set name [$via getName]
-    if {![info exists via_cache($name)]} {
-        set via_cache($name) [lmap box [$via getBoxes] {
-            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }]
+# A stack down to the rails crowds the signal wires within spacing of its
+# pads and cuts on Metal2 to Metal5, which are then rerouted in the repair
+# round. A stack that crowds a net that must not move is removed whole: with
+# BASELINE_STACKS=clock a clock net, with clear any signal net, and with
+# BASELINE_STACK_SLACK a net whose driver has less setup slack in the start.
+# Pads of signal vias are grown by the reach of a min-area patch, which the
+# path iterator does not show.
+set top_index [[$tech findLayer TopMetal1] getRoutingLevel]
+set stacks {}
+set pads {}
+foreach box $added {
+    if {![$box isVia]} {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level > 1 && $level < $top_index} { lappend pads $box }
+        continue
     }
-    return $via_cache($name)
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    if {[[$via getBottomLayer] getRoutingLevel] >= $top_index} continue
+    dict lappend stacks [join [$box getViaXY] ,] $box
 }
 
-# Signal nets with a wire or via that overlaps one of the given supply boxes
-# on its layer, each box grown by its layer's spacing when spaced is 1. The
-# grown boxes are binned on a 10 um grid.
-proc nets_near {block boxes spaced} {
-    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-    set bins {}
-    set add {{layer x0 y0 x1 y1} {
-        upvar bins bins bin bin spaced spaced
-        set space 0
-        if {$spaced && [$layer getType] eq "CUT"} {
-            set space [$layer getSpacing]
-        } elseif {$spaced} {
-            set space [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
-        }
-        set rect [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
-        for {set bx [expr {[lindex $rect 0] / $bin}]} {$bx <= [lindex $rect 2] / $bin} {incr bx} {
-            for {set by [expr {[lindex $rect 1] / $bin}]} {$by <= [lindex $rect 3] / $bin} {incr by} {
-                dict lappend bins "[$layer getName],$bx,$by" $rect
-            }
-        }
-    }}
-    foreach box $boxes {
-        if {[$box isVia]} {
-            set via [$box getTechVia]
-            if {$via eq "NULL"} { set via [$box getBlockVia] }
-            lassign [$box getViaXY] x y
-            foreach part [via_boxes $via] {
-                lassign $part layer x0 y0 x1 y1
-                apply $add $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-            }
-        } else {
-            apply $add [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+# pdngen widens some stack pads with wires of their own, which go with the
+# stack they cover.
+foreach box $pads {
+    dict for {key boxes} $stacks {
+        lassign [split $key ,] x y
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+            dict lappend stacks $key $box
+            break
         }
     }
-
-    set hits {{layer x0 y0 x1 y1} {
-        upvar bins bins bin bin
-        set name [$layer getName]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins "$name,$bx,$by"]} continue
-                foreach rect [dict get $bins "$name,$bx,$by"] {
-                    lassign $rect a0 b0 a1 b1
-                    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
-                }
-            }
-        }
-        return 0
-    }}
-
-    set found {}
-    set iterator   [odb::dbWirePathItr]
-    set path       [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $iterator begin $wire
-        set hit 0
-        while {!$hit && [$iterator getNextPath $path]} {
-            while {!$hit && [$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {![$shape isVia]} {
-                    set hit [apply $hits [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                    continue
-                }
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lassign [$shape getViaXY] x y
-                foreach part [via_boxes $via] {
-                    lassign $part layer x0 y0 x1 y1
-                    if {[apply $hits $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]} {
-                        set hit 1
-                        break
-                    }
-                }
-            }
-        }
-        if {$hit} { lappend found $net }
-    }
-    return $found
 }
 
-set touched [nets_near $block $added 1]
+set stack_slack [setting BASELINE_STACK_SLACK ""]
+set blocked {}
+if {$stack_mode ne "all" || $stack_slack ne ""} {
+    set parts {}
+    dict for {key boxes} $stacks {
+        foreach box $boxes {
+            foreach part [shape_parts $box] {
+                if {[[lindex $part 0] getName] in {Metal1 TopMetal1}} continue
+                lappend parts [list $key {*}$part]
+            }
+        }
+    }
+    set patch_reach [expr {round([setting BASELINE_PATCH_REACH 0.45] * $dbu)}]
+    set crowded [signal_hits $block $parts 1 $patch_reach]
+
+    # Nets that a stack must not move
+    set kept {}
+    dict for {key names} $crowded {
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$stack_mode eq "clear" || ($stack_mode eq "clock" && [$net getSigType] eq "CLOCK")} {
+                dict set kept $name 1
+            }
+        }
+    }
+    if {$stack_slack ne ""} {
+        read_spef [setting BASELINE_SPEF ""]
+        set_propagated_clock [all_clocks]
+        set critical 0
+        foreach name [lsort -unique [join [dict values $crowded]]] {
+            set driver [[$block findNet $name] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+            if {$slack ne "INF" && $slack < $stack_slack} {
+                dict set kept $name 1
+                incr critical
+            }
+        }
+        puts "baseline: $critical crowded nets have less than $stack_slack ns of setup slack"
+    }
+    dict for {key names} $crowded {
+        foreach name $names {
+            if {[dict exists $kept $name]} {
+                dict set blocked $key 1
+                break
+            }
+        }
+    }
+}
+set removed_shapes 0
+dict for {key nets} $blocked {
+    foreach box [dict get $stacks $key] {
+        odb::dbSBox_destroy $box
+        incr removed_shapes
+    }
+}
+puts "baseline: [dict size $stacks] stacks below TopMetal1 with [llength $pads] pads, [dict size $blocked] removed beside signal routing ($removed_shapes shapes)"
+
+# Signal nets within spacing of the new metal are rerouted in the repair
+# round. Metal1 is left out because the new Metal1 lies on the rails.
+set added [added_boxes $block $before]
+set parts {}
+foreach box $added {
+    foreach part [shape_parts $box] {
+        if {[[lindex $part 0] getName] ne "Metal1"} { lappend parts [list 0 {*}$part] }
+    }
+}
+set touched [lsort -unique [join [dict values [signal_hits $block $parts 1]]]]
 set stream [open $out_dir/baseline_touched_nets.txt w]
-foreach net $touched { puts $stream [$net getName] }
+foreach name $touched { puts $stream $name }
 close $stream
-puts "baseline: [llength $touched] signal nets touch the new metal"
+puts "baseline: [llength $added] new supply shapes kept, [llength $touched] signal nets within spacing of them"
 
-# =============================================================================
-# Reroute of the touched nets
-# =============================================================================
-
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-} else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-
-# The stock detailed-route arguments, as the flow's route step builds them
-proc route_arguments {} {
-    set arguments ""
-    append_env_var arguments dbProcessNode -db_process_node 1
-    append_env_var arguments OR_SEED -or_seed 1
-    append_env_var arguments OR_K -or_k 1
-    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    append arguments " -verbose 1"
-    if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
-    return [concat [list -output_drc $::env(REPORTS_DIR)/baseline_route_drc.rpt] $arguments]
-}
-
-log_cmd global_route -start_incremental
-foreach net $touched { odb::dbWire_destroy [$net getWire] }
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/baseline_congestion.rpt
-log_cmd detailed_route {*}[route_arguments]
-
-# =============================================================================
-# Stock repair round
-# =============================================================================
-
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
-
-# Parasitics of the routed block at every corner
-if {[env_var_exists_and_non_empty RCX_RULES]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out_dir/baseline_rerouted.spef
-    read_spef $out_dir/baseline_rerouted.spef
-} else {
-    estimate_parasitics -global_routing
-}
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-
-# Cells before repair, to find the nets whose pins change or move
-proc placement_of {block} {
-    set found {}
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        dict set found [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    return $found
-}
-proc terms_of {block} {
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set found [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
-    }
-    return $found
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} { remove_fillers }
-set cells_before [placement_of $block]
-set terms_before [terms_of $block]
-
-log_cmd global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-log_cmd detailed_placement
-check_placement -verbose
-
-set moved {}
-dict for {name place} [placement_of $block] {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { dict set moved $name 1 }
-}
-set changed {}
-dict for {name terms} [terms_of $block] {
-    if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $terms} { dict set changed $name 1 }
-}
-foreach name [dict keys $moved] {
-    set inst [$block findInst $name]
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
-    }
-}
-puts "baseline: repair moved or changed [dict size $moved] cells and [dict size $changed] nets"
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/baseline_congestion_repair.rpt
-
-# A detailed route costs minutes however small the change, so it is skipped
-# when repair changed nothing.
-if {[dict size $changed] > 0} { log_cmd detailed_route {*}[route_arguments] }
-
-# Antenna repair, as the flow's route step runs it
-if {![setting SKIP_ANTENNA_REPAIR_POST_DRT 0] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set iteration 1
-    if {[repair_antennas]} { detailed_route {*}[route_arguments] }
-    while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}[route_arguments]
-        incr iteration
-    }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/baseline_antennas.log
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-}
-if {[setting USE_FILL 0]} {
-    foreach box $refill {
-        density_fill -rules $::env(FILL_CONFIG) -area [lmap value $box { expr {double($value) / $dbu} }]
-    }
-}
-global_connect
-
-if {![design_is_routed]} { error "baseline: the design has unrouted nets" }
-
-# No signal wire or via may overlap the new supply metal. The router may
-# also have repaired supply vias, so the new shapes are collected again.
-set shorted [nets_near $block [added_boxes $block $before] 0]
-if {[llength $shorted] > 0} {
-    error "baseline: [llength $shorted] signal nets overlap the new supply metal: [lmap net [lrange $shorted 0 9] { $net getName }]"
-}
-puts "baseline: no signal net overlaps the new supply metal"
-
-# Timing after repair, on the parasitics of the final routing
-if {[env_var_exists_and_non_empty RCX_RULES]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out_dir/baseline_repaired.spef
-    read_spef $out_dir/baseline_repaired.spef
-}
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-
-write_db $out_dir/6_1_fill.odb
-write_sdc -no_timestamp $out_dir/6_1_fill.sdc
+write_db $out_dir/baseline_edit.odb

@@ -1,0 +1,20 @@
+# =============================================================================
+# extract.tcl — parasitics of the strapped block for the repair round
+# =============================================================================
+
+# Extraction rewrites every signal wire in memory and drops the router's
+# min-area patches, so it runs in a session that writes no database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design baseline_edit.odb baseline_in.sdc
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/baseline_edit.spef
+read_spef $::env(RESULTS_DIR)/baseline_edit.spef
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
