@@ -70,19 +70,20 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | Bar | Reduced block (CI), 0.5% share | Full block, platform start, 1% share | Full block, floorplan start, 1% share |
 |---|---|---|---|
 | Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (`runs/fullsize_starts.md`, c767e94) | met at the start: 1.07% (`runs/fullsize_starts.md`, c767e94) |
-| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool (EIGHTH_EM) |
+| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool (eighth try), worst 0.79 of the limit after it |
 | Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 8 at 06dbb91) | met at the start (0.82%) | met by the eighth try (11bd927): VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (`runs/fullsize_floorplan_share1_network.md`) |
 | No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met at the start | met in every try: WNS, TNS and failing endpoints the start's, no-edit noise 0 |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | EIGHTH_DECKS. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the eighth try: DRC 0 with the kit's main and extra rules, LVS pass. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
 | Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes in the eighth try. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
 | Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to eighth tries |
 | Tool run time, export to guarded result | 3 min on 3 cores | 7 min, empty change list (14d997a) | 18 min on 5 cores of a loaded machine (eighth try), 16 to 26 min in the fourth to eighth |
 
-The fourth to eighth tries on the floorplan start, the platform start's run
-and the reach run at a 0.6% share are recorded in
-`runs/fullsize_floorplan_share1_network.md`. The baseline's new attempts are
-in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
+The fourth to eighth tries on the floorplan start and the platform start's
+run are recorded in `runs/fullsize_floorplan_share1_network.md`, the reach
+run at a 0.6% share in `runs/fullsize_floorplan_share06.md`, the engine's
+correlation with signoff in `runs/correlation_network.md`, the baseline's new
+attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 
 ## Known issues
 
@@ -117,11 +118,16 @@ in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   passed every group in 2,410 s on 15 cores while full-size runs loaded the
   machine to 20 to 37, and run 7's figures give about 1,110 s on 15 free
   cores as an estimate (`runs/ci_time.md`).
-- The owner's baseline of commit cc08be0 met the share but left 34,349 DRC
-  and 9,705 router violations, all minimum-area patches that its
-  extraction dropped from the signal wires. The new baseline keeps them and
-  routes clean, but its first attempt still added 50 and 341 failing setup
-  endpoints in modes full and half (`runs/fullsize_baseline.md`).
+- The owner's baseline is not yet one that an owner would sign off. The old
+  baseline (cc08be0) met the share but left 34,349 DRC and 9,705 router
+  violations, all minimum-area patches that its extraction had dropped from
+  the signal wires. The new baseline (scripts of 4c4bdf8) keeps them, routes clean and
+  meets the share (0.983 to 0.984% on VDD), but its stacks beside critical
+  signal wires add 50 and 341 failing setup endpoints in modes full and half
+  (first attempt) or 111 and 387 (second attempt, DRC and LVS not finished).
+  Two attempts were made of the three that the bar allows, and the third,
+  with the repair round after the ECO route, was not run
+  (`runs/fullsize_baseline.md`).
 - No layout has metal fill, so every start and result breaks the kit's
   twelve minimum-density rules. The density bar is held rule by rule against
   the start, and the tool's result adds no marker there, but the block's

@@ -92,11 +92,11 @@ of each net, engine figures are the engine's own for its last round.
 | Drop VSS, mode half | 10.8 mV (0.901%) | 9.68 mV (0.807%) | 10.8 mV (0.901%) | 10.8 mV (0.901%) | 10.8 mV (0.901%) | 10.5 mV (0.875%) |
 | Engine VDD / VSS, mode full | 12.62 / 11.97 mV | 12.46 / 12.93 mV (own network) | 11.96 / 11.97 mV | 11.91 / 11.97 mV | 11.89 / 11.97 mV | 11.63 / 11.60 mV |
 | Groups kept | | 79 | 6 | 7 | 8 | 18 |
-| Current density, violations | 0 | 0 | 0 | 0 | TRY7_EM | TRY8_EM |
+| Current density, violations | 0 | 0 | 0 | 0 | 0 | 0 |
 | Setup WNS / TNS, full and half, slow | -0.178 / -10.93, -0.288 / -14.94 ns | the start's | the start's | the start's | the start's | the start's |
 | Failing setup endpoints, full / half | 173 / 237 | 173 / 237 | 173 / 237 | 173 / 237 | 173 / 237 | 173 / 237 |
 | Frozen netlist and placement | | 0 changes | 0 changes | 0 changes | 0 changes | 0 changes |
-| DRC, LVS | 0, pass | 0, pass | 0, pass | 0, pass | DECKS7 | DECKS8 |
+| DRC, LVS | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
 
 Signoff's lines for the fourth try:
 
