@@ -87,6 +87,10 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 
 ## Known issues
 
+- Release 1.0 is not yet named. Its run, which builds both full starts from a
+  clean checkout and runs the tool, the no-edit rerun and the baseline with
+  one make target, has not been made. The full-size figures above come from
+  separate runs on starts rebuilt from the frozen sources.
 - The starts meet the 5% drop bar and the current limits with a wide margin,
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
