@@ -83,8 +83,9 @@ Cell Liberty                the platform's ``slow_1p08V_125C`` and           non
                             ``fast_1p32V_m40C`` views
 Macro LEF and GDS           the macro's own views (for the kit's SRAMs,      ``--macro-lef``, ``--macro-gds``
                             ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``)
-Macro Liberty               the macro's slow and fast views                  ``--macro-lib-slow``,
-                                                                             ``--macro-lib-fast``
+Macro Liberty               the macro's slow and fast views (for the kit's   ``--macro-lib-slow``,
+                            SRAMs, ``slow_1p08V_125C`` and                   ``--macro-lib-fast``
+                            ``fast_1p32V_m55C``)
 SDC of each mode            the block's own constraints (section 2.3)        ``--mode NAME:SDC``
 Instance powers             a power table of each mode (section 2.4)         ``--power NAME:TSV``
 Rules                       the owner's rules file (section 2.7)             ``--rules``
@@ -315,7 +316,11 @@ Option                 Meaning                                                  
 The corners are fixed at slow and fast. The script sets ``PGSTRAP_THREADS`` to
 the value of ``--cores`` for every engine step. The engine is built into the
 repository's own ``target`` folder and run from there, so
-``CARGO_TARGET_DIR`` must not be set for the script.
+``CARGO_TARGET_DIR`` must not be set for the script and the checkout must be
+writable. The first run in a fresh checkout builds the engine from scratch,
+which takes about three minutes on 3 cores (section 7). A user who must not
+build in a shared checkout runs the script from a copy of it
+(``git archive HEAD | tar -x -C COPY``).
 
 ``make pgstrap-run ODB=... OUT=... MODES="NAME:SDC ..." POWER="NAME:TSV ..."
 RUN_ARGS="..."`` runs the script with ``--cores`` from ``PGSTRAP_CORES`` (3 by
@@ -605,6 +610,8 @@ File                               Content
 ``roundN/changes``                 change list of the round
 ``roundN/report``                  engine report of the round
 ``roundN/6_final.*``               the changed block as database, DEF and GDS
+``roundN/*.spef``, ``caps.tsv``    parasitics and net capacitances of the changed block
+``roundN/timing/``                 timing files of each mode and corner of the changed block
 ``roundN/keepout.rules``           guard output, with the verdict in its header
 ``roundN/broken``                  number of broken mode, corner and check sets
 ``result``                         link to the round that met the timing bars
@@ -733,7 +740,26 @@ logic, placement, pins and outline to the start's database, and, for a lower
 level of a hierarchy, the share as ``ir_drop_pct`` under ``[limits]``. The
 layout, timing, DRC and LVS checks are run once, and the power and drop checks
 in every mode. The configuration of the packet buffer's result
-(``signoff/packet_buffer_result.toml``) can serve as a model.
+(``signoff/packet_buffer_result.toml``, and ``packet_buffer_small_result.toml``
+for the reduced block) can serve as a model.
+
+Signoff's power and drop checks judge the one mode named by ``mode`` and
+``workload`` under ``[power]``, so every mode takes a run of its own, each
+with its own ``--out``. The models set these as variables, together with the
+start, the result and the share, as in the command below for mode half of the
+reduced block.
+
+::
+
+   signoff run signoff/packet_buffer_small_result.toml -D share=0.5 \
+       -D start_db=START_DB -D result=DIR/result \
+       -D power_mode=half -D workload=test=workload_half,mode=half \
+       --only power,ir --out JUDGE/half
+
+The workload must be written exactly as one of the bench's runs, mode
+included. With ``test=workload_half`` alone signoff stops both checks with
+``error run: power.workload is plusargs, or one of the bench's runs: ...``,
+which lists the runs.
 
 ``scripts/judge.sh`` runs the packet buffer's judging in one command: signoff
 in mode full with the layout, timing, power and drop checks, in mode half with
@@ -756,9 +782,11 @@ mode.
    make pgcheck-em PGCHECK_ODB=result/6_final.odb PGCHECK_IR=judge/MODE/ir PGCHECK_OUT=judge/em_MODE
 
 ``PGCHECK_OUT`` must be given, because its default is one shared folder. The
-check ends with status 0 when every wire and via meets its limit, 1 on a
-violation and 2 when it cannot judge, and writes ``em.rpt`` with one line for
-each violation and a summary of each layer. Its method is given in pgcheck:
+target first builds pgcheck into ``build/cargo-pgcheck`` of the checkout, so
+that folder must be writable too. The check ends with status 0 when every wire
+and via meets its limit, 1 on a violation and 2 when it cannot judge, and
+writes ``em.rpt`` with one line for each violation and a summary of each
+layer. Its method is given in pgcheck:
 current density of supply grids, section 3.
 
 5.3 Timing and noise
@@ -781,11 +809,18 @@ The command ``tclsh scripts/timing_agreement.tcl --timing DIR/start/timing
 --report report.json [--noise-wns NS] [--noise-tns NS]``, given signoff's
 report of the judged start, holds the guard's own WNS, TNS and failing
 endpoints of the start to signoff's for each mode and corner, and fails where
-they differ. It tells whether the guard's verdicts can be trusted for the
-block. It is run after every full-size and CI tool run of the packet buffer
-(section 3.1). On the fourth full-size try at a 1% share (commit e492d13,
+they differ. The report must be that of the run that held the timing checks,
+which time every mode (for the packet buffer, the run of mode full). The
+report of a run of the power and drop checks alone stops the command with
+``REPORT has no slack check or no figures``. The command tells whether the
+guard's verdicts can be trusted for the block. It is run after every
+full-size and CI tool run of the packet buffer (section 3.1). On the fourth
+full-size try at a 1% share (commit e492d13,
 ``build/fullsize/floorplan-share1-try4/pgstrap/timing_agreement.txt``) all 8
-mode, corner and check sets agreed.
+mode, corner and check sets agreed. On the reduced block's floorplan start all
+8 sets agreed as well (commit 693c75a, run folder
+``/var/cache/badalona-pdn/guide-user/run``, against the start's mode-full
+report).
 
 5.4 Engine and signoff
 ----------------------
@@ -944,7 +979,31 @@ about 50 s and the judging of its result about 100 s, in a clone with a
 changed export (CI run time, section 2.3). The whole CI group of that block,
 with the stock flow, two judgings and the tool, took 1,155 s on 15 cores at
 commit ba83c93 (CI run time, section 5). Both were measured before the
-network step and the probe were added, and have not been measured since.
+network step and the probe were added.
+
+The step times of a later run on the reduced packet buffer's floorplan start
+are given in the table below. The script ran at commit 693c75a from a fresh
+copy of the checkout, with ``--cores 3`` and ``--drop-limit-pct 0.485``, into
+``/var/cache/badalona-pdn/guide-user/run``, on a machine shared with other
+jobs. Round 1 met the timing bars, and the probe searched four open hot spots.
+
+======================================================  =======
+Step                                                    Time, s
+======================================================  =======
+Extraction                                              4
+Timing, two modes at two corners                        25
+Network of VDD and VSS                                  14
+Export, mode full and mode half                         4, 5
+Engine build, from a fresh checkout                     187
+Round 1: engine, apply, GDS, extraction, timing, guard  15, 1, 5, 4, 9, 2
+Probe                                                   4
+Whole run, sum of the steps                             279
+======================================================  =======
+
+Its result was judged in ``/var/cache/badalona-pdn/guide-user/judge``.
+Signoff's layout group (power and drop included) in mode full took 195 s on
+2 cores, its power and drop checks in mode half 124 s on 1 core, DRC and LVS
+680 s on 2 cores after them, and ``pgcheck em`` about 8 s for each mode.
 
 8 Limitations
 =============
@@ -1111,7 +1170,10 @@ Message                                                                    Cause
 --------------
 
 The run script stops with the messages in the table below. Each starts with
-``pgstrap_run:``.
+``pgstrap_run:``. A failed step leaves the files of the steps before it in the
+run folder. A power table is first read by the export, so an instance that is
+not in the database stops ``start_export_MODE`` with the export's message of
+section 9.2, after the extraction, timing and network steps.
 
 ==========================================================  ==================================================
 Message                                                     Cause

@@ -110,8 +110,11 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 - The reduced block's rail above its SRAM at y = 461.16 um is fed only from
   the ring at its two ends, and no legal stack site reaches it. The probe
   without timing rules leaves it open for stack_blocked (signal wires on
-  Metal2 and Metal4), so CI accepts signoff's VDD drop of 8.58 mV (0.72%)
-  there. Every other instance meets the 0.5% share.
+  Metal2 and Metal4), and a short stretch of rail at y = 408.24 um, x = 72 to
+  141 um, likewise. CI accepts signoff's VDD drop of up to 8.58 mV (0.72%)
+  there, which is 80 instances of mode full and 55 of mode half, all on those
+  two rails, and more than the few listed cases that the drop bar allows.
+  Every other instance meets the 0.5% share.
 - The engine reads 1.1 to 1.6% less drop than signoff, because the export
   feeds each net at its block pins where signoff feeds it at the source boxes
   of its configuration. The engine aims at 97% of the share to cover it.
