@@ -12,7 +12,8 @@
 # build/fullsize/START-shareN for FULL_SHARE=N below 5, the block's share of a
 # hierarchy's drop budget in percent of VDD, with FULL_SUFFIX appended to keep
 # the results of another try. The engine aims at FULL_AIM of the share
-# (pgstrap specification, section 2.8).
+# (pgstrap specification, section 2.8). FULL_START_READY=1 takes the judged
+# starts as they are, so that runs beside each other never rebuild them.
 
 FULL_STARTS  := platform floorplan
 FULL_DIR     := $(BUILD)/fullsize
@@ -25,6 +26,7 @@ FULL_SHARE   ?= 5
 FULL_AIM     ?= 0.97
 full_limit    = $(shell echo "$(FULL_SHARE) * $(FULL_AIM)" | bc -l | sed 's/^\./0./')
 full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))$(FULL_SUFFIX)
+full_start    = $(if $(FULL_START_READY),,fullsize-start/%)
 full_base     = $(BUILD)/packet_buffer/full/$(1)/results/ihp-sg13g2/packet_buffer/base
 full_macros   = $$(for macro in $$(jq -r '.macros[]' $(FULL_DESIGN)); do \
   printf -- '--macro-lef %s --macro-gds %s --macro-lib-slow %s --macro-lib-fast %s ' \
@@ -64,7 +66,7 @@ fullsize-start/%: fullsize-flow/%
 # pgstrap and its no-edit rerun
 # -----------------------------------------------------------------------------
 
-fullsize-pgstrap/%: fullsize-start/%
+fullsize-pgstrap/%: $(full_start)
 	rm -rf $(FULL_DIR)/$*$(full_tag)/pgstrap $(FULL_DIR)/$*$(full_tag)/result
 	$(MAKE) --no-print-directory pgstrap-run PGSTRAP_CORES=$(FULL_CORES) \
 	  ODB=$(call full_base,$*)/6_final.odb OUT=$(FULL_DIR)/$*$(full_tag)/pgstrap \
@@ -79,7 +81,7 @@ fullsize-pgstrap/%: fullsize-start/%
 	  --odb $(FULL_DIR)/$*$(full_tag)/pgstrap/result/6_final.odb --out $(FULL_DIR)/$*$(full_tag)/result
 
 # The timing noise of a rerun: an empty change list through export, apply and judging
-fullsize-noedit/%: fullsize-start/%
+fullsize-noedit/%: $(full_start)
 	rm -rf $(FULL_DIR)/$*/noedit $(FULL_DIR)/$*/noedit_judge
 	mkdir -p $(FULL_DIR)/$*
 	printf 'PGSTRAP_CHANGES 1\nUNITS 1000\nDESIGN packet_buffer\n' > $(FULL_DIR)/$*/empty.changes
@@ -97,7 +99,7 @@ fullsize-noedit/%: fullsize-start/%
 # Baseline
 # -----------------------------------------------------------------------------
 
-fullsize-baseline/%: fullsize-start/%
+fullsize-baseline/%: $(full_start)
 	PACKET_BUFFER_SIZE=full PACKET_BUFFER_START=$* $(MAKE) --no-print-directory baseline \
 	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/packet_buffer/flow/config.mk \
 	  BASELINE_WORK=$(BUILD)/packet_buffer/full/$* BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
