@@ -15,7 +15,10 @@ RELEASE_DIR    := $(FULL_DIR)/release
 RELEASE_JOBS   ?= 8
 RELEASE_SHARE  := 1
 RELEASE_REACH  := 0.6
-release_stage   = scripts/stage_time.sh $(RELEASE_DIR) $(1) $(MAKE) --no-print-directory FULL_START_READY=1 $(2)
+# Each stage is a make of its own without the jobserver, because the stock
+# flow's steps do not run side by side
+release_stage   = scripts/stage_time.sh $(RELEASE_DIR) $(1) \
+                  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory FULL_START_READY=1 $(2)
 
 .PHONY: release release-stages release-source release-baseline release-reach release-picture
 .PHONY: release-decks/start release-decks/result release-decks/baseline
