@@ -4,7 +4,19 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] shapes.tcl]
-load_design baseline_edit.odb baseline_in.sdc
+
+# A round of one mode times the block as signoff does, one corner loaded and
+# the signoff SDC read in that mode, so that repair sees the misses signoff
+# reads on the rerouted block. The flow's own timing with both corners reads
+# about 0.38 ns more setup slack at the slow corner than signoff.
+set round_mode [setting BASELINE_ROUND_MODE ""]
+if {$round_mode eq ""} {
+    load_design baseline_edit.odb baseline_in.sdc
+} else {
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $round_mode
+    load_design baseline_round.odb baseline_mode.sdc
+}
 
 set block   [ord::get_db_block]
 set out_dir $::env(RESULTS_DIR)
@@ -19,7 +31,7 @@ source_step_tcl PRE GLOBAL_ROUTE
 
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
-read_spef $out_dir/baseline_edit.spef
+read_spef $out_dir/[expr {$round_mode eq "" ? "baseline_edit.spef" : "baseline_round_slow.spef"}]
 report_tns
 report_wns
 report_worst_slack -max
@@ -57,8 +69,13 @@ set terms_before [terms_of $block]
 # SRAM inputs of the full packet buffer with sg13g2_buf_1, whose slew signoff
 # then read at 0.71 ns against the 0.595 ns limit; the start had none over.
 log_cmd global_route -start_incremental
-if {[setting BASELINE_REPAIR_DESIGN 0]} { repair_design_helper }
-repair_timing_helper
+if {$round_mode eq ""} {
+    if {[setting BASELINE_REPAIR_DESIGN 0]} { repair_design_helper }
+    repair_timing_helper
+} else {
+    set ::env(SETUP_SLACK_MARGIN) [setting BASELINE_ROUND_MARGIN 0.02]
+    repair_timing_helper -setup
+}
 
 # Cells that repair left alone are locked while new and resized cells are
 # legalized, so that the routing of the rest stays. A resized cell can be
@@ -100,8 +117,11 @@ foreach name [dict keys $moved] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
     }
 }
-set touched [split [string trim [read [set stream [open $out_dir/baseline_touched_nets.txt]]]] \n]
-close $stream
+set touched {}
+if {$round_mode eq ""} {
+    set touched [split [string trim [read [set stream [open $out_dir/baseline_touched_nets.txt]]]] \n]
+    close $stream
+}
 foreach name $touched { dict set changed $name 1 }
 puts "baseline: repair added $added cells, resized $resized and removed $removed; [dict size $changed] nets to route, [llength $touched] of them beside the new metal"
 
@@ -171,9 +191,14 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
     check_placement
 }
-set stream [open $out_dir/baseline_refill.txt]
-set refill [split [string trim [read $stream]] \n]
-close $stream
+# Metal fill was laid by the first round. A round of one mode leaves it as it
+# is, which holds only for a block without fill in its routed area.
+set refill {}
+if {$round_mode eq ""} {
+    set stream [open $out_dir/baseline_refill.txt]
+    set refill [split [string trim [read $stream]] \n]
+    close $stream
+}
 if {[setting USE_FILL 0]} {
     foreach box $refill { density_fill -rules $::env(FILL_CONFIG) -area $box }
 }
@@ -189,4 +214,4 @@ if {[llength $shorted] > 0} {
 puts "baseline: no signal net overlaps supply metal in the regions"
 
 write_db $out_dir/6_1_fill.odb
-write_sdc -no_timestamp $out_dir/6_1_fill.sdc
+if {$round_mode eq ""} { write_sdc -no_timestamp $out_dir/6_1_fill.sdc }
