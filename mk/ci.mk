@@ -21,7 +21,7 @@ CI_SHARE  := 0.5
 CI_AIM    := 0.97
 CI_LIMIT  := $(shell awk 'BEGIN { print $(CI_SHARE) * $(CI_AIM) }')
 
-.PHONY: test-early test-block test-faults ci-block-inputs ci-block-flow ci-block-start \
+.PHONY: test-early test-block test-faults ci-block-inputs ci-block-flow ci-block-start ci-block-judge-start ci-block-power \
         ci-start-check ci-block-tool ci-block-result ci-result-check
 
 test: test-early test-block test-faults
@@ -70,10 +70,20 @@ ci-block-flow: ci-block-inputs
 
 # The start must fail the drop bar at the share, or the run shows nothing.
 ci-block-start: ci-block-flow
+	$(MAKE) --no-print-directory ci-block-judge-start
+
+ci-block-judge-start:
 	rm -rf $(CI_BLOCK)/start
 	scripts/judge.sh --config $(CI_CONFIG) --out $(CI_BLOCK)/start --odb $(CI_START)/6_final.odb --no-decks \
 	  -D share=$(CI_SHARE)
 	$(MAKE) --no-print-directory ci-start-check
+
+# The tool needs only the start's instance powers, so the rest of the start's
+# judging runs beside it.
+ci-block-power: ci-block-flow
+	rm -rf $(CI_BLOCK)/start_power
+	scripts/judge.sh --config $(CI_CONFIG) --power-only --out $(CI_BLOCK)/start_power --odb $(CI_START)/6_final.odb \
+	  -D share=$(CI_SHARE)
 
 # The checks of the judged start and result read only CI_BLOCK.
 ci-start-check:
@@ -86,15 +96,22 @@ ci-start-check:
 	echo "test-block: the start fails $$bars drop bars at a share of $(CI_SHARE)%"
 	@$(call ci_items,start,$(ci_beside))
 
-ci-block-tool: ci-block-start
+ci-block-tool: ci-block-power
 	rm -rf $(CI_TOOL)
+	mkdir -p $(CI_BLOCK)
+	$(MAKE) --no-print-directory ci-block-judge-start > $(CI_BLOCK)/start_judge.log 2>&1 & judge=$$!; \
 	$(MAKE) --no-print-directory pgstrap-run PGSTRAP_CORES=$(CI_CORES) ODB=$(CI_START)/6_final.odb OUT=$(CI_TOOL) \
 	  MODES="$(foreach mode,$(CI_MODES),$(mode):$(CI_SDC))" \
-	  POWER="$(foreach mode,$(CI_MODES),$(mode):$(CI_BLOCK)/start/$(mode)/power/instances.tsv)" \
+	  POWER="$(foreach mode,$(CI_MODES),$(mode):$(CI_BLOCK)/start_power/$(mode)/power/instances.tsv)" \
 	  RUN_ARGS="--drop-limit-pct $(CI_LIMIT) $$(for macro in $$(jq -r '.macros[]' $(CI_DESIGN)); do \
 	    printf -- '--macro-lef %s --macro-gds %s --macro-lib-slow %s --macro-lib-fast %s ' \
 	      $(CI_SRAM)/lef/$$macro.lef $(CI_SRAM)/gds/$$macro.gds \
-	      $(CI_SRAM)/lib/$${macro}_slow_1p08V_125C.lib $(CI_SRAM)/lib/$${macro}_fast_1p32V_m55C.lib; done)"
+	      $(CI_SRAM)/lib/$${macro}_slow_1p08V_125C.lib $(CI_SRAM)/lib/$${macro}_fast_1p32V_m55C.lib; done)"; \
+	tool=$$?; \
+	wait $$judge; judged=$$?; \
+	cat $(CI_BLOCK)/start_judge.log; \
+	[ $$judged -eq 0 ] || { echo "test-block: the start's judging or its check failed"; exit 1; }; \
+	[ $$tool -eq 0 ] || { echo "test-block: pgstrap_run.sh failed"; exit 1; }
 	@[ -f $(CI_TOOL)/result/6_final.odb ] && [ -f $(CI_TOOL)/result/6_final.gds ] \
 	  || { echo "test-block: pgstrap_run.sh left no result in $(CI_TOOL)/result"; exit 1; }
 	tclsh scripts/timing_agreement.tcl --timing $(CI_TOOL)/start/timing --report $(CI_BLOCK)/start/full/report.json

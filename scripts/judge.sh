@@ -9,11 +9,11 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 
 usage() {
-  echo "usage: judge.sh --config signoff/NAME.toml --out DIR [--odb FILE] [--frozen] [--no-decks] [-D KEY=VALUE]..." >&2
+  echo "usage: judge.sh --config signoff/NAME.toml --out DIR [--odb FILE] [--frozen] [--no-decks] [--power-only] [-D KEY=VALUE]..." >&2
   exit 2
 }
 
-CONFIG= OUT= ODB= FROZEN= DECKS=1
+CONFIG= OUT= ODB= FROZEN= DECKS=1 POWER_ONLY=
 VARS=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -22,6 +22,7 @@ while [ $# -gt 0 ]; do
     --odb)      ODB=$(realpath "$2"); shift 2 ;;
     --frozen)   FROZEN=,frozen; shift ;;
     --no-decks) DECKS=; shift ;;
+    --power-only) POWER_ONLY=1; shift ;;
     -D)         VARS+=(-D "$2"); shift 2 ;;
     *)          usage ;;
   esac
@@ -30,6 +31,23 @@ done
 [ -r "$CONFIG" ] || { echo "judge: cannot read $CONFIG" >&2; exit 2; }
 [ -r "$ODB" ] || { echo "judge: cannot read $ODB" >&2; exit 2; }
 mkdir -p "$OUT"
+
+# Instance powers of both modes alone, which a tool run reads
+if [ -n "$POWER_ONLY" ]; then
+  status=0
+  for mode in full half; do
+    workload=test=workload_$mode
+    [ $mode = half ] && workload="$workload,mode=half"
+    signoff run "$CONFIG" "${VARS[@]}" -D power_mode=$mode -D "workload=$workload" \
+      --only power --out "$OUT/$mode" > "$OUT/$mode.log" 2>&1 &
+  done
+  for job in $(jobs -p); do wait "$job" || true; done
+  for mode in full half; do
+    [ -s "$OUT/$mode/power/instances.tsv" ] \
+      || { echo "judge: no power table of mode $mode, see $OUT/$mode.log" >&2; status=1; }
+  done
+  exit $status
+fi
 
 # Sign-off runs
 # Mode full carries the layout and timing checks, mode half its own power and
