@@ -38,9 +38,12 @@ result judged) and the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
-Full-size runs are outside CI:
+Full-size runs are outside CI. The release run builds everything from a
+clean build folder in one target and writes its stage times, picture and
+figures to `build/fullsize/release`:
 
 ```
+make release                      # both starts, pgstrap at 1% and 0.6%, no-edit reruns, baseline, decks
 make fullsize                     # both starts, pgstrap, no-edit rerun, baseline
 make fullsize FULL_SHARE=1        # the same with a drop share of 1% of VDD
 make fullsize-pgstrap/floorplan FULL_SHARE=1 FULL_SUFFIX=-tryN   # one tool run kept beside the others
