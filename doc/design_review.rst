@@ -12,7 +12,7 @@ later reading of the plan and the requirements. The plan was fixed as each row
 says, and no requirement was eased. Rows NR-2 to NR-8 come from concrete cases
 worked through the change to solving openroad's own network, on the full
 block's networks and layouts, before that change was built. Rows TA, RP, SR,
-GB and PR come from the full-size runs and the tests that followed them.
+GB, PR and NW come from the full-size runs and the tests that followed them.
 
 2 Findings
 ==========
@@ -178,8 +178,7 @@ table below. A row whose cover is a run names the record in runs/.
      - A net with no block pin gets invented sources from the analysis with
        only an information message, and reads a third of signoff's drop.
      - ``pgstrap::write_network`` stops on a supply net with no block pin.
-     - Not covered by a test. The full and reduced blocks have pins on both
-       nets.
+     - ``network_supply_without_pin`` in ``test_network.tcl``.
    * - NR-6
      - medium
      - 26,163 Metal1 resistors of the full block lie on no single DEF shape
@@ -193,8 +192,8 @@ table below. A row whose cover is a run names the record in runs/.
      - A new via on an SRAM pin finds no resistor to split, because openroad
        models a macro pin only between its own vias.
      - The pin is extended from its nearest node by the engine's own rule.
-     - Not covered by a test. The macro_feed groups of the full-size tries
-       use it.
+     - Engine case test ``network_macro_pin``: a via 45.6 um past the last
+       modelled node reads the hand solution within 0.2%.
    * - NR-8
      - low
      - Two groups can place the same via at one point, which openroad counts
@@ -260,6 +259,19 @@ table below. A row whose cover is a run names the record in runs/.
        in hot spots that it leaves open for a layout reason.
      - ``test_open_spots.tcl``. The reduced block's rail above its SRAM in
        CI's ``test-block``.
+   * - NW-1
+     - medium
+     - ``pgstrap::write_network`` set the technology LEF's layer
+       resistances before it checked the nets, so a call refused for a net
+       without a voltage left the session's Metal1 at 0.135 ohm and every
+       cut ten times its flow value. It also accepted a ``-supplies`` entry
+       for a net that the database lacks.
+     - Every net and ``-supplies`` entry is checked before the session is
+       changed, and an entry that names no supply net is an error, as in
+       the export.
+     - ``network_refusal_keeps_database`` and
+       ``network_supplies_unknown_net`` in ``test_network.tcl``, both seen
+       to fail before the fix.
    * - RC-1
      - medium
      - Two hot spots compete for the last free track. The VDD strap takes it,

@@ -330,14 +330,9 @@ proc pgstrap::write_network {args} {
     set tech [[ord::get_db] getTech]
     set units [$block getDbUnitsPerMicron]
     set folder [dict get $options -dir]
-    file mkdir $folder
+    set resistances [lef_resistances $command [dict get $options -lef]]
 
-    dict for {name value} [lef_resistances $command [dict get $options -lef]] {
-        set layer [$tech findLayer $name]
-        if {$layer ne "NULL"} {
-            $layer setResistance $value
-        }
-    }
+    # Every input is checked before the session's layers and nets are set
     set nets {}
     foreach net [$block getNets] {
         if {![is_supply $net]} continue
@@ -352,8 +347,25 @@ proc pgstrap::write_network {args} {
         if {![llength [$net getBTerms]]} {
             error "$command: supply net $name has no block pin to feed it"
         }
+        dict set nets $name $volts
+    }
+    if {[dict exists $options -supplies]} {
+        dict for {name volts} $supplies {
+            if {![dict exists $nets $name]} {
+                error "$command: -supplies names $name, which is no supply net of the database"
+            }
+        }
+    }
+
+    file mkdir $folder
+    dict for {name value} $resistances {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            $layer setResistance $value
+        }
+    }
+    dict for {name volts} $nets {
         set_pdnsim_net_voltage -net $name -voltage $volts
-        lappend nets $name
     }
 
     # The writer looks up a current for every terminal and stops half way
@@ -363,7 +375,7 @@ proc pgstrap::write_network {args} {
         psm::set_inst_power $inst $scene 0
     }
 
-    foreach name $nets {
+    foreach name [dict keys $nets] {
         set started [clock milliseconds]
         set stem [file join $folder $name]
         file delete -force $stem.network $stem.terminals $stem.voltage.csv

@@ -151,9 +151,6 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 - Two edit groups can place the same via at one point, which openroad counts
   as two cuts (at most 0.064 mV on the third try's result). The engine does
   not merge them.
-- pgstrap::write_network stops on a supply net with no block pin, and a new
-  via on an SRAM pin extends the pin from its nearest network node. Neither
-  is covered by a test.
 - The timing bars are held with the measured no-edit noise, which is 0 ns on
   the full block because the export, apply and judging are repeatable to the
   last digit. Any metal that moves an endpoint of the start by a femtosecond

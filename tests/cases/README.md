@@ -17,9 +17,10 @@ of the IHP SG13G2 technology LEF, plus its generated via rules. `tech/pgload.lef
 holds one load cell of one site (0.48 by 3.78 um) with VDD and VSS pins on the
 row edges, as on the kit's cells, and a signal pin A.
 
-Every other file is written by `generate.py` and says so in its header. After a
-change to the script, run `python3 tests/cases/generate.py` and commit the
-script and its output together.
+Every other file is written by `generate.py` and says so in its header, except
+those of `network_macro_pin`, which are written by hand. After a change to the
+script, run `python3 tests/cases/generate.py` and commit the script and its
+output together.
 
 ## 2 Cases
 
@@ -48,6 +49,7 @@ judged against 60 mV (5% of 1.2 V) unless a case sets another limit.
 | `spot_batches` | one row of separate 300 um VDD rails 499.2 um apart, each fed at its left end, loaded at its right end and given one TopMetal1 window, at a 2% limit (24 mV): 40 rails of 29.4 to 36.5 mV, or 32 blocked rails of 33.0 to 35.9 mV (no window, a dont-touch window, or `q_lane<k>` on Metal3 at the stack site) and one free rail of 27.5 mV | every spot fixed from its own window, or the free rail fixed and the 32 others open for `no_free_track`, `dont_touch` or `stack_blocked` |
 | `dead_tiles` | the `spot_batches` rails at a 0.4% limit (4.8 mV): one rail of 0.30 mA with three windows two tracks apart, beside rails with no window, a dont-touch window or a stack site crossed by `q_lane0` on Metal3; and a block of two rails in two modes, rail A under an unfed TopMetal1 piece with TopMetal2 free only from y 19 to 25 um, rail B with one TopMetal1 window and a fed TopMetal2 bar above it but nothing below, at a 2% limit | the three-window rail takes one stack per iteration (about 9.4, 5.6 and 4.0 mV) while every siteless spot is skipped from iteration 2 on and ends open with its reason; rail A's TopMetal2 strap crosses rail B's window, and rail B is searched again in iteration 2 and fixed by a strap from that strap to the top bar, where alone it is open for `no_free_track` |
 | `network` | one row from 18 to 420 um with u0, u1 and the macro m0 (`pgmacro.lef`, VDD! and VDDARRAY! at 220 and 320 um), and hand-made networks in openroad's format: VDD a 0.44 um rail fed through a Metal2 strap and a Via1 of 4 cuts at 20 um and held by a second source at 420 um, a BPinNode at m0's VDD! node and a fed TopMetal1 strap over 81.26 um; VSS a 1 um rail in two pieces joined by a 0.05 ohm link under u1's pin, fed through a Via1 of 2 cuts | drops of the tridiagonal ladder (VDD 9.7705 mV at 0.24 mA for m0), m0's current halved over its terminals, the rail end (0.471 mA against 0.44 mA) and the VSS via (0.42 mA per cut) as the only current spots at overload, 8.411 mV after the stack of `stack.changes` splits the rail resistor, a stack pad inside the TopMetal1 strap kept on replay beside the kept-out q_keep and one that leaves the strap dropped, and every fault of the network, terminal and NETWORK records an input error |
+| `network_macro_pin` | a Metal5 macro pin 1 um wide under three TopMetal1 straps at 69.86, 92.66 and 138.26 um, each held at both ends, with one-cut TopVia1s under the left and middle straps only, so the network models the pin only between them; the macro draws 1 mA | a two-cut TopVia1 under the right strap, 45.6 um past the middle via, joins the pin through 0.103 x 45.6 / 1.0 = 4.697 ohm from the nearest node: 2.505 mV before, 1.8305 mV after within 0.2%, and neither the floating (2.505 mV) nor the zero-ohm (1.142 mV) answer |
 
 ## 3 Readings of the specification
 
