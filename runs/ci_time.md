@@ -334,6 +334,43 @@ The run used 8,733 CPU seconds in all, under 40% of 15 cores over its 2,410 s,
 so the other work on the machine, not the lanes, set most of its time. The
 twenty-minute aim is not shown to be met by a measured run.
 
-## 8 Not run
+## 8 Landing check of 06682a3
+
+The check that runs `.ci/run` on a clean checkout when work lands passed at
+commit 06682a3 in 1,241 s. Its log was not kept, so its group times are not
+known. It is the only whole run on this machine without full-size runs beside
+it, and it misses the twenty-minute aim by 41 s.
+
+## 9 Start judged beside the tool
+
+From commit ac7f2e8 `test-block` judges only the start's instance powers
+before the tool (`scripts/judge.sh --power-only`, which runs signoff's power
+check of both modes), and the rest of the start's judging runs beside the
+tool, which needs nothing else of it. `make ci-block-start` still judges and
+checks the whole start, as the planted faults' flow checks expect.
+
+The new order was run once with `make test-block CI_CORES=4` in a fresh clone
+of ac7f2e8 whose reduced-block flow was copied from an earlier build (every
+stage kept by its stamps), at a load of 13 to 15 from full-size runs. The
+group passed in 646 s, with the times in the table below.
+
+| Step                                   | Time, s |
+|----------------------------------------|---------|
+| Instance powers of both modes          | 76      |
+| Start judged, beside the tool          | 190     |
+| Tool, with a first build of the engine | 381     |
+| Tool without the build                 | 155     |
+| Result judged and checked              | 185     |
+
+The power step reproduced the whole judging's instance tables byte for byte
+on the reduced block. In CI the engine is built by another lane, so the tool
+takes less time than the start's judging, and the step now ends with the
+judging. Against judging and tool one after the other (190 + 155 = 345 s
+here), the new order takes 76 + 190 = 266 s, about 80 s less at this load.
+Scaled by the factor 0.65 of section 6.3 for a free machine, the saving is
+about 50 s, which would bring the landing check to about 1,190 s. That figure
+is not measured.
+
+## 10 Not run
 
 The decks were not run in CI.
