@@ -430,6 +430,8 @@ Reason                Meaning
                       clearances of section 2.5 ignored, enters one of them; the detail
                       lists up to eight of those nets as ``net@layer``
 ``iteration_limit``   the run stopped at its iteration or metal limit
+``withdraw_only``     the run only withdrew groups (``--withdraw-only``), and a legal group
+                      would relieve the hot spot
 ====================  ==========================================================================
 
 4.5 Rules file

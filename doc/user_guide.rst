@@ -688,12 +688,14 @@ Reason               Cause                                                      
                      clearance of a clock, low-slack or kept-out net            ``SLACK_THRESHOLD_NS`` or
                                                                                 ``CLOCK_CLEARANCE_TRACKS`` and let the
                                                                                 guard judge the result
-``iteration_limit``  the run stopped at ``MAX_ITERATIONS`` or ``MAX_GROUPS``,   raise the limit, or read the spot's reason
-                     or the run was withdraw-only                               in the last selecting round
+``iteration_limit``  the run stopped at ``MAX_ITERATIONS`` or ``MAX_GROUPS``    raise the limit
+``withdraw_only``    the run only withdrew groups, and a legal group would      read the spot in the last selecting
+                     relieve the spot                                           round's report, or in the probe's
 ===================  =========================================================  ==========================================
 
-A withdraw-only round makes no search, so every spot that it leaves open is
-reported as ``iteration_limit`` whether or not a limit was reached. The
+A withdraw-only round selects nothing, but it searches every spot that it
+leaves open, which is reported with its layout or timing reason, or as
+``withdraw_only`` where a legal group would relieve it. The
 ``timing_keepout`` detail names up to eight of the blocking nets.
 
 The probe of section 3.6 selects with no timing clearance. A hot spot that it
@@ -701,7 +703,8 @@ leaves open for ``no_free_track``, ``stack_blocked``, ``dont_touch`` or
 ``macro_internal`` has no legal site of the tool's edit kinds within its
 reach, whatever the timing rules, and is unfixable by the tool (pgstrap
 specification, section 2.9). A hot spot that the probe relieves, or leaves
-open for ``timing_keepout`` or ``iteration_limit``, is not unfixable. The run
+open for ``timing_keepout``, ``iteration_limit`` or ``withdraw_only``, is not
+unfixable. The run
 script prints the probe's open ``SPOT`` records at its end, or the line
 ``pgstrap_run: the probe leaves no hot spot open``. Section 5.5 holds
 signoff's failing instances to these hot spots.

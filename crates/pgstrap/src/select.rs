@@ -775,9 +775,9 @@ pub fn run_fix(options: &Options) -> Result<()> {
         run.score(&open_spots, &mut searches);
         let relaxed = run.checker.without_timing(&run.design);
         for (spot, search) in open_spots.iter().zip(searches.iter()) {
-            // a spot that still has a helpful group was stopped by a limit
-            let (reason, detail) = if options.withdraw_only {
-                ("iteration_limit".to_string(), Vec::new())
+            // a spot that still has a helpful group was stopped by a limit, or by a round that adds nothing
+            let (reason, detail) = if options.withdraw_only && !search.groups.is_empty() {
+                ("withdraw_only".to_string(), Vec::new())
             } else {
                 let (reason, detail) = run.reason(spot, search, limited && !search.groups.is_empty());
                 let closed = matches!(reason.as_str(), "no_free_track" | "stack_blocked" | "dont_touch");

@@ -8,7 +8,8 @@ use common::*;
 use std::collections::{BTreeMap, BTreeSet};
 
 const KINDS: [&str; 4] = ["strap", "stack", "reinforce", "macro_feed"];
-const REASONS: [&str; 6] = ["no_free_track", "stack_blocked", "dont_touch", "macro_internal", "timing_keepout", "iteration_limit"];
+const REASONS: [&str; 7] =
+    ["no_free_track", "stack_blocked", "dont_touch", "macro_internal", "timing_keepout", "iteration_limit", "withdraw_only"];
 
 fn is_group_id(text: &str) -> bool {
     text.len() > 1 && text.starts_with('g') && text[1..].chars().all(|c| c.is_ascii_digit())

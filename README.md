@@ -121,9 +121,6 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 - The engine reads 1.1 to 1.6% less drop than signoff, because the export
   feeds each net at its block pins where signoff feeds it at the source boxes
   of its configuration. The engine aims at 97% of the share to cover it.
-- In a withdraw-only round the engine's report names every open hot spot
-  `iteration_limit`, whether a limit was reached or not. The probe's report
-  (`probe/report` of a run) gives each open hot spot's real reason.
 - CI's twenty-minute aim is not shown by a measured run. Run 8 at 06dbb91
   passed every group in 2,410 s on 15 cores while full-size runs loaded the
   machine to 20 to 37, and run 7's figures give about 1,110 s on 15 free
