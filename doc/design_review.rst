@@ -12,7 +12,7 @@ later reading of the plan and the requirements. The plan was fixed as each row
 says, and no requirement was eased. Rows NR-2 to NR-8 come from concrete cases
 worked through the change to solving openroad's own network, on the full
 block's networks and layouts, before that change was built. Rows TA, RP, SR,
-GB, PR and NW come from the full-size runs and the tests that followed them.
+GB, PR, NW and WR come from the full-size runs and the tests that followed them.
 
 2 Findings
 ==========
@@ -272,6 +272,16 @@ table below. A row whose cover is a run names the record in runs/.
      - ``network_refusal_keeps_database`` and
        ``network_supplies_unknown_net`` in ``test_network.tcl``, both seen
        to fail before the fix.
+   * - WR-1
+     - low
+     - A withdraw-only round made no search, so it reported every hot spot
+       that it left open as ``iteration_limit``, also where no legal metal
+       exists or no limit was reached.
+     - The round searches the spots it leaves open and reports their layout
+       or timing reason, or ``withdraw_only`` where a legal group would
+       relieve the spot.
+     - Engine case test ``withdraw_reasons``, seen to fail with the old
+       rule.
    * - RC-1
      - medium
      - Two hot spots compete for the last free track. The VDD strap takes it,

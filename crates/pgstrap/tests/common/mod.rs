@@ -878,8 +878,8 @@ pub fn middle_track(width_um: f64) -> i64 {
 // Replays and guard rounds
 // -----------------------------------------------------------------------------
 
-pub const SPOT_REASONS: [&str; 6] =
-    ["no_free_track", "stack_blocked", "dont_touch", "macro_internal", "timing_keepout", "iteration_limit"];
+pub const SPOT_REASONS: [&str; 7] =
+    ["no_free_track", "stack_blocked", "dont_touch", "macro_internal", "timing_keepout", "iteration_limit", "withdraw_only"];
 
 /// Applies a change list to the run's DEF and checks the result with the
 /// run's own sidecars and rules.
