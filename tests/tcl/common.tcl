@@ -80,6 +80,18 @@ proc read_text {path} {
     return $text
 }
 
+# Fields of every record of a file, comments and blank lines dropped
+proc records {path} {
+    set found {}
+    foreach line [split [read_text $path] \n] {
+        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        if {[llength $fields]} {
+            lappend found $fields
+        }
+    }
+    return $found
+}
+
 # Power table in the format of signoff's power check, from the loaded
 # corner with the timer's default activity
 proc write_power_table {path} {

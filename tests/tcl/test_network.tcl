@@ -18,18 +18,6 @@ proc written {folder} {
     lsort [lmap path [glob -nocomplain -type f -directory $folder *] { file tail $path }]
 }
 
-# Fields of every record of a file, comments and blank lines dropped
-proc records {path} {
-    set found {}
-    foreach line [split [read_text $path] \n] {
-        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-        if {[llength $fields]} {
-            lappend found $fields
-        }
-    }
-    return $found
-}
-
 proc layer_ohms {} {
     set ohms [dict create]
     foreach layer [[ord::get_db_tech] getLayers] {

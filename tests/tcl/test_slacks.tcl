@@ -48,18 +48,6 @@ if {$planted} {
 # Helpers
 # -----------------------------------------------------------------------------
 
-# Fields of every record of a file, comments and blank lines dropped
-proc records {path} {
-    set found {}
-    foreach line [split [read_text $path] \n] {
-        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-        if {[llength $fields]} {
-            lappend found $fields
-        }
-    }
-    return $found
-}
-
 # SLACK records as net -> corner -> {setup hold}
 proc slack_table {path} {
     set table [dict create]
