@@ -104,7 +104,7 @@ fullsize-baseline/%: $(full_start)
 	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/packet_buffer/flow/config.mk \
 	  BASELINE_WORK=$(BUILD)/packet_buffer/full/$* BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
 	  BASELINE_ODB=$(call full_base,$*)/6_final.odb BASELINE_SDC=$(call full_base,$*)/6_final.sdc \
-	  BASELINE_DROP_PCT=$(FULL_SHARE) \
+	  BASELINE_DROP_PCT=$(FULL_SHARE) BASELINE_MODES="$(FULL_MODES)" BASELINE_MODE_SDC=$(FULL_SDC) \
 	  BASELINE_VOLTAGE="$(wildcard $(foreach mode,$(FULL_MODES),$(FULL_DIR)/$*/start/$(mode)/ir/*.voltage.csv))"
 	-scripts/judge.sh --config signoff/packet_buffer_baseline.toml -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \

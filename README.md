@@ -125,16 +125,20 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   passed every group in 2,410 s on 15 cores while full-size runs loaded the
   machine to 20 to 37, and run 7's figures give about 1,110 s on 15 free
   cores as an estimate (`runs/ci_time.md`).
-- The owner's baseline is not yet one that an owner would sign off. The old
-  baseline (cc08be0) met the share but left 34,349 DRC and 9,705 router
-  violations, all minimum-area patches that its extraction had dropped from
-  the signal wires. The new baseline (scripts of 4c4bdf8) keeps them, routes clean and
-  meets the share (0.983 to 0.984% on VDD), but its stacks beside critical
-  signal wires add 50 and 341 failing setup endpoints in modes full and half
-  (first attempt) or 111 and 387 (second attempt, DRC and LVS not finished).
-  Two attempts were made of the three that the bar allows, and the third,
-  with the repair round after the ECO route, was not run
-  (`runs/fullsize_baseline.md`).
+- The owner's baseline needed three attempts. The old baseline (cc08be0)
+  met the share but left 34,349 DRC and 9,705 router violations, all
+  minimum-area patches that its extraction had dropped from the signal
+  wires. Attempts 1 and 2 (scripts of 4c4bdf8) route clean and meet the share
+  but add 50 and 341, or 111 and 387, failing setup endpoints in modes full
+  and half, because the flow's two-corner timing hides them from its repair
+  round. Attempt 3 (e944adb) adds a setup round of each mode after the ECO
+  route, timed as signoff times it, and meets every bar: 0.982% and 0.946%
+  in mode full, no failing setup endpoint in either mode (173 and 237 at the
+  start), DRC 0, LVS pass, current density 0. It adds 437 cells and resizes
+  28, where the tool changes none, and it reads the start's clock pin over
+  the typical-corner slew limit at 200.9 ps against 188.2 ps
+  (`runs/fullsize_baseline.md`). Its density deck was run apart from the
+  judging.
 - No layout has metal fill, so every start and result breaks the kit's
   twelve minimum-density rules. The density bar is held rule by rule against
   the start, and the tool's result adds no marker there, but the block's

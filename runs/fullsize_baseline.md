@@ -19,6 +19,7 @@ The runs are listed in the table below.
 | Straps-only probes | uncommitted changes over e492d13  | baseline2-4  | which stacks the share needs (section 3)              |
 | Attempt 1          | uncommitted changes over e492d13  | baseline2    | clean layout, 50 and 341 new setup misses, SRAM slew  |
 | Attempt 2          | uncommitted changes over 10898ab  | baseline3    | clean layout so far, 111 and 387 new setup misses    |
+| Attempt 3          | e944adb                           | baseline5    | every bar met, setup better than the start            |
 
 No commit after e492d13 touched the baseline's files, so attempt 2 differs from
 attempt 1 only by the changes named in section 5. The old baseline was made by
@@ -193,9 +194,66 @@ attempt 1, missing here, sped more paths than the clock nets' reroute slowed.
 The two were not run apart. The flow's own worst setup slack after
 the round was 0.11 ns, against 0.09 ns in attempt 1 and 0.20 ns at the start.
 Its DRC and LVS were still running in signoff when this record was written,
-and are listed as not checked in section 7.
+and are listed as not checked in section 8.
 
-## 6 Figures
+## 6 Attempt 3 (baseline5)
+
+The flow's own timing cannot see the new misses: with both corners loaded it
+reads 0.38 ns more setup slack at the slow corner than signoff, so its repair
+round at a 0.2 ns margin has nothing to repair on the paths that signoff
+fails. Attempt 3 adds a setup round for each mode after the ECO route
+(`BASELINE_MODES`, section 3.5 of the baseline's README). A session of its own
+extracts the rerouted block, and the round times it as signoff does, with the
+slow corner alone, the signoff SDC in that mode and the capacitance scaled by
+1.12. repair_timing then repairs setup with a 0.02 ns margin, the unchanged
+cells are locked, and the changed nets are routed again.
+
+Attempt 3 started from attempt 2's first round (its `6_1_fill.odb`, made by the
+same scripts and settings), copied into variant baseline5, and ran the
+recipe's rounds and final steps as `mk/baseline.mk` writes them, with
+`BASELINE_MODES="full half"`, `BASELINE_MODE_SDC=blocks/packet_buffer/flow/packet_buffer.sdc`
+and 6 cores. The round's timing at its start agreed with signoff's judging of
+attempt 2 (mode full: WNS -0.206 ns, TNS -17.4 ns).
+
+```
+[INFO RSZ-0094] Found 321 endpoints with setup violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.206 |     -117.0 |      -17.4 |    321 | u_scheduler.deficit\[600\]$_DFFE_PN0P_/D
+    final |       0 |       5 |        0 |      0 |     0 |    +0.0% |    0.032 |     -116.6 |        0.0 |      0 | u_scheduler.dequeue_queue\[0\]$_DFFE_PN0P_/D
+baseline: repair added 0 cells, resized 5 and removed 0; 15 nets to route, 0 of them beside the new metal
+[INFO RSZ-0094] Found 329 endpoints with setup violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.297 |     -116.9 |      -19.3 |    329 | u_queue_manager.read_value\[3\]$_DFFE_PN0P_/D
+    final |       0 |      21 |        1 |      0 |    10 |    +0.0% |    0.095 |     -116.6 |        0.0 |      0 | u_queue_manager.head_cell\[118\]$_DFFE_PN0P_/D
+baseline: repair added 1 cells, resized 21 and removed 0; 72 nets to route, 0 of them beside the new metal
+```
+
+Five upsized cells cleared every setup miss of mode full, and the round of
+mode half, which started after them, needed 21 resized cells, one buffer and
+10 pin swaps. Both routes ended with no violation, and antenna repair found
+nothing. Signoff then read no failing setup endpoint at the slow corner in
+either mode, against 173 and 237 at the start, and the layout is clean. The
+one item that fails is the start's own clock pin over the typical-corner slew
+limit, read at 200.9 ps against 188.2 ps at the start, as in attempt 2.
+
+```
+full/slow_1p08V_125C       setup      -0.1781    0.0909    -10.931      0.000     173       0     0
+half/slow_1p08V_125C       setup      -0.2882    0.0141    -14.941      0.000     237       0     0
+full/fast_1p32V_m40C       hold        0.1347    0.1344      0.000      0.000       0       0     0
+drop/VDD pass 0.98242 % (at most 1), 11.8 mV at place11756 (923.01, 498.792)
+drop/VSS pass 0.94617 % (at most 1), 11.4 mV at clkbuf_leaf_362_clk_core_regs (844.56, 306.569)
+```
+
+The rounds took 1,099 s (mode full, of which 961 s detailed route) and 912 s
+(mode half, 796 s), and the final steps 241 s. A whole run of the recipe is
+therefore about 2,896 + 2,252 = 5,150 s at 4 to 6 cores. Judging took 1,677 s
+with the decks.
+
+This shows that the start itself leaves setup that the stock repair steps
+could reach with signoff's view of the clocks. The start is what the stock
+flow gives and stays frozen, and the tool is held to no new violation against
+it. The baseline is held to the same bar and, with its own repair round, ends
+better than the start.
+
+## 7 Figures
 
 The figures of the start, the old baseline and each attempt are given in the
 table below, from the judges' `figures.txt`, `report.json`, `em_*/em.rpt` and
@@ -206,28 +264,28 @@ Current density gives the violations with the worst branch as a share of its
 limit. At the fast and typical corners nothing fails in any run, in either
 mode.
 
-| Figure                                    | Start               | Old baseline         | Attempt 1             | Attempt 2     |
-|-------------------------------------------|---------------------|----------------------|-----------------------|---------------|
-| Drop VDD, mode full                       | 12.8 mV (1.068%)    | 11.9 mV (0.989%)     | 11.8 mV (0.983%)      | 11.8 mV (0.984%) |
-| Drop VSS, mode full                       | 12.2 mV (1.013%)    | 11.4 mV (0.947%)     | 11.3 mV (0.945%)      | 11.4 mV (0.946%) |
-| Drop VDD, mode half                       | 11.2 mV (0.937%)    | 10.7 mV (0.888%)     | 10.6 mV (0.881%)      | 10.6 mV (0.881%) |
-| Drop VSS, mode half                       | 10.8 mV (0.901%)    | 10.2 mV (0.850%)     | 10.1 mV (0.846%)      | 10.2 mV (0.846%) |
-| Current density, full / half              | 0 (0.81) / 0 (0.75) | 0 (0.80) / 0 (0.74)  | 0 (0.82) / 0 (0.75)   | 0 (0.82) / 0 (0.75) |
-| Setup WNS / TNS, full, slow, ns           | -0.178 / -10.93     | -0.573 / -46.16      | -0.184 / -13.03       | -0.206 / -17.39 |
-| Setup WNS / TNS, half, slow, ns           | -0.288 / -14.94     | -0.656 / -51.86      | -0.387 / -61.83       | -0.355 / -71.04 |
-| Failing (new) setup endpoints, full, slow | 173                 | 424 (253)            | 219 (50)              | 278 (111) |
-| Failing (new) setup endpoints, half, slow | 237                 | 483 (246)            | 578 (341)             | 621 (387) |
-| Setup WNS, typical / fast, both modes, ns | 2.886 / 3.598       | 2.879 / 3.594        | 2.900 / 3.608         | 2.883 / 3.596 |
-| Hold WNS, fast / typical / slow, ns       | 0.135 / 0.236 / 0.413 | 0.147 / 0.251 / 0.413 | 0.149 / 0.254 / 0.419 | 0.134 / 0.239 / 0.420|
-| SRAM input slew over limit, slow          | 0                   | 3                    | 2                     | 0 |
-| Clock slew at typical, worst pin          | 188.2 ps            | 187.3 ps             | 198.4 ps              | 200.9 ps |
-| Router violations                         | 0                   | 9,705                | 0                     | 0 |
-| DRC items by rule                         | 0                   | M2.d 27,006, M3.d 5,502, M4.d 1,837, M2.a 2, M2.b 2 | 0 | not checked |
-| LVS                                       | pass                | pass                 | pass                  | not checked |
-| Placed cells                              | 34,756              | 35,269               | 35,270                | 35,192 |
-| Cells added / upsized, other cells moved  |                     | 513 / 5, 2,727       | 514 / 2, none         | 436 / 2, none |
-| Signal nets rerouted                      |                     | 1,735 + 6,205        | 2,165                 | 1,883 |
-| Run time, flow / judge (decks), s         |                     | 5,151 / 2,084        | 2,954 / 2,358         | 2,896 / not finished |
+| Figure                                    | Start               | Old baseline         | Attempt 1             | Attempt 2     | Attempt 3     |
+|-------------------------------------------|---------------------|----------------------|-----------------------|---------------|---------------|
+| Drop VDD, mode full                       | 12.8 mV (1.068%)    | 11.9 mV (0.989%)     | 11.8 mV (0.983%)      | 11.8 mV (0.984%) | 11.8 mV (0.982%) |
+| Drop VSS, mode full                       | 12.2 mV (1.013%)    | 11.4 mV (0.947%)     | 11.3 mV (0.945%)      | 11.4 mV (0.946%) | 11.4 mV (0.946%) |
+| Drop VDD, mode half                       | 11.2 mV (0.937%)    | 10.7 mV (0.888%)     | 10.6 mV (0.881%)      | 10.6 mV (0.881%) | 10.6 mV (0.880%) |
+| Drop VSS, mode half                       | 10.8 mV (0.901%)    | 10.2 mV (0.850%)     | 10.1 mV (0.846%)      | 10.2 mV (0.846%) | 10.2 mV (0.847%) |
+| Current density, full / half              | 0 (0.81) / 0 (0.75) | 0 (0.80) / 0 (0.74)  | 0 (0.82) / 0 (0.75)   | 0 (0.82) / 0 (0.75) | 0 (0.82) / 0 (0.75) |
+| Setup WNS / TNS, full, slow, ns           | -0.178 / -10.93     | -0.573 / -46.16      | -0.184 / -13.03       | -0.206 / -17.39 | 0.091 / 0 |
+| Setup WNS / TNS, half, slow, ns           | -0.288 / -14.94     | -0.656 / -51.86      | -0.387 / -61.83       | -0.355 / -71.04 | 0.014 / 0 |
+| Failing (new) setup endpoints, full, slow | 173                 | 424 (253)            | 219 (50)              | 278 (111) | 0 (0) |
+| Failing (new) setup endpoints, half, slow | 237                 | 483 (246)            | 578 (341)             | 621 (387) | 0 (0) |
+| Setup WNS, typical / fast, both modes, ns | 2.886 / 3.598       | 2.879 / 3.594        | 2.900 / 3.608         | 2.883 / 3.596 | 2.883 / 3.596 |
+| Hold WNS, fast / typical / slow, ns       | 0.135 / 0.236 / 0.413 | 0.147 / 0.251 / 0.413 | 0.149 / 0.254 / 0.419 | 0.134 / 0.239 / 0.420| 0.134 / 0.239 / 0.420 |
+| SRAM input slew over limit, slow          | 0                   | 3                    | 2                     | 0 | 0 |
+| Clock slew at typical, worst pin          | 188.2 ps            | 187.3 ps             | 198.4 ps              | 200.9 ps | 200.9 ps |
+| Router violations                         | 0                   | 9,705                | 0                     | 0 | 0 |
+| DRC items by rule                         | 0                   | M2.d 27,006, M3.d 5,502, M4.d 1,837, M2.a 2, M2.b 2 | 0 | not checked | 0 |
+| LVS                                       | pass                | pass                 | pass                  | not checked | pass |
+| Placed cells                              | 34,756              | 35,269               | 35,270                | 35,192 | 35,193 |
+| Cells added / upsized, other cells moved  |                     | 513 / 5, 2,727       | 514 / 2, none         | 436 / 2, none | 437 / 28, none |
+| Signal nets rerouted                      |                     | 1,735 + 6,205        | 2,165                 | 1,883 | 1,883 + 15 + 72 |
+| Run time, flow / judge (decks), s         |                     | 5,151 / 2,084        | 2,954 / 2,358         | 2,896 / not finished | about 5,150 / 1,677 |
 
 The old baseline's router items are Min_Area on Metal2 (7,680), Metal3
 (1,527) and Metal4 (493), Metal2 spacing (4) and one NS_Metal on Metal2. Its
@@ -235,28 +293,24 @@ cells added are 496 hold buffers and 4 repair_design buffers, and its run
 time is from the file times of its results. The attempts' added cells include
 the two antenna diodes.
 
-## 7 Not met and not checked
+## 8 Not met and not checked
 
-The baseline does not meet the timing bar in either attempt: both leave new
-setup misses at the slow corner in both modes (section 6). The probes show why
-a fixed-pitch grid cannot avoid that here. The stacks that bring the worst
-VDD instance under the share crowd nets with less than 0.6 ns of setup slack
-in the flow's timing, and without them the drop stays at 12.7 mV. A third
-attempt was not made within the time. It would run the repair round after
-the ECO route, on the rerouted block's parasitics, so that setup repair sees
-the crowded nets, at the cost of a second route of about 22 minutes. The
-flow's timing reads about 0.38 ns more setup slack than signoff's at the start
-(0.20 against -0.178 ns), so repair at the flow's 0.2 ns margin would still
-leave most of the new misses, whose start slack in signoff lies between 0 and
-0.19 ns in attempt 1.
+Attempts 1 and 2 do not meet the timing bar: both leave new setup misses at
+the slow corner in both modes (sections 4 and 5). The straps-only probes show
+why a fixed-pitch grid cannot avoid moving signal wires here. The stacks that
+bring the worst VDD instance under the share crowd nets with less than 0.6 ns
+of setup slack, and without them the drop stays at 12.7 mV. Attempt 3 keeps
+those stacks and repairs setup afterwards with signoff's view of the clocks,
+and meets every bar that the tool is held to. Its one failing item is the
+start's clock pin over the typical-corner slew limit, the same pin, read
+12.7 ps higher than at the start.
 
-The script's defaults are those of attempt 2, which `make
-fullsize-baseline/floorplan FULL_SHARE=1` now runs. Attempt 1 leaves fewer new
-setup misses (50 and 341 against 111 and 387) but two SRAM inputs over their
-slew limit. Neither is a baseline that meets every bar, so the comparison with
-the tool is against a baseline that misses timing. Both keep the clock pin
-that misses the typical-corner slew limit at the start, now at 198.4 and
-200.9 ps against 188.2 ps.
+From the commit that follows this record, `make fullsize-baseline/START`
+runs the setup rounds of both modes (attempt 3). The release run of
+`runs/release_1_0.md` was made before, so its baseline stage ran the
+structure of attempt 2. Attempt 3 was not run whole from the start in one
+recipe call: its first round is attempt 2's, and only the rounds and final
+steps were run for it, by the recipe's commands.
 
 Attempt 2's DRC and LVS were not finished when this record was written, and
 its current density was computed by `make pgcheck-em PGCHECK_ODB=.../baseline3/6_final.odb
@@ -276,5 +330,6 @@ as for the start. The straps-only probes were judged for drop in mode full
 only, and only the last probe of each variant keeps its signoff folder (under
 `probe_edit/signoff` in the variant's results). The three-column stacks of
 attempt 1 were not probed before it ran, and its judged result gave their
-drop. Whether a repair round run after
-the ECO route, on the rerouted parasitics, would recover setup was not tried.
+drop. The hold margin at the fast corner moved from 0.1347 to 0.1344 ns in
+attempt 3, which repairs setup only in its rounds. Attempt 3's result was not
+judged with the density deck.

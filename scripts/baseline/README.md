@@ -12,8 +12,9 @@ stacks crowd are rerouted together with the nets of the stock repair round
 antenna repair, filler cells, metal fill and global_connect. The result is
 judged exactly as the tool's result. The script knows no block by name.
 
-The work runs under the stock flow's `make run` in three sessions, so every
-step reads the flow's own variables. `mk/baseline.mk` copies the start into a
+The work runs under the stock flow's `make run` in three sessions, and two
+more for each mode of the setup rounds (section 3.5), so every step reads the
+flow's own variables. `mk/baseline.mk` copies the start into a
 new flow variant and runs the sessions in the order given in the table below,
 then the flow's final steps (`do-6_report do-gds`), which write 6_final.odb,
 .def, .v, .spef, .sdc and .gds.
@@ -23,6 +24,8 @@ then the flow's final steps (`do-6_report do-gds`), which write 6_final.odb,
 | `baseline.tcl`| `6_0_baseline.log`          | baseline_edit.odb, regions, touched nets |
 | `extract.tcl` | `6_0_baseline_extract.log`  | baseline_edit.spef                      |
 | `repair.tcl`  | `6_0_baseline_repair.log`   | 6_1_fill.odb and .sdc                   |
+| `extract.tcl` | `6_0_baseline_extract_MODE.log` | baseline_round.spef, for each mode of section 3.5 |
+| `repair.tcl`  | `6_0_baseline_round_MODE.log` | 6_1_fill.odb, for each mode of section 3.5 |
 
 Extraction has a session of its own because `extract_parasitics` rewrites
 every signal wire in memory without the router's min-area patches. A database
@@ -56,6 +59,10 @@ voltage files must be given.
 | `BASELINE_PATCH_REACH`   | growth of signal via pads for their patches, in um     | 0.45    |
 | `BASELINE_REPAIR_DESIGN` | 1 to run repair_design in the repair round             | 0       |
 | `BASELINE_CORES`         | the flow's NUM_CORES                                   | 2       |
+| `BASELINE_MODES`         | modes that get a setup round after the ECO route       |         |
+| `BASELINE_MODE_SDC`      | the SDC that signoff reads, with its mode from `SIGNOFF_MODE` |  |
+| `BASELINE_ROUND_MARGIN`  | setup margin of those rounds, in ns                    | 0.02    |
+| `BASELINE_SLOW_CAP`      | capacitance scale of the slow corner, as in signoff     | 1.12    |
 
 The strap pitch is a third of the platform grid's 75.6 um. With
 `BASELINE_STACK_SLACK`, the start's 6_final.spef beside `BASELINE_ODB` is read
@@ -113,6 +120,19 @@ route is run again, at most three times. Antenna repair follows the flow's
 route step, then fillers, metal fill in the edited areas and global_connect.
 The run stops with an error if a net is left unrouted or if any signal wire
 or via overlaps supply metal in the regions.
+
+**3.5 Setup rounds.** The flow's timing with both corners loaded reads about
+0.38 ns more setup slack at the slow corner than signoff, because a generated
+clock's latency mixes the corners, so the stock repair round leaves the
+misses that signoff reads. With `BASELINE_MODES`, each listed mode then gets
+one more round on the rerouted block: a session of its own extracts it
+(`extract.tcl`, which writes `baseline_round.spef`), and `repair.tcl` loads
+the slow corner alone with `BASELINE_MODE_SDC` in that mode and the
+capacitance scaled by `BASELINE_SLOW_CAP`, which is how signoff times it, and
+runs repair_timing for setup with `BASELINE_ROUND_MARGIN`. Cells that repair
+leaves unchanged are locked as in the first round, the changed nets are
+routed again, and fillers follow. Metal fill is left as the first round laid
+it, which holds only for a block whose routed area has none.
 
 ## 4 Checking a judged result
 
