@@ -371,6 +371,32 @@ Scaled by the factor 0.65 of section 6.3 for a free machine, the saving is
 about 50 s, which would bring the landing check to about 1,190 s. That figure
 is not measured.
 
+### 9.1 Run 9
+
+`.ci/run` was run at commit 2ef0962 in a fresh clone, under `env -i` with an
+empty HOME and `CI=true`, while two full-size flows, their judging and a
+density deck shared the machine (load 18 to 21). Every group passed, "9
+passed, 0 failed", in 1,554 s. The times are given in the table below, from
+`build/ci/lanes.tsv`.
+
+| Group              | Lane   | Cores | Start, s | End, s | CPU, s | Result |
+|--------------------|--------|-------|----------|--------|--------|--------|
+| `test-block`       | block  | 15    | 0        | 1554   | 5973   | pass   |
+| `test-faults`      | faults | 5     | 0        | 846    | 988    | pass   |
+| `test-tcl`         | tcl    | 3     | 0        | 452    | 461    | pass   |
+| `test-tcl-run`     | tcl    | 3     | 452      | 780    | 365    | pass   |
+| `test-tcl-planted` | tcl    | 3     | 780      | 838    | 34     | pass   |
+| `pgcheck-test`     | engine | 3     | 0        | 9      | 13     | pass   |
+| `test-engine`      | engine | 3     | 9        | 287    | 332    | pass   |
+| `test-early`       | early  | 5     | 1211     | 1227   | 25     | pass   |
+| `test-sdc`         | early  | 5     | 1227     | 1232   | 4      | pass   |
+
+The reduced block's flow took 1,208 s (synth 17, floorplan 24, place 330,
+clock tree 54, route 742, finish 41), and everything after it, the powers,
+the tool beside the start's judging, the result's judging and its checks,
+took 343 s. The flow is therefore most of the run, and its route alone is
+more than half.
+
 ## 10 Not run
 
 The decks were not run in CI.
