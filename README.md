@@ -137,8 +137,8 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   start), DRC 0, LVS pass, current density 0. It adds 437 cells and resizes
   28, where the tool changes none, and it reads the start's clock pin over
   the typical-corner slew limit at 200.9 ps against 188.2 ps
-  (`runs/fullsize_baseline.md`). Its density deck was run apart from the
-  judging.
+  (`runs/fullsize_baseline.md`). Its density and extra-rule deck adds no
+  marker to the start's, and signoff's `equiv` passes on it.
 - No layout has metal fill, so every start and result breaks the kit's
   twelve minimum-density rules. The density bar is held rule by rule against
   the start, and the tool's result adds no marker there, but the block's

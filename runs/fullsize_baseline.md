@@ -331,5 +331,9 @@ only, and only the last probe of each variant keeps its signoff folder (under
 `probe_edit/signoff` in the variant's results). The three-column stacks of
 attempt 1 were not probed before it ran, and its judged result gave their
 drop. The hold margin at the fast corner moved from 0.1347 to 0.1344 ns in
-attempt 3, which repairs setup only in its rounds. Attempt 3's result was not
-judged with the density deck.
+attempt 3, which repairs setup only in its rounds. Attempt 3's result was
+judged with the density and extra-rule deck and signoff's `equiv` by `make
+fullsize-decks-baseline/floorplan FULL_SHARE=1 DECKS_VARIANT=baseline5`: it
+breaks the same twelve rules as the start with the same counts (`make
+fullsize-decks-compare/floorplan FULL_SHARE=1`), and `equiv` passes on all 77
+outputs, 5,153 registers and 1,040 macro inputs.
