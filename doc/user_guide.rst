@@ -959,6 +959,16 @@ step, which came later. The judging of the fourth try's result took 426 s for
 signoff's checks of both modes and 2,752 s for its DRC and LVS, which ran
 beside them (``build/fullsize/floorplan-share1-try4/result/times.txt``).
 
+The release run (``make release`` at commit 83af4e4, run record "Release
+1.0: the full-size run from a clean checkout", section 3) took 1,053 s on the
+same block with ``FULL_CORES=6`` at a load of 25 to 29, the engine's first build of 124 s included. Its steps were
+extraction 15 s, timing 61 s, network 50 s, exports 14 and 14 s, and four
+rounds of 80, 233, 254 and 196 s (round 1 selecting, rounds 2 to 4 selecting
+again around kept-out nets), then the probe in 12 s. At a share of 0.6% the
+first reselection round of the same run had not ended after 49 iterations
+and 4,828 s of engine time, so a share far under what the block's timing
+allows can take hours.
+
 ``pgstrap::write_network`` alone took 63 s for VDD and 22.5 s for VSS on the
 full block, on four threads at commit 14d997a
 (``/var/cache/badalona-pdn/fullnet/net.log``). The engine alone, at commit

@@ -63,6 +63,16 @@ figures of its first build.
 
 ## Status
 
+Release 1.0 is commit 2ef0962, whose CI passed every group (run 9 of
+`runs/ci_time.md`). Its full-size figures come from the release run, `make
+release` from a clean checkout of commit 83af4e4 (`runs/release_1_0.md`). The
+commits between the two change the baseline's default to the setup rounds
+of attempt 3, whose figures come from a run of its own on the same start, the
+order of CI's `test-block`, two refusals of `pgstrap::write_network`, and the
+reason given to hot spots that a withdraw-only round leaves open. None of
+them changes an edit of the tool at the 1% share, where no round only
+withdraws.
+
 The bars and their state are given in the table below, with the record and
 commit that gave each figure. The drop and current bars are the
 specification's (5% of VDD and the kit's current limits). All three starts
@@ -72,28 +82,31 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 
 | Bar | Reduced block (CI), 0.5% share | Full block, platform start, 1% share | Full block, floorplan start, 1% share |
 |---|---|---|---|
-| Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (`runs/fullsize_starts.md`, c767e94) | met at the start: 1.07% (`runs/fullsize_starts.md`, c767e94) |
-| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met at the start: 0, worst 0.76 of the limit | met: 0 at the start and after the tool (eighth try), worst 0.79 of the limit after it |
-| Drop below the share | met outside one rail that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 8 at 06dbb91) | met at the start (0.82%) | met by the eighth try (11bd927): VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (`runs/fullsize_floorplan_share1_network.md`) |
-| No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met at the start | met in every try: WNS, TNS and failing endpoints the start's, no-edit noise 0 |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met at the start | met by the eighth try: DRC 0 with the kit's main and extra rules, LVS pass. Density: no new marker on the third try's result (`runs/fullsize_decks.md`) |
-| Frozen netlist, placement, pins and outline; logic equivalence | met | met at the start | met: 0 changes in the eighth try. Signoff's `equiv` passes on the third try's result (`runs/fullsize_decks.md`) |
+| Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (release run) | met at the start: 1.07% (release run) |
+| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met: 0, worst 0.76 of the limit (release run) | met: 0 at the start and after the tool, worst 0.79 of the limit after it (release run) |
+| Drop below the share | met outside two rails that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 9 at 2ef0962) | met at the start (0.820%), empty change list (release run) | met: VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (release run) |
+| No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met: DRC 0, LVS pass (release run) | met: DRC 0 with the kit's main and extra rules, LVS pass, DECKS_RESULT (release run) |
+| Frozen netlist, placement, pins and outline; logic equivalence | met | no change | met: 0 changes, EQUIV_RESULT (release run) |
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
-| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 sets agree (after the check's rounding fix of 11bd927) | all 8 mode, corner and check sets agree in the fourth to eighth tries |
-| Tool run time, export to guarded result | 3 min on 3 cores | 7 min, empty change list (14d997a) | 18 min on 5 cores of a loaded machine (eighth try), 16 to 26 min in the fourth to eighth |
+| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 mode, corner and check sets agree (release run) | all 8 sets agree (release run) |
+| Tool run time, export to guarded result | 149 s on 15 cores (CI run 9) | 254 s, empty change list (release run) | 1,053 s on 6 cores at a load of 25 to 29 (release run) |
+| Owner's baseline, judged as the tool | | not run: no failing region | attempt 3 (e944adb) meets every bar, adding 437 cells (`runs/fullsize_baseline.md`) |
+| Reach run at a 0.6% share | | | not finished: its first reselection round keeps 1 to 9 groups an iteration at up to 238 s each (release run) |
 
-The fourth to eighth tries on the floorplan start and the platform start's
-run are recorded in `runs/fullsize_floorplan_share1_network.md`, the reach
-run at a 0.6% share in `runs/fullsize_floorplan_share06.md`, the engine's
-correlation with signoff in `runs/correlation_network.md`, the baseline's new
-attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
+The release run reproduced the eighth try's change list on the floorplan
+start exactly, and every start figure. The tries on the floorplan start are
+recorded in `runs/fullsize_floorplan_share1_network.md`, the earlier reach run
+in `runs/fullsize_floorplan_share06.md`, the engine's correlation with signoff
+in `runs/correlation_network.md`, the baseline's attempts in
+`runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 
 ## Known issues
 
-- Release 1.0 is not yet named. Its run, which builds both full starts from a
-  clean checkout and runs the tool, the no-edit rerun and the baseline with
-  one make target, has not been made. The full-size figures above come from
-  separate runs on starts rebuilt from the frozen sources.
+- The release run was made at 83af4e4, before the baseline's setup rounds,
+  so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,
+  DRC 0, LVS pass). The baseline figure of the status table is attempt 3's,
+  from a run of its own on a start with an equal `6_final.def`.
 - The starts meet the 5% drop bar and the current limits with a wide margin,
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
@@ -104,12 +117,15 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   seventh tries, with fewer reselection rounds, ended at 1.01% on both nets
   (`runs/fullsize_floorplan_share1_network.md`). The margin of the eighth try
   under the share is 1.4% of it.
-- The reach run at a 0.6% share (d56b284, one reselection round) ended at
-  the start, because its five rounds of withdrawal did not clear the last
-  0.1 ps of TNS. Without timing rules its metal reaches 0.69% on VDD, where
-  stack sites to the rails are blocked by signal wiring on Metal2
-  (`runs/fullsize_floorplan_share06.md`). It was not repeated with the three
-  reselection rounds of the eighth try.
+- The reach run at a 0.6% share does not end within hours. In the release
+  run its first round brought the engine's drop to 8.50 mV (0.708%) and the
+  guard kept out 88 nets, and its first reselection round then kept 1 to 9
+  groups an iteration while it scored up to 128 tiles, with iterations of up
+  to 238 s, until the session ended (`runs/release_1_0.md`).
+  The earlier reach run (d56b284, one reselection round) ended at the start
+  after five rounds of withdrawal, and without timing rules its metal reached
+  0.69% on VDD (`runs/fullsize_floorplan_share06.md`). The reach run was not
+  judged and has no picture of its own.
 - The reduced block's rail above its SRAM at y = 461.16 um is fed only from
   the ring at its two ends, and no legal stack site reaches it. The probe
   without timing rules leaves it open for stack_blocked (signal wires on
@@ -121,10 +137,11 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 - The engine reads 1.1 to 1.6% less drop than signoff, because the export
   feeds each net at its block pins where signoff feeds it at the source boxes
   of its configuration. The engine aims at 97% of the share to cover it.
-- CI's twenty-minute aim is not shown by a measured run. Run 8 at 06dbb91
-  passed every group in 2,410 s on 15 cores while full-size runs loaded the
-  machine to 20 to 37, and run 7's figures give about 1,110 s on 15 free
-  cores as an estimate (`runs/ci_time.md`).
+- CI's twenty-minute aim is missed by the only run on a quiet machine, the
+  landing check of 06682a3 (1,241 s). From ac7f2e8 the start's judging runs
+  beside the tool, which is expected to save about 50 s; run 9 at 2ef0962
+  passed in 1,554 s at a load of 18 to 21, with the reduced block's flow
+  1,208 s of it (`runs/ci_time.md`).
 - The owner's baseline needed three attempts. The old baseline (cc08be0)
   met the share but left 34,349 DRC and 9,705 router violations, all
   minimum-area patches that its extraction had dropped from the signal
@@ -178,10 +195,10 @@ attempts in `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
   multicycle.
 - pgcheck judges via arrays on their summed current and leaves out branches
   that lie only on cell-pin metal (crates/pgcheck/README.md).
-- signoff's `frozen` check reports an error on the no-edit rerun ("frozen.start
-  is the final layout itself"), because the rerun's database holds the
-  start's layout unchanged. The rerun's timing and drop were read from its
-  other checks.
+- signoff's `frozen` check reports an error on the no-edit reruns and on the
+  platform start's result ("frozen.start is the final layout itself"),
+  because their databases hold the start's layout unchanged. Their timing and
+  drop were read from the other checks.
 - Both full starts miss setup at the slow corner (WNS -0.75 and -0.18 ns in
   mode full), which belongs to the stock flow's result. The tool is held to
   no new violation against it.
