@@ -119,8 +119,15 @@ log (`round2_fix.log`). Excess is the engine's sum of drop over the aim.
 |        49 |        177 |      128 |     1 |  173 |    61,000 |    238 |    4,828 |
 
 The round had run 49 iterations in 4,828 s when this record was written, and
-it was stopped with the session. Why the batches stayed small and the scored
-tiles grew was not traced. A round at this pace over some two hundred open
+it was stopped with the session. The engine's log points at the cause. In
+round 1, 10 to 26 tiles an iteration were skipped as having no site, but in
+every iteration of round 2 none was ("0 without a site skipped"), and the
+scored tiles rose in steps of one chunk of 32, which means that the first
+chunks of the worst tiles gave no group again and again. A tile that found
+nothing is skipped only until metal changes within the region that its search
+covered, and in this round that region is the whole die for every tile
+searched with die-wide straps, so every kept group brings all of them back.
+This reading was not confirmed by a trace of the cache. A round at this pace over some two hundred open
 tiles cannot end within the tool's time aim, so the reach run is not met in
 the release. It was not judged, and its picture and the probe's reasons were
 not made.
