@@ -15,7 +15,7 @@ the test block on which the first release is judged.
 | `crates/pgstrap` | engine: readers of openroad's grid network, grid, solver, checks, edit selection, change list and report |
 | `crates/pgcheck` | current-density check of signoff's per-segment currents against the kit's limits |
 | `tcl/` | Tcl layer: `pgstrap::write_network`, `pgstrap::export`, `pgstrap::apply`, `pgstrap::write_slacks`, `pgstrap::write_timing`, `pgstrap::guard` |
-| `scripts/` | run script of a whole pgstrap run, judge script, timing agreement and open-spot checks, baseline scripts |
+| `scripts/` | run script of a whole pgstrap run, judge script, timing agreement and open-spot checks, baseline scripts, release stage timer and summary |
 | `blocks/packet_buffer` | RTL, testbench and flow of the packet buffer |
 | `designs/`, `signoff/` | design descriptions and judge configurations |
 | `doc/` | user guide, specification, packet buffer datasheets, review record |
