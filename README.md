@@ -86,13 +86,13 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met: 0, worst 0.76 of the limit (release run) | met: 0 at the start and after the tool, worst 0.79 of the limit after it (release run) |
 | Drop below the share | met outside two rails that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 9 at 2ef0962) | met at the start (0.820%), empty change list (release run) | met: VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (release run) |
 | No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met: DRC 0, LVS pass (release run) | met: DRC 0 with the kit's main and extra rules, LVS pass, DECKS_RESULT (release run) |
-| Frozen netlist, placement, pins and outline; logic equivalence | met | no change | met: 0 changes, EQUIV_RESULT (release run) |
+| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met: DRC 0, LVS pass (release run) | met: DRC 0 with the kit's main and extra rules, LVS pass, no new density or extra-rule marker (release run) |
+| Frozen netlist, placement, pins and outline; logic equivalence | met | no change | met: 0 changes, signoff's `equiv` passes (release run) |
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
 | Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 mode, corner and check sets agree (release run) | all 8 sets agree (release run) |
 | Tool run time, export to guarded result | 149 s on 15 cores (CI run 9) | 254 s, empty change list (release run) | 1,053 s on 6 cores at a load of 25 to 29 (release run) |
 | Owner's baseline, judged as the tool | | not run: no failing region | attempt 3 (e944adb) meets every bar, adding 437 cells (`runs/fullsize_baseline.md`) |
-| Reach run at a 0.6% share | | | not finished: its first reselection round keeps 1 to 9 groups an iteration at up to 238 s each (release run) |
+| Reach run at a 0.6% share | | | not finished: its first reselection round took 7,005 s to select, keeping 1 to 9 groups an iteration (release run) |
 
 The release run reproduced the eighth try's change list on the floorplan
 start exactly, and every start figure. The tries on the floorplan start are
@@ -119,9 +119,11 @@ in `runs/correlation_network.md`, the baseline's attempts in
   under the share is 1.4% of it.
 - The reach run at a 0.6% share does not end within hours. In the release
   run its first round brought the engine's drop to 8.50 mV (0.708%) and the
-  guard kept out 88 nets, and its first reselection round then kept 1 to 9
-  groups an iteration while it scored up to 128 tiles, with iterations of up
-  to 238 s, until the session ended (`runs/release_1_0.md`).
+  guard kept out 88 nets. Its first reselection round selected for 57
+  iterations and 7,005 s, keeping 1 to 9 groups an iteration while it scored
+  up to 177 tiles, because no tile stayed skipped as siteless in that round,
+  and its re-search was still going when the session ended
+  (`runs/release_1_0.md`).
   The earlier reach run (d56b284, one reselection round) ended at the start
   after five rounds of withdrawal, and without timing rules its metal reached
   0.69% on VDD (`runs/fullsize_floorplan_share06.md`). The reach run was not

@@ -10,7 +10,10 @@ side pgstrap at the 1% share on both starts, the reach run at 0.6% on the
 floorplan start, the no-edit rerun of both starts, the owner's baseline on the
 floorplan start, and the density, extra-rule and equivalence decks of the
 floorplan start, the tool's result and the baseline
-(`build/fullsize/release/times.txt`, `summary.txt`). The baseline ran only on
+(`build/fullsize/release/times.txt`). The reach run had not ended when the
+session closed, so the target did not end either, and its `summary.txt` was
+written by running `scripts/release_summary.sh` by hand, which exits with 1
+for the reach run's two missing items. The baseline ran only on
 the floorplan start, because the platform start meets the share at its start
 and so has no failing region. Other work shared the machine for most of the
 run (load 10 to 29).
@@ -33,10 +36,10 @@ flow's and judge's own times. A judged stage includes its judging.
 | pgstrap 1%, floorplan    | 3,402   | tool 1,053, judging 2,332                                                 |
 | pgstrap 1%, platform     | 2,978   | tool 254, judging 2,708                                                   |
 | Baseline 1%, floorplan   | 4,680   | flow about 3,150, judging 1,522                                           |
-| Reach run 0.6%           | stopped | tool steps to round 2, round 2 past 4,828 s; not judged                   |
+| Reach run 0.6%           | stopped | tool steps to round 2, round 2 past 7,467 s of engine time; not judged    |
 | Decks of the start       | 5,051   | density, extra rules and equivalence                                      |
-| Decks of the tool result | DRESULT | density, extra rules and equivalence                                      |
-| Decks of the baseline    | DBASE   | density, extra rules and equivalence                                      |
+| Decks of the tool result | 3,913   | density, extra rules and equivalence                                      |
+| Decks of the baseline    | 3,923   | density, extra rules and equivalence                                      |
 
 The starts took 2.2 hours each, twice their earlier flow time, because both
 were built at once beside other work. The stages after them ran side by side.
@@ -104,9 +107,13 @@ pgstrap::guard: 2 of 8 mode, corner and check sets break a bar, 88 new nets kept
 Round 2 selects again from the start with those nets kept out, and with
 die-wide straps for the hot spots that nothing local relieves. It kept 13 and
 11 groups in its first iterations, then 1 to 9, while the tiles that it
-scored each iteration rose from 32 to 128, so an iteration took 31 s at first
-and up to 238 s later. The table below gives its progress from the engine's
-log (`round2_fix.log`). Excess is the engine's sum of drop over the aim.
+scored each iteration rose from 32 to 177, so an iteration took 31 s at first
+and up to 335 s later. Its selection ended after 57 iterations and 7,005 s of
+engine time with 183 groups and 156 open tiles that no group relieves. The
+re-search of the pgstrap specification, section 2.6, then withdrew 44 groups and
+selected again, at 14 to 17 s an iteration. The table below gives the
+round's progress from the engine's log (`round2_fix.log`). Excess is the
+engine's sum of drop over the aim.
 
 | Iteration | Open tiles | Searched | Batch | Kept | Excess    | Time, s | Total, s |
 |-----------|------------|----------|-------|------|-----------|---------|----------|
@@ -116,21 +123,24 @@ log (`round2_fix.log`). Excess is the engine's sum of drop over the aim.
 |        20 |        228 |       32 |     1 |  102 |   110,508 |     63 |      946 |
 |        30 |        218 |       96 |     9 |  133 |   100,836 |    142 |    2,036 |
 |        40 |        184 |       96 |     3 |  157 |    66,980 |    148 |    2,973 |
-|        49 |        177 |      128 |     1 |  173 |    61,000 |    238 |    4,828 |
+|        50 |        177 |      160 |     2 |  175 |    60,948 |    311 |    5,139 |
+|        57 |        156 |      156 |     0 |  183 |    43,987 |    243 |    7,005 |
+| re-search 1 |      246 |       32 |     7 |  139 |   121,572 |     14 |    7,019 |
+| re-search 16 |     197 |       32 |     1 |  176 |    73,581 |     17 |    7,467 |
 
-The round had run 49 iterations in 4,828 s when this record was written, and
-it was stopped with the session. The engine's log points at the cause. In
-round 1, 10 to 26 tiles an iteration were skipped as having no site, but in
-every iteration of round 2 none was ("0 without a site skipped"), and the
-scored tiles rose in steps of one chunk of 32, which means that the first
-chunks of the worst tiles gave no group again and again. A tile that found
-nothing is skipped only until metal changes within the region that its search
-covered, and in this round that region is the whole die for every tile
-searched with die-wide straps, so every kept group brings all of them back.
-This reading was not confirmed by a trace of the cache. A round at this pace over some two hundred open
-tiles cannot end within the tool's time aim, so the reach run is not met in
-the release. It was not judged, and its picture and the probe's reasons were
-not made.
+The round was still in its re-search, after 7,467 s of engine time, when this
+record was written, and it was stopped with the session. The engine's log
+points at the cause of the slow selection. In round 1, 10 to 26 tiles an
+iteration were skipped as having no site, but in no iteration of round 2 was
+any ("0 without a site skipped"), and the scored tiles rose in steps of one
+chunk of 32, which means that the first chunks of the worst tiles gave no
+group again and again. A tile that found nothing is skipped only until metal
+changes within the region that its search covered, and in this round that
+region is the whole die for every tile searched with die-wide straps, so
+every kept group brings all of them back. This reading was not confirmed by
+a trace of the cache. A round at this pace cannot end within the tool's time
+aim, so the reach run is not met in the release. It was not judged, and its
+picture and the probe's reasons were not made.
 
 ## 5 Baseline
 
@@ -164,7 +174,35 @@ resizes 28, and its setup is better than the start's because its last rounds
 repair setup with signoff's view of the clocks, which the start's stock flow
 did not have.
 
-DECKS
+## 6 Decks
+
+The density, extra-rule and equivalence decks (`mk/decks.mk`, signoff's drc
+with density and the kit's extra rules, and signoff's `equiv` against the
+start's synthesized netlist) gave the rule counts of the table below, held
+rule by rule against the start by `scripts/decks_rules.tcl`.
+
+| Rule    | Floorplan start | Tool result | Release baseline |
+|---------|-----------------|-------------|------------------|
+| AFil.g  | 1               | 1           | 1                |
+| M1.j    | 1               | 1           | 1                |
+| M2.j    | 1               | 1           | 1                |
+| M2Fil.h | 6               | 6           | 6                |
+| M3.j    | 1               | 1           | 1                |
+| M3Fil.h | 6               | 6           | 6                |
+| M4.j    | 1               | 1           | 1                |
+| M4Fil.h | 6               | 6           | 6                |
+| M5.j    | 1               | 1           | 1                |
+| M5Fil.h | 6               | 6           | 6                |
+| TM1.c   | 1               | 1           | 1                |
+| TM2.c   | 1               | 1           | 1                |
+
+Every layout breaks the same twelve rules as the start, the minimum-density
+rules of a layout without metal fill, with the same counts. The tool's
+TopMetal2 straps raise TopMetal2's density from 5.59 to 8.26% and TopMetal1's
+from 4.53 to 5.34%, and the baseline's straps raise them to 6.78 and 5.73%.
+`equiv` passes on every layout: 77 of 77 outputs, 5,153
+registers with their clocks and resets, and 1,040 macro inputs equal to the
+synthesized netlist.
 
 ## 7 Bars
 
@@ -177,8 +215,8 @@ are given in the table below.
 | Drop below the share                                       | met at the start, no edit          | met by the tool (0.986% and 0.985%)           |
 | No current-density violation on grid straps and vias       | met (0, worst 0.76)                | met (0, worst 0.79)                           |
 | No new setup or hold violation, WNS and TNS within noise   | met, noise 0                       | met, noise 0                                  |
-| No new DRC or LVS error                                    | met                                | met, DECKSBAR                                 |
-| Frozen netlist and placement, logic equivalence            | no change                          | met, EQUIVBAR                                 |
+| No new DRC or LVS error                                    | met                                | met, no new density or extra-rule marker      |
+| Frozen netlist and placement, logic equivalence            | no change                          | met, 0 changes, `equiv` passes                |
 | Tool run time, tens of minutes                             | 254 s                              | 1,053 s                                       |
 
 ## 8 Not run or not checked
