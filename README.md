@@ -121,9 +121,9 @@ in `runs/correlation_network.md`, the baseline's attempts in
   run its first round brought the engine's drop to 8.50 mV (0.708%) and the
   guard kept out 88 nets. Its first reselection round selected for 57
   iterations and 7,005 s, keeping 1 to 9 groups an iteration while it scored
-  up to 177 tiles, because no tile stayed skipped as siteless in that round,
-  and its re-search was still going when the session ended
-  (`runs/release_1_0.md`).
+  up to 177 tiles. No tile stayed skipped as siteless in that round, which
+  points at the cache of siteless tiles, and its re-search was still going
+  when the run was stopped (`runs/release_1_0.md`).
   The earlier reach run (d56b284, one reselection round) ended at the start
   after five rounds of withdrawal, and without timing rules its metal reached
   0.69% on VDD (`runs/fullsize_floorplan_share06.md`). The reach run was not
