@@ -91,6 +91,7 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
 | Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 mode, corner and check sets agree (release run) | all 8 sets agree (release run) |
 | Tool run time, export to guarded result | 149 s on 15 cores (CI run 9) | 254 s, empty change list (release run) | 1,053 s on 6 cores at a load of 25 to 29 (release run) |
+| CI within twenty minutes | met: 984 s on a quiet machine (landing check of 4465362, `runs/ci_time.md`) | | |
 | Owner's baseline, judged as the tool | | not run: no failing region | attempt 3 (e944adb) meets every bar, adding 437 cells (`runs/fullsize_baseline.md`) |
 | Reach run at a 0.6% share | | | not finished: its first reselection round took 7,005 s to select, keeping 1 to 9 groups an iteration (release run) |
 
@@ -139,11 +140,13 @@ in `runs/correlation_network.md`, the baseline's attempts in
 - The engine reads 1.1 to 1.6% less drop than signoff, because the export
   feeds each net at its block pins where signoff feeds it at the source boxes
   of its configuration. The engine aims at 97% of the share to cover it.
-- CI's twenty-minute aim is missed by the only run on a quiet machine, the
-  landing check of 06682a3 (1,241 s). From ac7f2e8 the start's judging runs
-  beside the tool, which is expected to save about 50 s; run 9 at 2ef0962
-  passed in 1,554 s at a load of 18 to 21, with the reduced block's flow
-  1,208 s of it (`runs/ci_time.md`).
+- CI's time depends on the load of the machine. On a quiet machine the
+  landing check of 4465362 passed in 984 s, within the twenty-minute aim;
+  run 9 at 2ef0962 took 1,554 s at a load of 18 to 21, with the reduced
+  block's flow 1,208 s of it (`runs/ci_time.md`). Only two whole runs on a
+  quiet machine are on record (1,241 s at 06682a3, before the start's
+  judging moved beside the tool, and 984 s), and neither kept its group
+  times.
 - The owner's baseline needed three attempts. The old baseline (cc08be0)
   met the share but left 34,349 DRC and 9,705 router violations, all
   minimum-area patches that its extraction had dropped from the signal

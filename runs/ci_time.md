@@ -397,6 +397,18 @@ the tool beside the start's judging, the result's judging and its checks,
 took 343 s. The flow is therefore most of the run, and its route alone is
 more than half.
 
-## 10 Not run
+## 10 Landing check of 4465362
+
+The check that runs `.ci/run` on a clean checkout when work lands passed at
+commit 4465362 in 984 s, with no full-size run on the machine (the release
+run and its reach run had been stopped before it). Its log was not kept, so
+its group times are not known. It is the first whole run on a quiet machine
+after the start's judging moved beside the tool (section 9), and it meets the
+twenty-minute aim with 216 s to spare. Against the landing check of 06682a3
+(section 8, 1,241 s) it is 257 s shorter, more than the 50 s estimated in
+section 9; the rest of the difference is not explained by a measurement,
+since neither landing check kept its group times.
+
+## 11 Not run
 
 The decks were not run in CI.
