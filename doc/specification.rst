@@ -206,12 +206,21 @@ clearances of the kept-out nets close every site beside the spot. In the
 sixth full-size try this took the reselection from 11.896 to 11.582 mV on VDD
 against an aim of 11.640 mV.
 
-A hot spot or tile whose search finds no legal site that relieves it is not
-searched again until metal is added or withdrawn within the region that its
-search covered (the whole die for a search further out), since only such a
-change can free a track or give a new crossing of its net.
-A kept-out net that is set free comes with a new round, which starts with no
-such record.
+A hot spot or tile whose search confirms no group is not searched again
+until metal changes within the reach of that search. The reach is the
+spot's region, which any added or withdrawn metal opens, and every strap
+line that the search tried, from die edge to die edge, which only withdrawn
+metal opens. Metal is within a reach when its group's bounding box, grown by
+3 um, overlaps it. A withdrawal can free a track on a tried line or in the
+region, and added metal within the region can give a new crossing or stack
+landing beside the spot. Added metal that crosses a tried line away from the
+region can give that line a new end, but it does not open the search: each
+die-wide strap that a round keeps crosses every tried line of the other
+direction, so every tile would be searched again after each such strap. A
+site that such a crossing opens near the region is found by the re-search
+below, which searches every open hot spot again in its region before it is
+reported as unfixable. A kept-out net that is set free comes with a new
+round, which starts with no such record.
 
 Selection never takes an edit back within one run, so a group can take the only
 site of another hot spot. Before a hot spot is reported as unfixable, it is

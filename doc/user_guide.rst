@@ -481,8 +481,8 @@ and 2 on a usage error. On an error no output file is written.
 A line such as ``select: iteration 3, 5 open spots, 3 without a site
 skipped, 2 searched, batch of 1`` counts the hot spots and tiles whose last
 search confirmed no group. They are not searched again until metal is added
-or withdrawn within the region that the search covered, because only such a
-change can free a track or give a new crossing of the net.
+or withdrawn within the hot spot's region, or withdrawn from a strap line that
+the search tried (pgstrap specification, section 2.6).
 
 The check below was run on an export with networks of the full packet
 buffer's floorplan start (section 5.4), at the limit of a 1% share.

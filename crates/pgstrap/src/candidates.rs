@@ -21,8 +21,32 @@ pub struct Search {
     pub stacks_tried: usize,
     /// legal groups found before scoring
     pub legal: usize,
-    /// the region that the search covered, where it went beyond the spot's own
-    pub covered: Option<Rect>,
+    /// Where a change of metal opens this search again (pgstrap specification, section 2.6): the
+    /// spot's region for any change, and every strap line that it tried for metal taken out
+    pub reach: Vec<Reach>,
+}
+
+/// A part of a search's reach, and whether added metal opens it or only metal taken out.
+#[derive(Clone, Copy, Debug, PartialEq, Eq)]
+pub struct Reach {
+    pub rect: Rect,
+    pub by_addition: bool,
+}
+
+/// The tried positions of one layer as runs of neighbouring lines, one rectangle each.
+fn merge_lines(mut lines: Vec<(i64, Rect)>, gap: i64) -> Vec<Reach> {
+    lines.sort_by_key(|(p, _)| *p);
+    let mut out: Vec<(i64, Reach)> = Vec::new();
+    for (p, rect) in lines {
+        match out.last_mut() {
+            Some((last, reach)) if p - *last <= gap => {
+                reach.rect = reach.rect.union(&rect);
+                *last = p;
+            }
+            _ => out.push((p, Reach { rect, by_addition: false })),
+        }
+    }
+    out.into_iter().map(|(_, r)| r).collect()
 }
 
 pub struct Generator<'a> {
@@ -146,6 +170,7 @@ impl<'a> Generator<'a> {
         if spot.kind == crate::spots::SpotKind::Current {
             self.reinforce(spot, next_id, &mut search);
         }
+        search.reach.push(Reach { rect: region, by_addition: true });
         search
     }
 
@@ -162,7 +187,7 @@ impl<'a> Generator<'a> {
         for layer in layers {
             self.straps(spot, &die, &region, Some(&region), layer, next_id, &mut search);
         }
-        search.covered = Some(die);
+        search.reach.push(Reach { rect: region, by_addition: true });
         search
     }
 
@@ -304,6 +329,7 @@ impl<'a> Generator<'a> {
         let (r0, r1) = if vertical { (region.y0, region.y1) } else { (region.x0, region.x1) };
         let mut found: Vec<(usize, i64, Group)> = Vec::new();
         let mut legal_positions = 0;
+        let mut tried: Vec<(i64, Rect)> = Vec::new();
         let skipped = |p: i64| match searched {
             Some(r) if vertical => p >= r.x0 && p <= r.x1,
             Some(r) => p >= r.y0 && p <= r.y1,
@@ -319,6 +345,7 @@ impl<'a> Generator<'a> {
             } else {
                 Rect::new(die.x0, p - width / 2, die.x1, p - width / 2 + width)
             };
+            tried.push((p, line));
             let anchors = self.anchors(ni, layer, vertical, &line);
             if anchors.len() < 2 {
                 continue;
@@ -400,6 +427,10 @@ impl<'a> Generator<'a> {
                 found.push((stacks, (p - target).abs(), group));
             }
         }
+
+        // Tried tracks less than two pitches apart make one part of the reach. The positions
+        // skipped inside the spot's own region leave a gap, and the region is a part of its own.
+        search.reach.extend(merge_lines(tried, 2 * tech.layers[layer].pitch.max(1) - 1));
 
         // the positions that land the most stacks, nearest first among equals
         found.sort_by(|a, b| b.0.cmp(&a.0).then(a.1.cmp(&b.1)));

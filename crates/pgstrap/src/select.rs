@@ -7,7 +7,7 @@ use std::time::Instant;
 
 use rayon::prelude::*;
 
-use crate::candidates::{Generator, Search};
+use crate::candidates::{Generator, Reach, Search};
 use crate::changes;
 use crate::check::{NetState, Summary};
 use crate::design::Design;
@@ -39,8 +39,8 @@ pub struct Run {
     pub checker: Checker,
     pub pitch: Vec<i64>,
     pub next_id: u32,
-    /// tiles whose search found no legal site that relieves them, with the region it covered
-    pub dead: HashMap<String, Rect>,
+    /// tiles whose search found no legal site that relieves them, with the reach of that search
+    pub dead: HashMap<String, Vec<Reach>>,
 }
 
 fn tile_key(spot: &Spot) -> String {
@@ -140,15 +140,16 @@ fn block_text(b: &Block) -> String {
 }
 
 impl Run {
-    /// A change of metal within a dead tile's region can open a site there, by freeing a track or
-    /// by adding a crossing of its own net, so such tiles are searched again.
-    fn reopen(&mut self, g: &Group) {
-        let reach = g.bbox(&self.design.tech).expand(self.design.tech.to_dbu(3.0));
-        self.dead.retain(|_, region| !region.overlaps(&reach));
+    /// A change of metal within a dead tile's reach can open a site there, so such tiles are
+    /// searched again: added metal within the spot's region, withdrawn metal also on a strap
+    /// line that the search tried (pgstrap specification, section 2.6).
+    fn reopen(&mut self, g: &Group, removed: bool) {
+        let changed = g.bbox(&self.design.tech).expand(self.design.tech.to_dbu(3.0));
+        self.dead.retain(|_, reach| !reach.iter().any(|r| (removed || r.by_addition) && r.rect.overlaps(&changed)));
     }
 
     fn add_to_layout(&mut self, g: &Group) {
-        self.reopen(g);
+        self.reopen(g, false);
         let net = self.states.get(g.net).map(|s| s.graph.net).unwrap_or_else(|| self.design.layout.net_ids[&self.nets[g.net]]);
         for (layer, rect, _) in g.shapes(&self.design.tech) {
             self.design.layout.add(layer, rect, net, Kind::Added);
@@ -158,7 +159,7 @@ impl Run {
     fn remove_from_layout(&mut self, groups: &[Group]) {
         // shapes are matched by rectangle, layer and net
         for g in groups {
-            self.reopen(g);
+            self.reopen(g, true);
             let net = self.design.layout.net_ids[&self.nets[g.net]];
             for (layer, rect, _) in g.shapes(&self.design.tech) {
                 let shapes = &mut self.design.layout.shapes[layer];
@@ -575,6 +576,7 @@ impl Run {
                         reselecting && chunk_searches[*k].groups.is_empty() && chunk[*k].kind == crate::spots::SpotKind::Drop
                     })
                     .collect();
+                let wide_count = wide.len();
                 if !wide.is_empty() {
                     let t = Instant::now();
                     let spots: Vec<Spot> = wide.iter().map(|k| chunk[*k].clone()).collect();
@@ -594,23 +596,21 @@ impl Run {
                     t_score += t.elapsed().as_secs_f64();
                     for (k, search) in wide.into_iter().zip(found) {
                         chunk_searches[k].groups = search.groups;
-                        chunk_searches[k].covered = search.covered;
+                        chunk_searches[k].reach.extend(search.reach);
+
                     }
                 }
                 for (spot, search) in chunk.iter().zip(chunk_searches.iter()) {
                     if search.groups.is_empty() {
-                        let region = search.covered.unwrap_or_else(|| {
-                            Generator {
-                                design: &self.design,
-                                checker: &self.checker,
-                                layout: &self.design.layout,
-                                states: &self.states,
-                                pitch: &self.pitch,
-                            }
-                            .region(spot)
-                        });
-                        self.dead.insert(tile_key(spot), region);
+                        self.dead.insert(tile_key(spot), search.reach.clone());
                     }
+                }
+                if std::env::var_os("PGSTRAP_TRACE").is_some() {
+                    let with_groups = chunk_searches.iter().filter(|s| !s.groups.is_empty()).count();
+                    let legal = chunk_searches.iter().filter(|s| s.legal > 0).count();
+                    let parts: usize = chunk_searches.iter().map(|s| s.reach.len()).sum();
+                    let fixed: usize = chunk_searches.iter().map(|s| s.reach.iter().filter(|r| !r.by_addition).count()).sum();
+                    eprintln!("select: chunk of {}, {} with groups, {} with legal groups, {} wide, reach parts {} ({} opened only by removal), {} dead", chunk.len(), with_groups, legal, wide_count, parts, fixed, self.dead.len());
                 }
 
                 // worst first, one group per spot, none in conflict with the batch
@@ -656,6 +656,8 @@ impl Run {
                 }
                 return Ok(false);
             }
+            let dead_before = self.dead.len();
+            let batch_len = batch.len();
             for mut g in batch {
                 self.next_id += 1;
                 g.id = self.next_id;
@@ -670,6 +672,9 @@ impl Run {
                 });
                 self.add_to_layout(&g);
                 self.kept.push(g);
+            }
+            if std::env::var_os("PGSTRAP_TRACE").is_some() {
+                eprintln!("select: {} kept groups opened {} of {} dead tiles", batch_len, dead_before - self.dead.len(), dead_before);
             }
             let t = Instant::now();
             self.resolve()?;
@@ -841,6 +846,8 @@ fn research(run: &mut Run, book: &mut SpotBook, times: &mut HashMap<String, f64>
         if open_spots.is_empty() {
             break;
         }
+        // the own groups come back unchanged, so what the dead tiles' searches saw holds again
+        let dead = run.dead.clone();
         run.remove_from_layout(&own);
         let searches: Vec<Search> = {
             let generator = Generator {
@@ -855,6 +862,7 @@ fn research(run: &mut Run, book: &mut SpotBook, times: &mut HashMap<String, f64>
         for g in &own {
             run.add_to_layout(g);
         }
+        run.dead = dead;
         let mut searches = searches;
         run.score(&open_spots, &mut searches);
 
