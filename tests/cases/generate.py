@@ -1005,6 +1005,20 @@ def dead_tiles():
         write(f"dead_tiles/{name}.def", block.def_text())
         write(f"dead_tiles/{name}.sidecar", sidecar)
 
+    # Rail 0 without a window beside the multi rail, and q_credit kept out
+    # from a spare cell near rail 0's feed, more than 250 um from both hot
+    # spots. The cell draws nothing and taps rail 0 where it drops under 1 mV.
+    block, sidecar = dead_tiles_batch("dead_tiles_wide", ["no_window", "multi"])
+    spare_x = BATCH_X0 + 12 * SITE_W
+    block.cell("s0_spare", spare_x, 20.0)
+    block.net("q_credit", [("s0_spare", "A")],
+              [block.route("Metal3", spare_x + 0.24, 21.9, spare_x + 34.24, 21.9)])
+    write("dead_tiles/wide.def", block.def_text())
+    write("dead_tiles/wide.sidecar", sidecar + "\n".join(relaxed_slack(["q_credit"])) + "\n")
+    write("dead_tiles/wide.rules",
+          rules_text("STRAP_LAYERS TopMetal1", "STRAP_WIDTH TopMetal1 2.2", "DROP_LIMIT_PCT 0.4",
+                     "KEEPOUT_NET q_credit setup_slow_full"))
+
     # Rail A draws nothing in the control, so no TopMetal2 strap is added.
     write("dead_tiles/crossing.rules",
           rules_text("STRAP_LAYERS TopMetal1 TopMetal2", "STRAP_WIDTH TopMetal1 2.2", "DROP_LIMIT_PCT 2"))

@@ -295,3 +295,96 @@ fn siteless_spot_is_searched_again_after_a_crossing_strap() {
         "rail B's strap {strap_b:?} must start on rail A's strap {strap_a:?} and cross rail B"
     );
 }
+
+// =============================================================================
+// Wide search in a round with a kept-out net
+// =============================================================================
+
+// Wide block: rail 0 has no window and rail 1 is the multi rail. q_credit is
+// kept out from a spare cell near rail 0's feed, more than 250 um from both
+// hot spots. TopMetal1 is blocked from die edge to die edge but for the multi
+// rail's three windows, which stay open over the full die height.
+const MULTI_RAIL: usize = 1;
+const WINDOW_STEP_UM: f64 = 4.56;
+
+/// Track centres of a multi rail's three windows, nearest its loaded end first.
+fn multi_windows(rail: usize) -> Vec<f64> {
+    let end = FIRST_RAIL_UM + rail as f64 * PITCH_UM + RAIL_UM - 6.0;
+    let first = track_x(((end - track_x(0)) / 2.28).round() as i64);
+    (0..3).map(|w| first - WINDOW_STEP_UM * w as f64).collect()
+}
+
+/// Every shape of a group in one rectangle.
+fn group_box(group: &Group) -> Rect {
+    let rects: Vec<Rect> = group.rects().into_iter().map(|(_, r)| r).collect();
+    assert!(!rects.is_empty(), "group {} holds no shape", group.id);
+    rects.iter().skip(1).fold(rects[0], |a, b| Rect::new(a.x0.min(b.x0), a.y0.min(b.y0), a.x1.max(b.x1), a.y1.max(b.y1)))
+}
+
+// Rail 0's own region gives no group, so with q_credit kept out it is searched
+// again die-wide and tries every TopMetal1 track, the multi rail's windows
+// among them. The multi rail then takes one strap per iteration on those
+// tracks, about 480 um from rail 0's hot spot. Withdrawn metal there would
+// open rail 0 again, added metal must not. Seen to fail on the engine of
+// commit 73acbe7, where every kept strap reopened rail 0 and iteration 2
+// skipped nothing.
+#[test]
+fn kept_out_round_skips_a_siteless_spot_after_its_wide_search() {
+    let result = fix("wide", "wide", "wide", "wide");
+    assert_skipped(&result, &[Rail::NoWindow, Rail::Multi]);
+
+    // three iterations of one group each
+    let growing = result.iterations.iter().filter(|i| i.batch == 1).count();
+    assert!(growing >= 3, "the multi rail took its groups in {growing} iterations:\n{}", result.stderr);
+
+    let report = &result.report;
+    let spots = report.spots();
+    let siteless: Vec<&Spot> = spots.iter().filter(|s| rail_of(s) == 0).collect();
+    let multi: Vec<&Spot> = spots.iter().filter(|s| rail_of(s) == MULTI_RAIL).collect();
+    assert_eq!((siteless.len(), multi.len()), (1, 1), "one hot spot per rail:\n{}", report.text);
+    let siteless = siteless[0];
+    assert!(siteless.detail.is_empty(), "hot spot {} names {:?}", siteless.id, siteless.detail);
+
+    // every kept strap lies in a window, away from rail 0's region
+    let kept = kept_groups(report, &multi[0].id);
+    assert!(kept.len() >= 3, "the multi rail took {} groups, three expected:\n{}", kept.len(), report.text);
+    let windows = multi_windows(MULTI_RAIL);
+    let grow = dbu(3.0);
+    for line in &kept {
+        let group = result.changes.group(&line.id);
+        let straps: Vec<Rect> = group
+            .wires
+            .iter()
+            .filter(|w| w.layer == "TopMetal1" && w.rect.height() > w.rect.width())
+            .map(|w| w.rect)
+            .collect();
+        assert_eq!(straps.len(), 1, "group {} must hold one TopMetal1 strap:\n{}", line.id, result.changes.text);
+        let x = straps[0].centre().0 as f64 / DBU;
+        assert!(
+            windows.iter().any(|w| (x - w).abs() <= 0.01),
+            "strap of group {} at {x} um is in none of the windows {windows:?}",
+            line.id
+        );
+
+        let reach = group_box(group);
+        let reach = Rect::new(reach.x0 - grow, reach.y0 - grow, reach.x1 + grow, reach.y1 + grow);
+        let gap = reach.gap(&siteless.rect) / DBU;
+        assert!(
+            gap > PITCH_UM / 2.0,
+            "group {} grown by 3 um comes within {gap:.1} um of hot spot {}",
+            line.id,
+            siteless.id
+        );
+    }
+}
+
+// Without the KEEPOUT_NET line no wide search is made, and rail 0 is skipped
+// from iteration 2 on as in the siteless block. This passes on the engine of
+// commit 73acbe7 too.
+#[test]
+fn wide_control_without_kept_out_net_skips_as_before() {
+    let result = fix("wide_control", "wide", "wide", "tm1");
+    assert_skipped(&result, &[Rail::NoWindow, Rail::Multi]);
+    let growing = result.iterations.iter().filter(|i| i.batch == 1).count();
+    assert!(growing >= 3, "the multi rail took its groups in {growing} iterations:\n{}", result.stderr);
+}

@@ -47,7 +47,7 @@ judged against 60 mV (5% of 1.2 V) unless a case sets another limit.
 | `rules_records` | rules for the `strap_only` block (`STRAP_LAYERS Metal4` with a hand-made Metal4 strap, `MAX_GROUPS 1`, a `KEEPOUT` region of 230 um around the middle track) | straps on Metal4 only and no `no_free_track`, at most one group with the other spot open for `iteration_limit`, no new shape in the region with both nets fixed |
 | `timing_clearance` | the `clock_keepout` block, TopMetal1 open only at the middle track (and 20 tracks off in one variant), under it on Metal2, Metal4 or Metal5 a net of worst slack -0.25 ns (`q_late`), 0.25 ns (`q_ready`) or 0.05 ns (`q_near`), or the clock `clk_div` of -0.25 ns named only by `CLOCK_NET` | the strap takes the middle track over every `q_ready` and over the Metal2 and Metal4 nets, and over a Metal5 net of the other kinds the spot is open for `timing_keepout` with the net in the detail, or the strap moves to the far track |
 | `spot_batches` | one row of separate 300 um VDD rails 499.2 um apart, each fed at its left end, loaded at its right end and given one TopMetal1 window, at a 2% limit (24 mV): 40 rails of 29.4 to 36.5 mV, or 32 blocked rails of 33.0 to 35.9 mV (no window, a dont-touch window, or `q_lane<k>` on Metal3 at the stack site) and one free rail of 27.5 mV | every spot fixed from its own window, or the free rail fixed and the 32 others open for `no_free_track`, `dont_touch` or `stack_blocked` |
-| `dead_tiles` | the `spot_batches` rails at a 0.4% limit (4.8 mV): one rail of 0.30 mA with three windows two tracks apart, beside rails with no window, a dont-touch window or a stack site crossed by `q_lane0` on Metal3; and a block of two rails in two modes, rail A under an unfed TopMetal1 piece with TopMetal2 free only from y 19 to 25 um, rail B with one TopMetal1 window and a fed TopMetal2 bar above it but nothing below, at a 2% limit | the three-window rail takes one stack per iteration (about 9.4, 5.6 and 4.0 mV) while every siteless spot is skipped from iteration 2 on and ends open with its reason; rail A's TopMetal2 strap crosses rail B's window, and rail B is searched again in iteration 2 and fixed by a strap from that strap to the top bar, where alone it is open for `no_free_track` |
+| `dead_tiles` | the `spot_batches` rails at a 0.4% limit (4.8 mV): one rail of 0.30 mA with three windows two tracks apart, beside rails with no window, a dont-touch window or a stack site crossed by `q_lane0` on Metal3; and a block of two rails in two modes, rail A under an unfed TopMetal1 piece with TopMetal2 free only from y 19 to 25 um, rail B with one TopMetal1 window and a fed TopMetal2 bar above it but nothing below, at a 2% limit; and the three-window rail beside one rail with no window, with `q_credit` on Metal3 near that rail's feed, more than 250 um from both hot spots, named by `KEEPOUT_NET` or not | the three-window rail takes one stack per iteration and ends at about 4.6 mV while every siteless spot is skipped from iteration 2 on and ends open with its reason; rail A's TopMetal2 strap crosses rail B's window, and rail B is searched again in iteration 2 and fixed by a strap from that strap to the top bar, where alone it is open for `no_free_track`; with `q_credit` kept out, the rail with no window is searched die-wide in iteration 1 and still skipped from iteration 2 on, because the three straps land on TopMetal1 tracks that this search tried, about 480 um from its hot spot, and without the `KEEPOUT_NET` line it is skipped in the same way |
 | `network` | one row from 18 to 420 um with u0, u1 and the macro m0 (`pgmacro.lef`, VDD! and VDDARRAY! at 220 and 320 um), and hand-made networks in openroad's format: VDD a 0.44 um rail fed through a Metal2 strap and a Via1 of 4 cuts at 20 um and held by a second source at 420 um, a BPinNode at m0's VDD! node and a fed TopMetal1 strap over 81.26 um; VSS a 1 um rail in two pieces joined by a 0.05 ohm link under u1's pin, fed through a Via1 of 2 cuts | drops of the tridiagonal ladder (VDD 9.7705 mV at 0.24 mA for m0), m0's current halved over its terminals, the rail end (0.471 mA against 0.44 mA) and the VSS via (0.42 mA per cut) as the only current spots at overload, 8.411 mV after the stack of `stack.changes` splits the rail resistor, a stack pad inside the TopMetal1 strap kept on replay beside the kept-out q_keep and one that leaves the strap dropped, and every fault of the network, terminal and NETWORK records an input error |
 | `network_macro_pin` | a Metal5 macro pin 1 um wide under three TopMetal1 straps at 69.86, 92.66 and 138.26 um, each held at both ends, with one-cut TopVia1s under the left and middle straps only, so the network models the pin only between them; the macro draws 1 mA | a two-cut TopVia1 under the right strap, 45.6 um past the middle via, joins the pin through 0.103 x 45.6 / 1.0 = 4.697 ohm from the nearest node: 2.505 mV before, 1.8305 mV after within 0.2%, and neither the floating (2.505 mV) nor the zero-ohm (1.142 mV) answer |
 | `withdraw_reasons` | empty change lists for `strap_only`, `spot_batches` (`forty` and `blocked`), `block_pin`, and `open_reasons` (`stack_blocked` and `dont_touch`), replayed with `--withdraw-only`, beside the `replay`, `guard_keepout` and `keepout_window` lists | no group is added; a spot that a normal run fixes is open for `withdraw_only` (also under `MAX_GROUPS 1`), and a spot with no legal site keeps its `no_free_track`, `stack_blocked`, `dont_touch` or `timing_keepout` reason and detail |
@@ -101,6 +101,9 @@ The tests rest on the readings below where the specification leaves a choice.
 20. The network tests copy the good files of `network` with one edit each
     into their own folder, so that the `NETWORK` paths resolve beside the
     copied sidecar.
+21. The region of a hot spot reaches less than half of the 499.2 um rail
+    pitch of `dead_tiles` beyond its box, so metal at the next rail lies
+    outside it, also when grown by 3 um.
 
 ## 4 Timing agreement case
 
