@@ -238,6 +238,20 @@ table below. A row whose cover is a run names the record in runs/.
      - ``dead_tiles`` engine case. Round times in
        runs/fullsize_floorplan_share1_network.md (reselection 953 s in the
        fourth try, 39 to 67 s in the eighth).
+   * - SR-2
+     - medium
+     - In a round with kept-out nets a tile searched over the whole die was
+       recorded with the whole die as its reach, so each kept group opened
+       every such tile again. The reach run's first reselection round kept 1
+       to 9 groups an iteration and took 7,005 s of engine time in 57
+       iterations without ending.
+     - The reach of a search is the spot's region for added metal and its
+       tried strap lines for withdrawn metal (pgstrap specification,
+       section 2.6). The re-search keeps the record across its own removal
+       and restoring of the run's groups.
+     - ``kept_out_round_skips_a_siteless_spot_after_its_wide_search``
+       engine case (fails on the engine before the change). Round times in
+       runs/fullsize_floorplan_share06_try2.md.
    * - GB-1
      - high
      - A round of seven die-high straps grew 5 to 16 nets on every path that

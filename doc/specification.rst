@@ -172,7 +172,12 @@ wire also stays off the outline of every placed cell that has a signal pin on
 a net on the wire's layer or on the routing layer below it, because the
 detailed placer reserves those layers for the cell's pin access and its
 placement check fails on a supply wire there. A via's own enclosures are not
-held to that rule. A via pad (new
+held to that rule. No new wire overlaps a supply pin of the block (a ``FEED``
+rectangle of the sidecar) on the pin's layer, and only a via pad may land on
+one. Signoff feeds the net at its source boxes over the pins, and a strap
+over part of a pin changes that feed. In the second reach run a TopMetal1
+VSS strap over 1.5 um of the left VSS pin raised signoff's VSS drop from 10.7
+to 12.9 mV, where the engine read 10.2 mV. A via pad (new
 metal no longer than 5 um either way) keeps the clearance from clock and
 kept-out nets only. A pad adds far less capacitance than a strap, and on
 Metal1 and Metal2 the low-slack nets' cell pins lie within the clearance of

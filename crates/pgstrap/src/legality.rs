@@ -120,6 +120,8 @@ pub struct Checker {
     /// cell outlines whose pin access a new shape on the layer would block
     access: NetShapes,
     pub keepouts: Vec<Rect>,
+    /// supply pins of the block by layer, which no new wire may overlap
+    pub pins: Vec<(usize, Rect)>,
     /// by net: clearance on its own layers and the routing layers directly above and below
     critical: Vec<bool>,
     /// by net: critical for its slack alone, not as a clock or kept-out net
@@ -182,9 +184,11 @@ impl Checker {
                 NetShapes::new(design, &layers, &critical)
             })
             .collect();
+        let pins = design.sidecar.feeds.iter().filter_map(|f| tech.layer_id(&f.layer).map(|l| (l, f.rect))).collect();
         Checker {
             access: cell_access(design),
             keepouts,
+            pins,
             critical,
             slow_only,
             critical_shapes,
@@ -199,6 +203,7 @@ impl Checker {
         Checker {
             access: self.access.clone(),
             keepouts: self.keepouts.clone(),
+            pins: self.pins.clone(),
             critical: Vec::new(),
             slow_only: Vec::new(),
             critical_shapes: (0..design.tech.layers.len()).map(|_| NetShapes::new(design, &[], &[])).collect(),
@@ -255,6 +260,12 @@ impl Checker {
         // A via pad adds too little capacitance to slow a signal net, so only
         // clock and kept-out nets keep their clearance from it.
         let pad = rect.max_side() <= tech.to_dbu(PAD_SIZE_UM);
+
+        // A wire over a supply pin moves signoff's source onto new metal, so
+        // only via pads may land on a pin.
+        if !pad && self.pins.iter().any(|(on, pin)| *on == layer && pin.overlaps(rect)) {
+            hits.push(Hit::DontTouch);
+        }
         let cleared = |owner: u32| self.is_critical(owner) && !(pad && self.slow_only.get(owner as usize).copied().unwrap_or(false));
         let width = rect.min_side();
         let q = rect.expand(reach);
