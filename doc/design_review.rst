@@ -12,7 +12,7 @@ later reading of the plan and the requirements. The plan was fixed as each row
 says, and no requirement was eased. Rows NR-2 to NR-8 come from concrete cases
 worked through the change to solving openroad's own network, on the full
 block's networks and layouts, before that change was built. Rows TA, RP, SR,
-GB, PR, NW and WR come from the full-size runs and the tests that followed them.
+GB, SP, PR, NW and WR come from the full-size runs and the tests that followed them.
 
 2 Findings
 ==========
@@ -263,6 +263,19 @@ table below. A row whose cover is a run names the record in runs/.
        withdrawal.
      - Eighth full-size try: 0.986% and 0.985% with the start's timing
        (runs/fullsize_floorplan_share1_network.md).
+   * - SP-1
+     - high
+     - A die-high TopMetal1 VSS strap over 1.5 um of the block's VSS pin,
+       where signoff places its source box, raised signoff's VSS drop from
+       10.7 to 12.9 mV (above the start's 12.2 mV) while the engine, fed at
+       the whole pin, read 10.2 mV.
+     - No new wire overlaps a supply pin of the block on the pin's layer;
+       only via pads may land on one (pgstrap specification, section 2.5).
+     - ``strap_moves_to_the_track_clear_of_a_supply_pin`` and
+       ``only_track_across_a_supply_pin_leaves_the_spot_open`` engine cases
+       (fail on the engine before the rule). Second reach run, round 6,
+       judged with and without the strap
+       (runs/fullsize_floorplan_share06_try2.md).
    * - PR-1
      - medium
      - A hot spot left open for a reason that the timing rules give cannot

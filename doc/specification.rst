@@ -438,7 +438,7 @@ Reason                Meaning
 ``no_free_track``     no track on an allowed layer has room for a strap that reaches the grid
 ``stack_blocked``     every via site within reach is blocked by signal routing; the detail lists
                       the blocking nets and layers as ``net@layer``
-``dont_touch``        the only sites lie in a dont-touch region
+``dont_touch``        the only sites lie in a dont-touch region, a ``KEEPOUT`` or a supply pin
 ``macro_internal``    the drop or current lies beyond a macro's supply pins
 ``timing_keepout``    every group that would relieve the hot spot, searched with the
                       clearances of section 2.5 ignored, enters one of them; the detail

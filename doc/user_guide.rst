@@ -200,7 +200,10 @@ rectangles given as ``-feeds``. Every supply net must have a feed, and the
 feeds are checked against the DEF, but with a network they do not change the
 solution. They feed only the engine's own model, which is used when the export
 is given no ``-network`` (section 3.2). A supply net without a block pin and
-without ``-feeds`` is an error of the export.
+without ``-feeds`` is an error of the export. The feed rectangles also keep
+new wires off the supply pins on their layers, where signoff places its
+sources, and only via pads land on them. A hot spot whose only sites lie on
+a pin is reported as ``dont_touch``.
 
 2.6 Drop limit
 --------------
@@ -680,8 +683,8 @@ Reason               Cause                                                      
 ``stack_blocked``    every via site within reach is blocked by signal           move the named nets (``net@layer``) off
                      routing                                                    the sites by rerouting with a routing
                                                                                 blockage there, which makes a new start
-``dont_touch``       the only sites lie in a dont-touch region or a             release the region if the block allows it
-                     ``KEEPOUT``
+``dont_touch``       the only sites lie in a dont-touch region, a               release the region if the block allows it
+                     ``KEEPOUT`` or a supply pin
 ``macro_internal``   the drop or current lies beyond a macro's supply pins      list the spot as unfixable with this
                                                                                 reason, since no grid metal reaches it
 ``timing_keepout``   every group that would relieve the spot enters the         fix the named nets' timing first, or lower

@@ -1300,6 +1300,38 @@ def network():
 
 
 # -----------------------------------------------------------------------------
+# Supply pins of the block
+# -----------------------------------------------------------------------------
+
+def supply_pins():
+    # Only VSS fails (0.6 um rail, about 74 mV, against 1.5 um for VDD) and
+    # TopMetal1 is blocked but for the middle track and, in one variant, a
+    # track 26 tracks off it. A VSS pin on TopMetal1 runs from the die edge
+    # over the ring's inner bar at the middle track, joined to that bar by a
+    # TopVia2. The control sidecar leaves the pin out of the feeds, as an
+    # export with a feed list would.
+    write("supply_pins/tm1.rules", rules_text("STRAP_LAYERS TopMetal1", "STRAP_WIDTH TopMetal1 2.2"))
+    mid = middle_track(3030.0)
+    crossing, free = track_x(mid), track_x(mid + 26)
+    for variant, windows in (("two_tracks", [crossing, free]), ("crossing_only", [crossing])):
+        ring = ring_block("supply_pins", 3030.0, 1, 1.5, 0.6, 7.5e-6)
+        block = ring.block
+        tm1_blockages(block, ring.core, [(x - 1.5, x + 1.5) for x in windows])
+        bar_lo = ring.bars["VSS"]
+        bar_hi = bar_lo + ring.bar_w
+        block.wire("VSS", "TopMetal1", 3.0, crossing, 0.0, crossing, bar_hi)
+        block.place_via("VSS", "TopVia2", 1, 1, crossing, bar_lo + ring.bar_w / 2)
+        block.pins.append(
+            "- VSS_south + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND\n"
+            f"  + LAYER TopMetal1 ( {-dbu(1.5)} 0 ) ( {dbu(1.5)} {dbu(bar_hi)} )\n"
+            f"  + FIXED ( {dbu(crossing)} 0 ) N ;")
+        write(f"supply_pins/{variant}.def", block.def_text())
+    write("supply_pins/ring_fed.sidecar", block.sidecar_text(ring.currents))
+    block.feed("VSS", "TopMetal1", crossing - 1.5, 0.0, crossing + 1.5, bar_hi)
+    write("supply_pins/pin_fed.sidecar", block.sidecar_text(ring.currents))
+
+
+# -----------------------------------------------------------------------------
 
 def main():
     rail_uniform()
@@ -1350,6 +1382,7 @@ def main():
     spot_batches()
     dead_tiles()
     network()
+    supply_pins()
 
 
 if __name__ == "__main__":

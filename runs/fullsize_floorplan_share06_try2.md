@@ -93,7 +93,33 @@ and with the timing bars held exactly they reach none.
 
 ## 5 Round 6 judged
 
-ROUND6_JUDGE
+Round 6's layout, the last with new metal, was judged by signoff as a result
+at the 0.6% share (`scripts/judge.sh` with `signoff/share_0.6.toml`). Its
+netlist and placement are frozen (0 changes), and the placement, macro,
+grid, routing and antenna checks pass, as does LVS. The slack and clock
+checks fail as at the start (setup -0.17812 ns with 173 failing endpoints in
+mode full, the start's clock pin of 188.2 ps over the typical slew limit).
+Signoff's drop is given in the table below beside the start's and the
+engine's.
+
+| Net, mode | Start, signoff | Round 6, engine | Round 6, signoff | Round 6 without g125, signoff |
+|---|---|---|---|---|
+| VDD, full | 12.8 mV (1.068%) | 10.715 mV | 11.0 mV (0.914%) | 11.0 mV (0.914%) |
+| VSS, full | 12.2 mV (1.013%) | 10.166 mV | 12.9 mV (1.078%) | 10.7 mV (0.895%) |
+| VDD, half | 11.2 mV (0.937%) | 9.316 mV | 9.54 mV (0.795%) | not run |
+| VSS, half | 10.8 mV (0.901%) | 9.036 mV | 11.4 mV (0.946%) | not run |
+
+Signoff read VSS 0.7 mV worse than at the start in mode full, at the start's worst
+instance (place15464), and worse at 43,304 of 51,279 VSS terminals, by up to
+6 mV beside the left ring. Round 6 holds one VSS strap (g125, TopMetal1 at x
+11.76 to 13.96 um, die high) that lies over 1.5 um of the block's left VSS
+pin, where signoff places its VSS source box. The same list without g125,
+applied to the start and judged for drop alone, gives 10.7 mV on VSS, 0.5 mV
+above the engine's figure, as on the 1% runs. So the strap over the pin
+changed signoff's feed, which the engine, fed at the whole pin, does not
+model. Commit 54d0f2f keeps every new wire off the block's supply pins on
+their layers (pgstrap specification, section 2.5). No group of the 1% runs
+lies on a pin. The reach run was not repeated with that rule.
 
 ## 6 The 1% result at the new engine
 
