@@ -970,7 +970,12 @@ rounds of 80, 233, 254 and 196 s (round 1 selecting, rounds 2 to 4 selecting
 again around kept-out nets), then the probe in 12 s. At a share of 0.6% the
 first reselection round of the same run had not ended after 49 iterations
 and 4,828 s of engine time, so a share far under what the block's timing
-allows can take hours.
+allows can take hours. With the narrower record of siteless hot spots
+(commit b81eb5f) the second reach run at 0.6% ended in 6,932 s on 6 cores at
+a load of 4 to 9, with engine rounds of 84, 3,716, 1,055, 1,217, 16 and 16 s
+and the probe in 82 s (run record "Full packet buffer, floorplan start,
+second reach run at a 0.6% share"). At the 1% share the tool took 604 s on
+the same machine at commit 4eb22b8, the engine's build included.
 
 ``pgstrap::write_network`` alone took 63 s for VDD and 22.5 s for VSS on the
 full block, on four threads at commit 14d997a

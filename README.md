@@ -71,7 +71,12 @@ of attempt 3, whose figures come from a run of its own on the same start, the
 order of CI's `test-block`, two refusals of `pgstrap::write_network`, and the
 reason given to hot spots that a withdraw-only round leaves open. None of
 them changes an edit of the tool at the 1% share, where no round only
-withdraws.
+withdraws. After release 1.0, commit b81eb5f narrows the record of hot spots
+without a site in reselection rounds and commit 54d0f2f keeps new wires off
+the block's supply pins. The tool's change list on the floorplan start at
+the 1% share is byte for byte the release run's at 4eb22b8 and at 54d0f2f,
+and at 4eb22b8 every judged figure equals the release run's. The second
+reach run is recorded in `runs/fullsize_floorplan_share06_try2.md`.
 
 The bars and their state are given in the table below, with the record and
 commit that gave each figure. The drop and current bars are the
@@ -93,12 +98,13 @@ budget that each start fails (packet buffer physical datasheet, section 10).
 | Tool run time, export to guarded result | 149 s on 15 cores (CI run 9) | 254 s, empty change list (release run) | 1,053 s on 6 cores at a load of 25 to 29 (release run) |
 | CI within twenty minutes | met: 984 s on a quiet machine (landing check of 4465362, `runs/ci_time.md`) | | |
 | Owner's baseline, judged as the tool | | not run: no failing region | attempt 3 (e944adb) meets every bar, adding 437 cells (`runs/fullsize_baseline.md`) |
-| Reach run at a 0.6% share | | | not finished: its first reselection round took 7,005 s to select, keeping 1 to 9 groups an iteration (release run) |
+| Reach run at a 0.6% share | | | not met, as expected: ends at the start after seven rounds, because the last metal (136 groups, engine 10.72 mV on VDD) still moved setup TNS by 0.1 and 2.3 ps; without timing rules the probe reaches 0.69% on VDD; 6,932 s (second reach run, b81eb5f) |
 
 The release run reproduced the eighth try's change list on the floorplan
 start exactly, and every start figure. The tries on the floorplan start are
-recorded in `runs/fullsize_floorplan_share1_network.md`, the earlier reach run
-in `runs/fullsize_floorplan_share06.md`, the engine's correlation with signoff
+recorded in `runs/fullsize_floorplan_share1_network.md`, the reach runs in
+`runs/fullsize_floorplan_share06.md` and `runs/fullsize_floorplan_share06_try2.md`,
+the engine's correlation with signoff
 in `runs/correlation_network.md`, the baseline's attempts in
 `runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
 
@@ -118,17 +124,22 @@ in `runs/correlation_network.md`, the baseline's attempts in
   seventh tries, with fewer reselection rounds, ended at 1.01% on both nets
   (`runs/fullsize_floorplan_share1_network.md`). The margin of the eighth try
   under the share is 1.4% of it.
-- The reach run at a 0.6% share does not end within hours. In the release
-  run its first round brought the engine's drop to 8.50 mV (0.708%) and the
-  guard kept out 88 nets. Its first reselection round selected for 57
-  iterations and 7,005 s, keeping 1 to 9 groups an iteration while it scored
-  up to 177 tiles. No tile stayed skipped as siteless in that round, which
-  points at the cache of siteless tiles, and its re-search was still going
-  when the run was stopped (`runs/release_1_0.md`).
-  The earlier reach run (d56b284, one reselection round) ended at the start
-  after five rounds of withdrawal, and without timing rules its metal reached
-  0.69% on VDD (`runs/fullsize_floorplan_share06.md`). The reach run was not
-  judged and has no picture of its own.
+- The reach run at a 0.6% share ends at the start. In the second reach run
+  (b81eb5f) every round with new metal moved the setup TNS of the start's
+  failing paths. The last such round (136 groups, 310,339 um², engine 10.72
+  mV on VDD and 10.17 mV on VSS) was 0.1 ps from the start in mode full and
+  2.3 ps in mode half with no new failing endpoint, the withdraw-only round
+  found no group near the 999 blamed nets, and the run applied the empty
+  list. Which groups cause the last 2.3 ps was not found. Without timing
+  rules the probe reaches 0.69% on VDD and leaves three hot spots open for
+  `stack_blocked`. The run took 6,932 s, over the 40-minute bar of a tool
+  run, with the re-search of rounds 2 to 4 about half of it
+  (`runs/fullsize_floorplan_share06_try2.md`).
+- Signoff judged the second reach run's round 6 at 12.9 mV on VSS, worse
+  than the start's 12.2 mV, because one strap lay over the block's VSS pin,
+  where signoff feeds the net. Without that strap signoff reads 10.7 mV.
+  Commit 54d0f2f keeps new wires off the supply pins, and the reach run was
+  not repeated with it.
 - The reduced block's rail above its SRAM at y = 461.16 um is fed only from
   the ring at its two ends, and no legal stack site reaches it. The probe
   without timing rules leaves it open for stack_blocked (signal wires on

@@ -129,7 +129,8 @@ FULL_START_READY=1`), because the change of section 2 acts in its
 reselection rounds too. Its change list is byte for byte the release run's,
 and the judged figures are equal to the release run's in every line. The run
 took 604 s from export to the guarded result, the engine's build included, at
-a load of 4 to 9.
+a load of 4 to 9. With the supply-pin rule of section 5 (commit 54d0f2f) the
+change list is again byte for byte the same.
 
 ## 7 Times and what was not checked
 

@@ -128,6 +128,11 @@ engine's sum of drop over the aim.
 | re-search 1 |      246 |       32 |     7 |  139 |   121,572 |     14 |    7,019 |
 | re-search 16 |     197 |       32 |     1 |  176 |    73,581 |     17 |    7,467 |
 
+The cause was the record of tiles without a site, which took the whole die
+as the reach of a die-wide search, so that every kept group reopened every
+such tile. After its fix the reach run ended in 6,932 s
+(`runs/fullsize_floorplan_share06_try2.md`).
+
 The round was still in its re-search, after 7,467 s of engine time, when this
 record was written, and it was stopped with the session. The engine's log
 points at the cause of the slow selection. In round 1, 10 to 26 tiles an
