@@ -409,6 +409,27 @@ twenty-minute aim with 216 s to spare. Against the landing check of 06682a3
 section 9; the rest of the difference is not explained by a measurement,
 since neither landing check kept its group times.
 
-## 11 Not run
+## 11 Run 10
+
+`.ci/run` was run at commit 77d1bb1 in a fresh clone, under `env -i` with an
+empty HOME and `CI=true`, while the judging of a full-size result and its
+DRC and LVS decks shared the machine (load about 10). Every group passed, "9
+passed, 0 failed", in 1,365 s. The reduced block's result read 8.58 mV on
+VDD in mode full, as in run 9. The times are given in the table below, from
+`build/ci/lanes.tsv`.
+
+| Group              | Lane   | Cores | Start, s | End, s | CPU, s | Result |
+|--------------------|--------|-------|----------|--------|--------|--------|
+| `test-block`       | block  | 15    | 0        | 1365   | 6375   | pass   |
+| `test-faults`      | faults | 5     | 0        | 751    | 1083   | pass   |
+| `test-tcl`         | tcl    | 3     | 0        | 455    | 573    | pass   |
+| `test-tcl-run`     | tcl    | 3     | 455      | 719    | 430    | pass   |
+| `test-tcl-planted` | tcl    | 3     | 719      | 745    | 22     | pass   |
+| `pgcheck-test`     | engine | 3     | 0        | 7      | 12     | pass   |
+| `test-engine`      | engine | 3     | 7        | 261    | 339    | pass   |
+| `test-early`       | early  | 5     | 1105     | 1129   | 43     | pass   |
+| `test-sdc`         | early  | 5     | 1129     | 1134   | 5      | pass   |
+
+## 12 Not run
 
 The decks were not run in CI.
