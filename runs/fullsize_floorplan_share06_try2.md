@@ -69,9 +69,12 @@ figures of the start.
 Every round with new metal moved the setup TNS of the start's failing paths.
 Round 6 was 0.1 ps from the start in mode full and 2.3 ps in mode half, with
 no new failing endpoint, and with the noise of 0 the bar is exact. The guard
-blamed 999 nets by then, and the withdraw-only round found no group within
-the clearance of any of them, so the engine's clearances no longer explain
-the last 2.3 ps. Which groups cause it was not found.
+had kept out 999 nets by then and found no new one to blame in round 6
+("2 of 8 mode, corner and check sets break a bar, 0 new nets kept out"), and
+the withdraw-only round found no group within the clearance of any kept-out
+net, so the engine's clearances no longer explain the last 2.3 ps. The
+extracted capacitance of 4,403 of the 34,878 nets grew by more than 0.05%
+against the start. Which groups cause the 2.3 ps was not found.
 
 Round 6's report names every hot spot that it left open, each for
 `timing_keepout` with the kept-out nets that close its sites:
