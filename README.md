@@ -75,7 +75,8 @@ withdraws. After release 1.0, commit b81eb5f narrows the record of hot spots
 without a site in reselection rounds and commit 54d0f2f keeps new wires off
 the block's supply pins. The tool's change list on the floorplan start at
 the 1% share is byte for byte the release run's at 4eb22b8 and at 54d0f2f,
-and at 4eb22b8 every judged figure equals the release run's. The second
+and at both every judged figure equals the release run's, DRC and LVS
+included. The second
 reach run is recorded in `runs/fullsize_floorplan_share06_try2.md`.
 
 The bars and their state are given in the table below, with the record and

@@ -133,7 +133,9 @@ reselection rounds too. Its change list is byte for byte the release run's,
 and the judged figures are equal to the release run's in every line. The run
 took 604 s from export to the guarded result, the engine's build included, at
 a load of 4 to 9. With the supply-pin rule of section 5 (commit 54d0f2f) the
-change list is again byte for byte the same.
+change list is again byte for byte the same, and its judging again gives
+every figure of the release run, with DRC and LVS passing (626 s for the
+tool, the engine's build included).
 
 ## 7 Times and what was not checked
 
