@@ -151,8 +151,10 @@ A new shape keeps the spacing table's distance (width and parallel run length)
 to every shape of another net, meets the layer's minimum width and area, and
 keeps via enclosure and cut spacing. No new shape enters a macro obstruction, a
 placement or routing blockage on its layer, a dont-touch region, or a cell pin
-of another net on its layer. Groups chosen into one batch are checked
-against each other.
+of another net on its layer. The vias of one group keep the cut spacing from
+each other, which the checks against the layout alone miss where a strap
+joins two neighbouring pieces of its net. Groups chosen into one batch are
+checked against each other.
 
 Some nets get an extra clearance of ``CLOCK_CLEARANCE_TRACKS`` track pitches
 of the new shape's layer (2 by default) on top of the spacing. The worst slack

@@ -49,6 +49,19 @@ fn merge_lines(mut lines: Vec<(i64, Rect)>, gap: i64) -> Vec<Reach> {
     out.into_iter().map(|(_, r)| r).collect()
 }
 
+/// Whether a cut of `new` comes within the cut spacing of a cut already in the group. The
+/// legality checks see only the layout, so two joints of one strap on neighbouring anchors
+/// could otherwise put their cuts too close.
+fn crowds(tech: &crate::tech::Tech, group: &[ViaSpec], new: &[ViaSpec]) -> bool {
+    new.iter().any(|v| {
+        let need = tech.layers[v.cut_layer].cut_spacing as f64;
+        let cuts = v.cuts();
+        group.iter().filter(|g| g.cut_layer == v.cut_layer).any(|g| {
+            g.cuts().iter().any(|c| cuts.iter().any(|n| n.overlaps(c) || n.gap(c) < need))
+        })
+    })
+}
+
 pub struct Generator<'a> {
     pub design: &'a Design,
     pub checker: &'a Checker,
@@ -393,6 +406,9 @@ impl<'a> Generator<'a> {
                         Some(found) => found,
                         None => continue,
                     };
+                    if crowds(tech, &group.vias, &vias) {
+                        continue;
+                    }
                     joints += 1;
                     if a.macro_pin {
                         macro_pins += 1;
@@ -409,6 +425,7 @@ impl<'a> Generator<'a> {
                         search.stacks_tried += 1;
                         let (_, ry) = rail.center();
                         match self.stack_any(ni, p, ry, &rail, layer, &strap) {
+                            Ok((vias, _)) if crowds(tech, &group.vias, &vias) => {}
                             Ok((vias, wires)) => {
                                 group.vias.extend(vias);
                                 group.wires.extend(wires);
@@ -594,6 +611,7 @@ impl<'a> Generator<'a> {
                     }
                     search.stacks_tried += 1;
                     match self.stack_any(ni, x, rail.center().1, &rail, layer, &strap) {
+                        Ok((vias, _)) if crowds(tech, &group.vias, &vias) => {}
                         Ok((vias, wires)) => {
                             group.vias.extend(vias);
                             group.wires.extend(wires);

@@ -45,9 +45,10 @@ fn feeds(sidecar: &str) -> Vec<Feed> {
         .collect()
 }
 
-fn run(variant: &str, sidecar: &str) -> (Report, Changes) {
+// Each test runs in its own folder, because tests run side by side.
+fn run(test: &str, variant: &str, sidecar: &str) -> (Report, Changes) {
     let run = Run::fix(
-        &scratch(&format!("supply_pins_{variant}_{sidecar}")),
+        &scratch(&format!("supply_pins_{test}")),
         &format!("supply_pins/{variant}.def"),
         &[&format!("supply_pins/{sidecar}.sidecar")],
     )
@@ -112,7 +113,7 @@ fn assert_no_wire_on_feeds(changes: &Changes, sidecar: &str) {
 #[test]
 fn strap_crosses_the_pin_when_it_is_not_fed() {
     for variant in ["two_tracks", "crossing_only"] {
-        let (report, changes) = run(variant, "ring_fed");
+        let (report, changes) = run(&format!("control_{variant}"), variant, "ring_fed");
         assert_fixed(&report);
         let straps = vss_straps_on(&changes, crossing_x());
         assert!(!straps.is_empty(), "{variant}: no VSS strap on the middle track:\n{}", changes.text);
@@ -131,7 +132,7 @@ fn strap_crosses_the_pin_when_it_is_not_fed() {
 
 #[test]
 fn strap_moves_to_the_track_clear_of_a_supply_pin() {
-    let (report, changes) = run("two_tracks", "pin_fed");
+    let (report, changes) = run("moves", "two_tracks", "pin_fed");
     assert_no_wire_on_feeds(&changes, "supply_pins/pin_fed.sidecar");
     assert!(
         vss_straps_on(&changes, crossing_x()).is_empty(),
@@ -145,7 +146,7 @@ fn strap_moves_to_the_track_clear_of_a_supply_pin() {
 // A supply pin counts as a dont-touch site for wires.
 #[test]
 fn only_track_across_a_supply_pin_leaves_the_spot_open() {
-    let (report, changes) = run("crossing_only", "pin_fed");
+    let (report, changes) = run("open", "crossing_only", "pin_fed");
     assert_no_wire_on_feeds(&changes, "supply_pins/pin_fed.sidecar");
     assert!(changes.groups.iter().all(|g| g.nets() != ["VSS"]), "no VSS group can be legal:\n{}", changes.text);
     for spot in vss_spots(&report) {
@@ -162,7 +163,7 @@ fn only_track_across_a_supply_pin_leaves_the_spot_open() {
 // FEED rectangles.
 #[test]
 fn via_pads_may_land_on_a_supply_pin() {
-    let (report, changes) = run("two_tracks", "pin_fed");
+    let (report, changes) = run("pads", "two_tracks", "pin_fed");
     assert_fixed(&report);
     let bars: Vec<Rect> = feeds("supply_pins/pin_fed.sidecar")
         .into_iter()
