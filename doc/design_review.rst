@@ -276,6 +276,18 @@ table below. A row whose cover is a run names the record in runs/.
        (fail on the engine before the rule). Second reach run, round 6,
        judged with and without the strap
        (runs/fullsize_floorplan_share06_try2.md).
+   * - SP-2
+     - high
+     - A TopMetal2 strap joined both the ring and a new TopMetal1 strap
+       overlapping it, and its two TopVia2 arrays lay 0.22 um apart, 23 DRC
+       markers of rule TV2.b in the second reach run's round 6. The cut
+       checks saw only the layout, not the group's own vias.
+     - Each joint and stack is checked against the cuts already in its
+       group and dropped if it crowds them (pgstrap specification, section
+       2.5).
+     - ``joints_of_one_strap_keep_the_cut_spacing`` engine case (fails on
+       the engine before the rule). Second reach run, round 6
+       (runs/fullsize_floorplan_share06_try2.md).
    * - PR-1
      - medium
      - A hot spot left open for a reason that the timing rules give cannot

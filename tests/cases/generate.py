@@ -1332,6 +1332,28 @@ def supply_pins():
 
 
 # -----------------------------------------------------------------------------
+# Cut spacing within a group
+# -----------------------------------------------------------------------------
+
+def cut_spacing():
+    # The block_pin block with its one TopMetal1 window free. A 2.2 um VSS
+    # piece on TopMetal2 overlaps the upper 1 um of the inner bar across that
+    # track, so the strap crosses two VSS anchors whose centred TopVia2 arrays
+    # would sit 0.72 um apart (bar cuts y 10.07 to 12.93, piece cut y 13.65 to
+    # 14.55). The piece must overlap the bar, because apart from it the two
+    # enclosures of 0.55 um already hold the cuts 1.1 um apart.
+    write("cut_spacing/tm1.rules", rules_text("STRAP_LAYERS TopMetal1", "STRAP_WIDTH TopMetal1 2.2"))
+    x = track_x(middle_track(3030.0) + 26)
+    ring = ring_block("cut_spacing", 3030.0, 1, 1.5, 0.6, 7.5e-6)
+    block = ring.block
+    tm1_blockages(block, ring.core, [(x - 1.5, x + 1.5)])
+    bar_hi = ring.bars["VSS"] + ring.bar_w
+    block.wire("VSS", "TopMetal2", 2.2, x - 10.0, bar_hi + 0.1, x + 10.0, bar_hi + 0.1)
+    write("cut_spacing/piece.def", block.def_text())
+    write("cut_spacing/block.sidecar", block.sidecar_text(ring.currents))
+
+
+# -----------------------------------------------------------------------------
 
 def main():
     rail_uniform()
@@ -1383,6 +1405,7 @@ def main():
     dead_tiles()
     network()
     supply_pins()
+    cut_spacing()
 
 
 if __name__ == "__main__":

@@ -99,7 +99,21 @@ and with the timing bars held exactly they reach none.
 Round 6's layout, the last with new metal, was judged by signoff as a result
 at the 0.6% share (`scripts/judge.sh` with `signoff/share_0.6.toml`). Its
 netlist and placement are frozen (0 changes), and the placement, macro,
-grid, routing and antenna checks pass, as does LVS. The slack and clock
+grid, routing and antenna checks pass, as does LVS. Its DRC fails on 23
+markers of one rule, all at x = 12.19 to 12.41 um on the left ring:
+
+```
+fail rule/TV2.b: 23 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm' at (12.30, 54.00) in packet_buffer, (12.30, 38.00) in packet_buffer, (12.30, 134.00) in packet_buffer and 20 more
+```
+
+Each marker lies between two TopVia2 arrays of one VSS TopMetal2 strap (for
+example g327 at y = 54 um), one landing on the ring at x = 10.76 um and one on
+the strap g125 at x = 12.86 um, which overlaps the ring. The legality checks
+saw only the layout, not the group's own other vias, so two joints on
+neighbouring anchors put their cuts 0.22 um apart. Commit be85ee7 checks the
+cuts of each joint and stack against the group's own cuts and drops a joint
+that crowds them (pgstrap specification, section 2.5). The change lists of
+the 1% runs hold no such pair. The slack and clock
 checks fail as at the start (setup -0.17812 ns with 173 failing endpoints in
 mode full, the start's clock pin of 188.2 ps over the typical slew limit).
 Signoff's drop is given in the table below beside the start's and the
@@ -122,7 +136,7 @@ above the engine's figure, as on the 1% runs. So the strap over the pin
 changed signoff's feed, which the engine, fed at the whole pin, does not
 model. Commit 54d0f2f keeps every new wire off the block's supply pins on
 their layers (pgstrap specification, section 2.5). No group of the 1% runs
-lies on a pin. The reach run was not repeated with that rule.
+lies on a pin.
 
 ## 6 The 1% result at the new engine
 
@@ -149,6 +163,8 @@ four hot spots and selects again, took about half.
   signoff, which was added afterwards (`signoff/share_0.6.toml`).
 - Which groups of round 6 slow the start's failing paths by 2.3 ps was not
   found (section 4).
+- The reach run was not repeated with the supply-pin rule and the cut rule
+  of section 5.
 - The picture `fullsize_floorplan_share06_try2_round6.png` shows round 6's
   layout, the last with new metal (136 groups), drawn by `scripts/picture.py`
   with the new wires in black.

@@ -40,6 +40,7 @@ judged against 60 mV (5% of 1.2 V) unless a case sets another limit.
 | `open_reasons` | one row, only VSS fails (74 mV), one TopMetal1 window, crossed on Metal3 by q_tail at the VSS rail or lying in a dont-touch region | the spot open for `stack_blocked` with `q_tail@Metal3`, or for `dont_touch` |
 | `block_pin` | the `open_reasons` block with its one TopMetal1 window free, and the signal block pin in_frame across the window's track at the VSS rail, 6 by 1 um on TopMetal1 or 3 by 0.6 um on Metal5, or no pin | without the pin a VSS strap on the track fixes the spot, with it the spot is open for `no_free_track` (TopMetal1) or `stack_blocked` with `in_frame@Metal5`, and no new shape comes within spacing of the pin |
 | `supply_pins` | the `block_pin` block, TopMetal1 open at the middle track and, in one variant, 26 tracks off it, with the VSS pin VSS_south on TopMetal1 over the middle track from y 0 to 14 um, given a `FEED` or left out of the feeds | with the pin fed the strap takes the other track, or the spot is open with no VSS group when only the middle track is open, no new wire overlaps a `FEED` on its layer and the strap's TopVia2 pads lie inside the fed TopMetal2 bars; with the pin not fed the strap runs over it on the middle track |
+| `cut_spacing` | the `block_pin` block with its one TopMetal1 window free and a 2.2 um VSS piece on TopMetal2 over the upper 1 um of the inner VSS bar across the window's track, where centred TopVia2 arrays on bar and piece would put cuts 0.72 um apart | the spot is fixed by a strap on the window's track with a TopVia2 into both VSS bars, and no two TopVia2 or TopVia1 cuts of one group lie closer than the layer's cut spacing (1.06 and 0.42 um) |
 | `bad_inputs` | a small good block and one file per fault | status 1, a message naming the cause, no output file |
 | `formats` | rules file setting the drop limit to 4% | `LIMIT drop 48` |
 | `withdraw_overload` | one row, a 0.44 um VDD rail of 4000 um fed only at its ends and loaded with 0.672 mA near its middle, two fed TopMetal1 straps with single-cut stacks g1 and g2, a VSS stack g3 far off, q_grant on Metal3 0.495 um from g1 | each VDD cut carries about 0.29 mA with both stacks and 0.49 mA with g2 alone, so a withdraw-only round that keeps q_grant out drops g1 and g2, keeps g3 and leaves no current violation |
