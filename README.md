@@ -72,11 +72,12 @@ order of CI's `test-block`, two refusals of `pgstrap::write_network`, and the
 reason given to hot spots that a withdraw-only round leaves open. None of
 them changes an edit of the tool at the 1% share, where no round only
 withdraws. After release 1.0, commit b81eb5f narrows the record of hot spots
-without a site in reselection rounds and commit 54d0f2f keeps new wires off
-the block's supply pins. The tool's change list on the floorplan start at
-the 1% share is byte for byte the release run's at 4eb22b8 and at 54d0f2f,
-and at both every judged figure equals the release run's, DRC and LVS
-included. The second
+without a site in reselection rounds, commit 54d0f2f keeps new wires off
+the block's supply pins, and commit be85ee7 keeps the vias of one group at
+the cut spacing. The tool's change list on the floorplan start at the 1%
+share is byte for byte the release run's at 4eb22b8 and at 54d0f2f, and at
+both every judged figure equals the release run's, DRC and LVS included.
+At be85ee7 the change list is again the release run's byte for byte. The second
 reach run is recorded in `runs/fullsize_floorplan_share06_try2.md`.
 
 The bars and their state are given in the table below, with the record and
@@ -136,11 +137,14 @@ in `runs/correlation_network.md`, the baseline's attempts in
   `stack_blocked`. The run took 6,932 s, over the 40-minute bar of a tool
   run, with the re-search of rounds 2 to 4 about half of it
   (`runs/fullsize_floorplan_share06_try2.md`).
-- Signoff judged the second reach run's round 6 at 12.9 mV on VSS, worse
-  than the start's 12.2 mV, because one strap lay over the block's VSS pin,
-  where signoff feeds the net. Without that strap signoff reads 10.7 mV.
-  Commit 54d0f2f keeps new wires off the supply pins, and the reach run was
-  not repeated with it.
+- Signoff judged the second reach run's round 6, the last layout with new
+  metal, at 12.9 mV on VSS, worse than the start's 12.2 mV, because one
+  strap lay over the block's VSS pin, where signoff feeds the net. Without
+  that strap signoff reads 10.7 mV. The same layout failed DRC on 23
+  TopVia2 spacing markers between two via arrays of one group. Commits
+  54d0f2f and be85ee7 keep new wires off the supply pins and the vias of a
+  group apart, and the reach run was not repeated with them. The 1% runs
+  had neither fault.
 - The reduced block's rail above its SRAM at y = 461.16 um is fed only from
   the ring at its two ends, and no legal stack site reaches it. The probe
   without timing rules leaves it open for stack_blocked (signal wires on

@@ -149,7 +149,9 @@ took 604 s from export to the guarded result, the engine's build included, at
 a load of 4 to 9. With the supply-pin rule of section 5 (commit 54d0f2f) the
 change list is again byte for byte the same, and its judging again gives
 every figure of the release run, with DRC and LVS passing (626 s for the
-tool, the engine's build included).
+tool, the engine's build included). With the cut rule as well (commit
+be85ee7) the change list is once more byte for byte the same (825 s beside a
+CI run).
 
 ## 7 Times and what was not checked
 
