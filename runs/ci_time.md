@@ -430,6 +430,12 @@ VDD in mode full, as in run 9. The times are given in the table below, from
 | `test-early`       | early  | 5     | 1105     | 1129   | 43     | pass   |
 | `test-sdc`         | early  | 5     | 1129     | 1134   | 5      | pass   |
 
+### 11.1 Run 11
+
+At commit a6235ab, with the same method and a full-size judging beside it,
+every group passed, "9 passed, 0 failed", in 1,039 s, with `test-block` the
+longest lane.
+
 ## 12 Not run
 
 The decks were not run in CI.
