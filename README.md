@@ -77,7 +77,8 @@ the block's supply pins, and commit be85ee7 keeps the vias of one group at
 the cut spacing. The tool's change list on the floorplan start at the 1%
 share is byte for byte the release run's at 4eb22b8 and at 54d0f2f, and at
 both every judged figure equals the release run's, DRC and LVS included.
-At be85ee7 the change list is again the release run's byte for byte. The second
+At be85ee7 the change list is again the release run's byte for byte, with
+every judged figure equal and DRC and LVS passing. The second
 reach run is recorded in `runs/fullsize_floorplan_share06_try2.md`.
 
 The bars and their state are given in the table below, with the record and

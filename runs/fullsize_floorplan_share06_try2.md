@@ -151,7 +151,8 @@ change list is again byte for byte the same, and its judging again gives
 every figure of the release run, with DRC and LVS passing (626 s for the
 tool, the engine's build included). With the cut rule as well (commit
 be85ee7) the change list is once more byte for byte the same (825 s beside a
-CI run).
+CI run), and its judging again gives every figure of the release run, with
+DRC and LVS passing.
 
 ## 7 Times and what was not checked
 
