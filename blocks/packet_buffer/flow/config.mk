@@ -3,8 +3,9 @@
 # ORFS settings of the packet buffer
 # =============================================================================
 
-PACKET_BUFFER_SIZE  ?= full
-PACKET_BUFFER_START ?= floorplan
+PACKET_BUFFER_SIZE     ?= full
+PACKET_BUFFER_START    ?= floorplan
+PACKET_BUFFER_SETTINGS ?= 1
 
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BLOCK_DIR := $(abspath $(FLOW_DIR)/..)
@@ -14,6 +15,8 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NICKNAME = packet_buffer
 ifeq ($(PACKET_BUFFER_SIZE),small)
 export DESIGN_NAME     = packet_buffer_small
+else ifeq ($(PACKET_BUFFER_SIZE),drop)
+export DESIGN_NAME     = packet_buffer_drop
 else
 export DESIGN_NAME     = packet_buffer
 endif
@@ -37,11 +40,20 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fa
 # against the macros' 64, 0.64 ns against 0.595). Hold repair also keeps the
 # setup margin, which its buffers on shared paths had eaten (0.11 ns short
 # without one).
-export CORNERS            = slow fast
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN  = 0.15
 export CAP_MARGIN         = 35
 export SLEW_MARGIN        = 35
+ifeq ($(PACKET_BUFFER_SETTINGS),2)
+# Second-release starts. The stages up to routing repair setup of mode full
+# at the slow corner alone. Hold is repaired after routing at the fast corner,
+# one mode and one corner per session (repair rounds below), so the hold
+# margin only covers what the later setup rounds and ECO routes take.
+export CORNERS            = slow
+export HOLD_SLACK_MARGIN  = 0.02
+else
+export CORNERS            = slow fast
+export HOLD_SLACK_MARGIN  = 0.15
+endif
 
 # Constraints
 # ORFS unsets SDC_FILE before the clock tree, so the tree hook reads it again
@@ -53,6 +65,9 @@ export PACKET_BUFFER_SDC = $(SDC_FILE)
 # Synthesis
 # -----------------------------------------------------------------------------
 export VERILOG_FILES          = $(addprefix $(BLOCK_DIR)/rtl/,$(shell cat $(BLOCK_DIR)/rtl/sources.f))
+ifeq ($(PACKET_BUFFER_SIZE),drop)
+export VERILOG_FILES         += $(BLOCK_DIR)/drop/packet_buffer_drop.sv
+endif
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10400
@@ -93,7 +108,12 @@ endif
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+ifeq ($(PACKET_BUFFER_SETTINGS),2)
+# Holds the netlist drop's cells in the same rows (physical datasheet)
+export PLACE_DENSITY = 0.76
+else
 export PLACE_DENSITY = 0.70
+endif
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -110,6 +130,17 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR  = 0
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# -----------------------------------------------------------------------------
+# Repair rounds
+# -----------------------------------------------------------------------------
+# Second-release starts only: after routing, a hold round of each mode at the
+# fast corner, then a setup round of each mode at the slow corner, each timed
+# on the extracted block with signoff's constraints and capacitance scale.
+export ROUND_SDC          = $(PACKET_BUFFER_SDC)
+export ROUND_MODES        = full half
+export ROUND_SETUP_MARGIN = 0.02
+export ROUND_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
 # -----------------------------------------------------------------------------
 # Finishing
