@@ -239,11 +239,26 @@ result with the smaller summed excess is kept.
 ----------
 
 A change list is replayed against a fresh export, for example after a netlist
-drop. Every group is checked again for spacing, enclosure and connection on the
-new database, and is kept or dropped whole, so a strap never stays without the
-stacks that feed it. A dropped group is reported with its reason. The grid is
-then solved with the kept groups, and the normal selection loop runs on top of
-them unless ``--withdraw-only`` is given.
+drop, which builds the clock tree again and retimes every net. Every group of
+the list is checked on the fresh export with the whole of section 2.5, as if
+the selection had proposed it there. This covers spacing, width, area,
+enclosure and cut spacing, obstructions, blockages, dont-touch regions, supply
+pins and the pin access of the cells, a wire inside metal of its own net, the
+cut spacing between the group's own vias, and the clearances of the clock
+nets, the low-slack nets and the kept-out nets as the fresh sidecar and the
+rules file give them. A net that has become a clock net or a low-slack net
+since the list was made gets its clearance against the replayed metal like
+any other. The groups of the list are also checked against each other in the
+order of the list, as one batch. A group is kept or dropped whole, so a strap
+never stays without the stacks that feed it, and a group is never shortened
+or moved to make it legal. A dropped group is reported with the first rule
+that it breaks, in the words of section 2.5 with the net and layer where one
+is concerned. The grid is then solved with the kept groups, and the normal
+selection loop runs on top of them unless ``--withdraw-only`` is given.
+
+The report tells the groups of a replay apart by their origin. A group read
+from the replayed list is ``replayed``, whether it is kept or dropped, and a
+group that the run itself selects is ``new``.
 
 With ``--withdraw-only``, a kept group whose own wire or via would then exceed
 its current limit is dropped too, and this repeats until no group of the list
@@ -426,7 +441,8 @@ Record                                                                 Meaning
 ``SPOT <spot> <net> <mode> <kind> <x0> <y0> <x1> <y1> <before>         a hot spot: ``kind`` is ``drop`` or ``current``, figures in
 <after> <limit> <state> <reason> [<detail> ...]``                      mV or mA, ``state`` is ``fixed`` or ``open``, ``reason`` is
                                                                        ``-`` when fixed
-``GROUP <group> <kind> <spot> <state> <gain> <metal_um2> <vias>``      an edit group, ``state`` is ``kept`` or ``dropped``
+``GROUP <group> <kind> <spot> <state> <gain> <metal_um2> <vias>        an edit group, ``state`` is ``kept`` or ``dropped``, and
+<origin>``                                                             ``origin`` is ``replayed`` or ``new`` (section 2.7)
 ``DROPPED <group> <reason>``                                           why a replayed or withdrawn group was dropped
 ``TIME <step> <seconds>``                                              run time of a step
 =====================================================================  ===========================================================
