@@ -502,11 +502,13 @@ The engine is one program with the subcommands below.
                  [--rules FILE] [--drop-limit-pct PCT] --report FILE
    pgstrap fix   --lef FILE... --def FILE --sidecar FILE... [--liberty FILE...]
                  [--rules FILE] [--drop-limit-pct PCT] [--replay FILE]
-                 [--withdraw-only] [--without-timing] --changes FILE --report FILE
+                 [--withdraw-only] [--without-timing] [--time-limit SECONDS]
+                 --changes FILE --report FILE
 
 ``check`` solves the grid and writes the report with no edits. ``fix`` also
 chooses edits and writes the change list. ``--without-timing`` selects with no
-timing clearance and no kept-out net, for the probe of section 2.9. ``--lef``
+timing clearance and no kept-out net, for the probe of section 2.9. ``--time-limit`` stops the selection once the run has taken that many
+seconds, as section 6.1 gives it. ``--lef``
 is given the technology LEF first. Without ``NETWORK`` records, ``--liberty``
 is needed for every macro with more than one supply pin of one kind. The exit status is 0 when the run completed (hot spots may remain
 open, as the report says), 1 on an input error and 2 on a usage error. On an
@@ -577,6 +579,42 @@ continues until both the grid check and the timing bars show nothing that the
 start did not have, which always ends, because the empty change list is the
 start. A withdraw-only round that removes nothing more, or the seventh round,
 is followed by the empty list.
+
+6.1 End of a run
+----------------
+
+A layout is clean when the guard finds no broken timing bar on it. The run
+keeps the best clean layout that it has timed, from every round and every
+trial below, and the start counts as clean. Of two clean layouts the better is
+the one with the lower worst drop that the engine reads over every net and mode
+(``NET`` records of its report), and of two equal ones the one with less metal.
+A run therefore never ends above the drop of a layout that it has timed clean.
+
+When the round that ends the run holds fewer groups than the last list that
+broke the bars, the run searches that list for a larger clean subset before it
+ends. A subset is a prefix of the list in its order, which is the order of
+selection. The search bisects the length of the prefix between the largest
+clean prefix known (at first the empty one) and the shortest broken one (at
+first the whole list). Each trial replays the prefix with ``--withdraw-only``,
+so that the engine gives its drop and drops nothing but groups over their own
+current limit, then applies, extracts and times the trial's list and holds it
+to the guard. A clean trial raises the lower bound and a broken one lowers the
+upper bound. The search ends when the two bounds are one group apart, or when
+its trials or its time are spent. The best clean layout of the run, trials
+included, is the result, and its list, report and timing are those that the
+run leaves in ``result``. A trial that fails to run (a crash, a missing
+report or timing) ends the run with an error and is never taken as clean or
+broken.
+
+A run has a time budget, 40 minutes by default (``--time-limit``). The
+reselection rounds get a time cap, so that the search keeps its share of the
+budget. The share is the time of a trial, measured on the first round's
+apply, extraction, timing and guard plus the engine's own time, times the
+number of trials that a bisection of the longest list can need, at most eight.
+A reselection round whose engine reaches its cap (``pgstrap fix
+--time-limit SECONDS``) stops selecting, keeps the groups that it has chosen,
+and reports the hot spots that it leaves open as ``iteration_limit``. The
+first round and the withdraw-only rounds have no cap.
 
 7 Input errors
 ==============
