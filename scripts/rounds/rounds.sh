@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# =============================================================================
+# rounds.sh — hold and setup rounds after routing
+# =============================================================================
+set -euo pipefail
+
+usage() {
+  echo "usage: $0 --results DIR -- ORFS_MAKE_COMMAND..." >&2
+  exit 2
+}
+
+results=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --results) results="$2"; shift 2 ;;
+    --)        shift; break ;;
+    *)         usage ;;
+  esac
+done
+[ -n "$results" ] && [ $# -gt 0 ] || usage
+orfs=("$@")
+here="$(cd "$(dirname "$0")" && pwd)"
+
+# Settings of the design's config.mk
+setting() {
+  local value
+  value=$("${orfs[@]}" -s "print-$1" | sed -n "s/^$1: //p")
+  [ -n "$value" ] || { echo "error: config.mk sets no $1" >&2; exit 1; }
+  echo "$value"
+}
+sdc=$(setting ROUND_SDC)
+modes=$(setting ROUND_MODES)
+[ -f "$sdc" ] || { echo "error: no round SDC $sdc" >&2; exit 1; }
+[ -f "$results/5_3_fillcell.odb" ] || { echo "error: no routed $results/5_3_fillcell.odb" >&2; exit 1; }
+cp "$sdc" "$results/round.sdc"
+
+# signoff's timing scales the nominal extraction's capacitance by corner
+declare -A scale=([slow]=1.12 [fast]=0.88)
+
+# After routing the hold rounds come first and the setup rounds last,
+# because a hold round that sees only the fast corner can spend the few
+# picoseconds that a path has at the slow one.
+rounds=()
+for mode in $modes; do rounds+=("hold:$mode:fast"); done
+for mode in $modes; do rounds+=("setup:$mode:slow"); done
+
+input=5_3_fillcell.odb
+number=0
+for round in "${rounds[@]}"; do
+  IFS=: read -r check mode corner <<< "$round"
+  number=$((number + 1))
+  stem="5_4_round${number}_${check}_${mode}"
+  output="$stem.odb"
+  echo "== round $number: $check of mode $mode at the $corner corner ($(date '+%H:%M:%S'))"
+  begin=$(date +%s)
+
+  "${orfs[@]}" run RUN_SCRIPT="$here/extract.tcl" RUN_LOG_NAME_STEM="${stem}_extract" \
+    ROUND_IN="$input" ROUND_SPEF="$stem.spef"
+  grep -q '^\*C_UNIT 1 PF' "$results/$stem.spef" || { echo "error: no '*C_UNIT 1 PF' in $stem.spef" >&2; exit 1; }
+  sed -i "0,/^\*C_UNIT 1 PF/s//*C_UNIT ${scale[$corner]} PF/" "$results/$stem.spef"
+
+  rm -f "$results/$output"
+  "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/round.tcl" RUN_LOG_NAME_STEM="$stem" \
+    ROUND_IN="$input" ROUND_OUT="$output" ROUND_SPEF="$stem.spef" \
+    ROUND_CHECK="$check" ROUND_MODE="$mode" ROUND_STEM="$stem"
+  [ -f "$results/$output" ] || { echo "error: round $number left no $output" >&2; exit 1; }
+  rm -f "$results/$stem.spef"
+  echo "== round $number: done in $(( $(date +%s) - begin )) s"
+  input=$output
+done
+
+cp "$results/$input" "$results/5_4_rounds.odb"
+cp "$results/5_4_rounds.odb" "$results/5_route.odb"
