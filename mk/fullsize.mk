@@ -8,6 +8,11 @@
 # make fullsize-noedit/START       an empty change list through the same steps
 # make fullsize-baseline/START     the owner's baseline on the start, judged
 #
+# FULL_RELEASE=2 takes the second release's starts, built with its settings:
+# FULL_SIZE=full is the 64-queue pre-drop start and FULL_SIZE=drop the
+# netlist drop, with results under build/fullsize2/SIZE in place of
+# build/fullsize.
+#
 # START is platform or floorplan. Results go to build/fullsize/START, or to
 # build/fullsize/START-shareN for FULL_SHARE=N below 5, the block's share of a
 # hierarchy's drop budget in percent of VDD, with FULL_SUFFIX appended to keep
@@ -16,9 +21,23 @@
 # starts as they are, so that runs beside each other never rebuild them.
 
 FULL_STARTS  := platform floorplan
-FULL_DIR     := $(BUILD)/fullsize
 FULL_CORES   ?= 6
+FULL_RELEASE ?= 1
+FULL_SIZE    ?= full
+ifeq ($(FULL_RELEASE),2)
+full_name     = packet_buffer$(if $(filter drop,$(FULL_SIZE)),_drop)
+FULL_DIR     := $(BUILD)/fullsize2/$(FULL_SIZE)
+FULL_DESIGN  := designs/$(full_name).json
+FULL_CONFIG  := signoff/packet_buffer2
+FULL_VARS    := -D size=$(FULL_SIZE) -D design=$(full_name)
+full_work     = $(BUILD)/packet_buffer2/$(FULL_SIZE)/$(1)
+else
+FULL_DIR     := $(BUILD)/fullsize
 FULL_DESIGN  := designs/packet_buffer.json
+FULL_CONFIG  := signoff/packet_buffer
+FULL_VARS    :=
+full_work     = $(BUILD)/packet_buffer/full/$(1)
+endif
 FULL_SDC     := blocks/packet_buffer/flow/packet_buffer.sdc
 FULL_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FULL_MODES   := full half
@@ -27,7 +46,7 @@ FULL_AIM     ?= 0.97
 full_limit    = $(shell echo "$(FULL_SHARE) * $(FULL_AIM)" | bc -l | sed 's/^\./0./')
 full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))$(FULL_SUFFIX)
 full_start    = $(if $(FULL_START_READY),,fullsize-start/%)
-full_base     = $(BUILD)/packet_buffer/full/$(1)/results/ihp-sg13g2/packet_buffer/base
+full_base     = $(call full_work,$(1))/results/ihp-sg13g2/packet_buffer/base
 full_macros   = $$(for macro in $$(jq -r '.macros[]' $(FULL_DESIGN)); do \
   printf -- '--macro-lef %s --macro-gds %s --macro-lib-slow %s --macro-lib-fast %s ' \
     $(FULL_SRAM)/lef/$$macro.lef $(FULL_SRAM)/gds/$$macro.gds \
@@ -41,12 +60,13 @@ fullsize: $(foreach start,$(FULL_STARTS),fullsize-pgstrap/$(start) fullsize-noed
 # -----------------------------------------------------------------------------
 
 fullsize-flow/%:
-	$(MAKE) --no-print-directory packet-buffer-start SOURCE=head SIZE=full START=$* NUM_CORES=$(FULL_CORES)
+	$(MAKE) --no-print-directory packet-buffer-start SOURCE=head SIZE=$(FULL_SIZE) START=$* \
+	  SETTINGS=$(FULL_RELEASE) NUM_CORES=$(FULL_CORES)
 	@[ -f $(call full_base,$*)/6_final.odb ] || { echo "fullsize: the flow left no 6_final.odb for $*"; exit 1; }
 
 # The judged start is kept while the database and the judge's files are the
 # same, because the results below all read it and judging takes a quarter hour.
-full_judge_inputs = $(call full_base,$(1))/6_final.odb signoff/packet_buffer.toml signoff/share_*.toml \
+full_judge_inputs = $(call full_base,$(1))/6_final.odb $(FULL_CONFIG).toml signoff/share_*.toml \
   scripts/judge.sh scripts/figures.tcl
 
 fullsize-start/%: fullsize-flow/%
@@ -55,7 +75,7 @@ fullsize-start/%: fullsize-flow/%
 	  echo "fullsize: the $* start is judged already"; \
 	else \
 	  rm -rf $(FULL_DIR)/$*/start; \
-	  scripts/judge.sh --config signoff/packet_buffer.toml -D start=$* \
+	  scripts/judge.sh --config $(FULL_CONFIG).toml $(FULL_VARS) -D start=$* \
 	    --odb $(call full_base,$*)/6_final.odb --out $(FULL_DIR)/$*/start; \
 	  echo "$$stamp" > $(FULL_DIR)/$*/start/inputs.md5; \
 	fi
@@ -75,7 +95,7 @@ fullsize-pgstrap/%: $(full_start)
 	  RUN_ARGS="--drop-limit-pct $(full_limit) $(full_macros)"
 	-tclsh scripts/timing_agreement.tcl --timing $(FULL_DIR)/$*$(full_tag)/pgstrap/start/timing \
 	  --report $(FULL_DIR)/$*/start/full/report.json | tee $(FULL_DIR)/$*$(full_tag)/pgstrap/timing_agreement.txt
-	-scripts/judge.sh --config signoff/packet_buffer_result.toml --frozen -D start=$* -D share=$(FULL_SHARE) \
+	-scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag) \
 	  --odb $(FULL_DIR)/$*$(full_tag)/pgstrap/result/6_final.odb --out $(FULL_DIR)/$*$(full_tag)/result
@@ -90,7 +110,7 @@ fullsize-noedit/%: $(full_start)
 	  MODES="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_SDC))" \
 	  POWER="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_DIR)/$*/start/$(mode)/power/instances.tsv)" \
 	  RUN_ARGS="--changes $(FULL_DIR)/$*/empty.changes $(full_macros)"
-	-scripts/judge.sh --config signoff/packet_buffer_result.toml --frozen --no-decks -D start=$* \
+	-scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen --no-decks -D start=$* \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*/noedit/result -D tag=noedit \
 	  --odb $(FULL_DIR)/$*/noedit/result/6_final.odb --out $(FULL_DIR)/$*/noedit_judge
@@ -100,17 +120,18 @@ fullsize-noedit/%: $(full_start)
 # -----------------------------------------------------------------------------
 
 fullsize-baseline/%: $(full_start)
-	PACKET_BUFFER_SIZE=full PACKET_BUFFER_START=$* $(MAKE) --no-print-directory baseline \
+	PACKET_BUFFER_SIZE=$(FULL_SIZE) PACKET_BUFFER_START=$* PACKET_BUFFER_SETTINGS=$(FULL_RELEASE) \
+	  $(MAKE) --no-print-directory baseline \
 	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/packet_buffer/flow/config.mk \
-	  BASELINE_WORK=$(BUILD)/packet_buffer/full/$* BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
+	  BASELINE_WORK=$(call full_work,$*) BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
 	  BASELINE_ODB=$(call full_base,$*)/6_final.odb BASELINE_SDC=$(call full_base,$*)/6_final.sdc \
 	  BASELINE_DROP_PCT=$(FULL_SHARE) BASELINE_MODES="$(FULL_MODES)" BASELINE_MODE_SDC=$(FULL_SDC) \
 	  BASELINE_VOLTAGE="$(wildcard $(foreach mode,$(FULL_MODES),$(FULL_DIR)/$*/start/$(mode)/ir/*.voltage.csv))"
-	-scripts/judge.sh --config signoff/packet_buffer_baseline.toml -D start=$* -D share=$(FULL_SHARE) \
+	-scripts/judge.sh --config $(FULL_CONFIG)_baseline.toml $(FULL_VARS) -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
-	  -D result=$(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX) \
+	  -D result=$(call full_work,$*)/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX) \
 	  -D tag=baseline$(FULL_SUFFIX) \
-	  --odb $(BUILD)/packet_buffer/full/$*/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX)/6_final.odb \
+	  --odb $(call full_work,$*)/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX)/6_final.odb \
 	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge
 	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge \
 	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
