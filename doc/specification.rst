@@ -252,8 +252,10 @@ any other. The groups of the list are also checked against each other in the
 order of the list, as one batch. A group is kept or dropped whole, so a strap
 never stays without the stacks that feed it, and a group is never shortened
 or moved to make it legal. A dropped group is reported with the first rule
-that it breaks, in the words of section 2.5 with the net and layer where one
-is concerned. The grid is then solved with the kept groups, and the normal
+that it breaks, as a word of the report (``spacing``, ``width``, ``area``,
+``obstruction``, ``blockage``, ``dont_touch``, ``timing_keepout``,
+``cut_spacing``, ``own_metal`` and so on) followed by the net and layer where
+one is concerned (``timing_keepout clk_core_leaf_3@Metal3``). The grid is then solved with the kept groups, and the normal
 selection loop runs on top of them unless ``--withdraw-only`` is given.
 
 The report tells the groups of a replay apart by their origin. A group read
