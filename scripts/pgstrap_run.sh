@@ -4,10 +4,12 @@
 # =============================================================================
 
 set -euo pipefail
+STARTED=$(date +%s)
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
 PGSTRAP_TCL=$ROOT/tcl/pgstrap.tcl
+source "$ROOT/scripts/subset_search.sh"
 
 # -----------------------------------------------------------------------------
 # Arguments
@@ -19,13 +21,14 @@ usage: pgstrap_run.sh --odb 6_final.odb --out DIR --mode NAME:SDC... --power NAM
            [--macro-lef FILE]... [--macro-gds FILE]... [--macro-lib-slow FILE]...
            [--macro-lib-fast FILE]... [--rules FILE] [--drop-limit-pct PCT]
            [--changes FILE] [--noise-wns NS] [--noise-tns NS] [--cores N]
+           [--time-limit SECONDS]
 The first --mode is the main mode. --changes gives the first round's change
-list in place of the engine's.
+list in place of the engine's. --time-limit is the run's time budget (2400 s).
 EOF
   exit 2
 }
 
-ODB= OUT= RULES= DROP= GIVEN_CHANGES= NOISE_WNS=0 NOISE_TNS=0 CORES=3
+ODB= OUT= RULES= DROP= GIVEN_CHANGES= NOISE_WNS=0 NOISE_TNS=0 CORES=3 TIME_LIMIT=2400
 MODES=() POWER=() MACRO_LEF=() MACRO_GDS=() MACRO_SLOW=() MACRO_FAST=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -43,6 +46,7 @@ while [ $# -gt 0 ]; do
     --noise-wns)      NOISE_WNS=$2 ;;
     --noise-tns)      NOISE_TNS=$2 ;;
     --cores)          CORES=$2 ;;
+    --time-limit)     TIME_LIMIT=$2 ;;
     *) echo "pgstrap_run: unknown argument $1" >&2; usage ;;
   esac
   shift 2
@@ -51,6 +55,11 @@ if [ -z "$ODB" ] || [ -z "$OUT" ] || [ ${#MODES[@]} -eq 0 ]; then
   echo "pgstrap_run: --odb, --out and at least one --mode are required" >&2
   usage
 fi
+if ! [[ $TIME_LIMIT =~ ^[0-9]+$ ]]; then
+  echo "pgstrap_run: --time-limit takes whole seconds, not $TIME_LIMIT" >&2
+  usage
+fi
+DEADLINE=$((STARTED + TIME_LIMIT))
 
 declare -A SDC TABLE
 for entry in "${MODES[@]}"; do
@@ -76,8 +85,9 @@ done
 mkdir -p "$OUT/tcl"
 : > "$OUT/times.txt"
 
-# Each step is timed, and its log kept
-step() {
+# Each step is timed, and its log kept. A failed step ends the run, except
+# in a trial of the search, which reports it to the search instead.
+run_step() {
   local name=$1
   shift
   local started=$SECONDS
@@ -85,9 +95,13 @@ step() {
   if ! "$@" > "$OUT/$name.log" 2>&1; then
     echo "pgstrap_run: $name failed after $((SECONDS - started)) s, see $OUT/$name.log" >&2
     tail -15 "$OUT/$name.log" >&2
-    exit 1
+    return 1
   fi
   printf '%-40s %6d s\n' "$name" $((SECONDS - started)) | tee -a "$OUT/times.txt"
+}
+
+step() {
+  run_step "$@" || exit 1
 }
 
 # -----------------------------------------------------------------------------
@@ -269,6 +283,72 @@ engine() {
   [ -s "$folder/changes" ] && [ -s "$folder/report" ] || { echo "the engine wrote no change list or report in $folder"; return 1; }
 }
 
+# Rounds and the empty list: apply, stream, extract, time and guard
+time_layout() {
+  local name=$1 folder=$2 given=$3
+  step "${name}_apply" apply_changes "$folder/changes" "$folder"
+  step "${name}_gds" stream "$folder"
+  step "${name}_extract" extract "$folder/6_final.odb" "$folder"
+  step "${name}_timing" timing "$folder/6_final.odb" "$folder"
+  step "${name}_guard" guard "$folder" "$given"
+  grep '^# ' "$folder/keepout.rules" | sed -n '2,$p'
+}
+
+# A trial of the search replays its prefix with the rules of the round that
+# broke, and is timed as a round is, without the GDS. It returns 0 when
+# clean, 1 when broken and 2 when a step fails.
+trial_layout() {
+  local prefix=$1 folder=$2 name verdict
+  name=$(basename "$folder")
+  cp "$prefix" "$folder/prefix" || return 2
+  run_step "${name}_fix" engine "$folder" --replay "$folder/prefix" --withdraw-only \
+    ${SEARCH_RULES:+--rules "$SEARCH_RULES"} || return 2
+  run_step "${name}_apply" apply_changes "$folder/changes" "$folder" || return 2
+  run_step "${name}_extract" extract "$folder/6_final.odb" "$folder" || return 2
+  run_step "${name}_timing" timing "$folder/6_final.odb" "$folder" || return 2
+  run_step "${name}_guard" guard "$folder" "$SEARCH_RULES" || return 2
+  verdict=$(cat "$folder/broken") || return 2
+  if ! [[ $verdict =~ ^[0-9]+$ ]]; then
+    echo "pgstrap_run: $name has no guard verdict in $folder/broken" >&2
+    return 2
+  fi
+  [ "$verdict" = 0 ] && return 0
+  return 1
+}
+
+count_groups() {
+  awk '$1 == "GROUP" { count++ } END { print count + 0 }' "$1"
+}
+
+# Worst drop in mV over the report's NET records, before (4) or after (5)
+# the edits
+worst_drop() {
+  awk -v column="$2" '$1 == "NET" && $6 == "mV" { if (!seen || $column + 0 > worst) worst = $column + 0; seen = 1 }
+    END { if (!seen) exit 1; printf "%.3f\n", worst }' "$1"
+}
+
+kept_metal() {
+  awk '$1 == "GROUP" && $5 == "kept" { metal += $7 } END { printf "%.3f\n", metal }' "$1"
+}
+
+# Best clean layout so far. A lower worst drop wins, then less metal, and a
+# full tie goes to a layout that has a folder over the start. A drop of "-"
+# was never read, which happens only when a given first list meets the bars.
+BEST= BEST_DROP= BEST_METAL=
+consider() {
+  local name=$1 drop=$2 metal=$3
+  printf 'pgstrap_run: clean  %-24s %10s mV %12s um2\n' "$name" "$drop" "$metal"
+  if [ -z "$BEST" ] || awk -v drop="$drop" -v metal="$metal" -v best_drop="$BEST_DROP" \
+       -v best_metal="$BEST_METAL" -v best_start="$([ "$BEST" = start ] && echo 1 || echo 0)" 'BEGIN {
+         if (best_drop == "-") exit 0
+         if (drop == "-") exit 1
+         if (drop + 0 != best_drop + 0) exit !(drop + 0 < best_drop + 0)
+         if (metal + 0 != best_metal + 0) exit !(metal + 0 < best_metal + 0)
+         exit !best_start }'; then
+    BEST=$name BEST_DROP=$drop BEST_METAL=$metal
+  fi
+}
+
 # -----------------------------------------------------------------------------
 # Start
 # -----------------------------------------------------------------------------
@@ -306,6 +386,8 @@ fi
 round=1
 rules=$RULES
 empty=
+RESERVE=0
+BROKEN= BROKEN_RULES=
 while :; do
   folder=$OUT/round$round
   mkdir -p "$folder"
@@ -320,27 +402,39 @@ while :; do
         else
           step round1_fix engine "$folder" ${rules:+--rules "$rules"}
         fi ;;
-      2|3|4) step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" --rules "$rules" ;;
+      2|3|4)
+        cap=$((DEADLINE - $(date +%s) - RESERVE))
+        cap=$((cap < 60 ? 60 : cap))
+        echo "pgstrap_run: round $round selects for at most $cap s"
+        step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" --rules "$rules" \
+          --time-limit "$cap" ;;
       *) step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" \
            --rules "$rules" --withdraw-only ;;
     esac
   fi
 
-  step "round${round}_apply" apply_changes "$folder/changes" "$folder"
-  step "round${round}_gds" stream "$folder"
-  step "round${round}_extract" extract "$folder/6_final.odb" "$folder"
-  step "round${round}_timing" timing "$folder/6_final.odb" "$folder"
-  step "round${round}_guard" guard "$folder" "$rules"
-  grep '^# ' "$folder/keepout.rules" | sed -n '2,$p'
+  time_layout "round$round" "$folder" "$rules"
 
   if [ "$(cat "$folder/broken")" = 0 ]; then
-    echo "pgstrap_run: round $round meets the timing bars; result in $folder"
-    ln -sfn "round$round" "$OUT/result"
+    echo "pgstrap_run: round $round meets the timing bars"
     break
   fi
   if [ -n "$empty" ]; then
     echo "pgstrap_run: the empty change list breaks the timing bars, so the timing of the start is not repeatable" >&2
     exit 1
+  fi
+  BROKEN=$folder BROKEN_RULES=$rules
+
+  # A trial of the search takes about as long as round 1 without its GDS,
+  # and a bisection of round 1's list needs at most eight of them.
+  if [ $round = 1 ]; then
+    trial_seconds=$(awk '$1 ~ /^round1_(fix|apply|extract|timing|guard)$/ { total += $2 } END { print total + 0 }' \
+      "$OUT/times.txt")
+    groups=$(count_groups "$folder/changes")
+    trials=0
+    while [ $trials -lt 8 ] && [ $((1 << trials)) -lt $((groups + 1)) ]; do trials=$((trials + 1)); done
+    RESERVE=$((trial_seconds * trials))
+    echo "pgstrap_run: $trials trials of about $trial_seconds s on round 1's $groups groups, so the search keeps $RESERVE s"
   fi
 
   # Withdrawal goes on while it removes groups, then falls back to the start.
@@ -355,6 +449,85 @@ while :; do
   rules=$folder/keepout.rules
   round=$((round + 1))
 done
+
+# -----------------------------------------------------------------------------
+# Search of the last broken list
+# -----------------------------------------------------------------------------
+
+# Bisects the prefixes of the last list that broke the bars, when the run
+# ended on fewer groups, until the run's time budget ends.
+ended=$(count_groups "$folder/changes")
+broken_groups=0
+[ -z "$BROKEN" ] || broken_groups=$(count_groups "$BROKEN/changes")
+searched=
+if [ "$ended" -lt "$broken_groups" ]; then
+  echo "pgstrap_run: round $round ends on $ended groups, so $(basename "$BROKEN")'s $broken_groups are searched for a larger clean prefix"
+  SEARCH_RULES=$BROKEN_RULES
+  rm -rf "$OUT/search"
+  started=$SECONDS
+  status=0
+  subset_search --list "$BROKEN/changes" --out "$OUT/search" --trial trial_layout --max-trials 8 \
+    --deadline "$DEADLINE" || status=$?
+  if [ $status != 0 ]; then
+    echo "pgstrap_run: the search of $BROKEN/changes failed, see $OUT/search" >&2
+    exit 1
+  fi
+  printf '%-40s %6d s\n' search $((SECONDS - started)) | tee -a "$OUT/times.txt"
+  searched=1
+  sed 's/^/pgstrap_run: search: /' "$OUT/search/search.txt"
+fi
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+# The start's drop is read by the first engine round. A given first list
+# has no report, and the empty list's round has none either.
+start_drop=-
+for number in $(seq 1 "$round"); do
+  report=$OUT/round$number/report
+  [ -e "$report" ] || continue
+  start_drop=$(worst_drop "$report" 4) || { echo "pgstrap_run: no NET drop record in $report" >&2; exit 1; }
+  break
+done
+consider start "$start_drop" 0.000
+
+if [ -e "$folder/report" ]; then
+  drop=$(worst_drop "$folder/report" 5) || { echo "pgstrap_run: no NET drop record in $folder/report" >&2; exit 1; }
+  consider "round$round" "$drop" "$(kept_metal "$folder/report")"
+elif [ "$ended" = 0 ]; then
+  consider "round$round" "$start_drop" 0.000
+else
+  consider "round$round" - -
+fi
+
+if [ -n "$searched" ]; then
+  while read -r kind length verdict _; do
+    [ "$kind" = trial ] && [ "$verdict" = clean ] || continue
+    report=$OUT/search/trial$length/report
+    drop=$(worst_drop "$report" 5) || { echo "pgstrap_run: no NET drop record in $report" >&2; exit 1; }
+    consider "search/trial$length" "$drop" "$(kept_metal "$report")"
+  done < "$OUT/search/search.txt"
+fi
+
+# Only the start, with no folder of its own, can beat every timed layout, so
+# the empty list is timed to give the result its database.
+if [ "$BEST" = start ]; then
+  mkdir -p "$OUT/empty"
+  grep -E '^(PGSTRAP_CHANGES|UNITS|DESIGN) ' "$OUT/round1/changes" > "$OUT/empty/changes"
+  time_layout empty "$OUT/empty" "$RULES"
+  if [ "$(cat "$OUT/empty/broken")" != 0 ]; then
+    echo "pgstrap_run: the empty change list breaks the timing bars, so the timing of the start is not repeatable" >&2
+    exit 1
+  fi
+  BEST=empty
+fi
+
+if [ ! -s "$OUT/$BEST/6_final.gds" ]; then
+  step "$(basename "$BEST")_gds" stream "$OUT/$BEST"
+fi
+ln -sfn "$BEST" "$OUT/result"
+echo "pgstrap_run: result is $BEST, worst drop $BEST_DROP mV, metal $BEST_METAL um2"
 
 # -----------------------------------------------------------------------------
 # Probe of the open hot spots

@@ -15,6 +15,11 @@ module packet_buffer_tb;
   localparam int MAX_WORDS  = 64;
   localparam int NUM_CELLS  = 64;
   localparam int FIFO_DEPTH = 2;
+`elsif DROP
+  localparam int NUM_QUEUES = `DROP;
+  localparam int MAX_WORDS  = 256;
+  localparam int NUM_CELLS  = 512;
+  localparam int FIFO_DEPTH = 8;
 `else
   localparam int NUM_QUEUES = 64;
   localparam int MAX_WORDS  = 256;
@@ -60,6 +65,8 @@ module packet_buffer_tb;
 
 `ifdef SMALL
   packet_buffer_small dut (.*);
+`elsif DROP
+  packet_buffer_drop dut (.*);
 `else
   packet_buffer dut (.*);
 `endif
@@ -171,9 +178,11 @@ module packet_buffer_tb;
   int    next_id = 1;
 
   // Packets planned, then queued in the buffer by queue, then in the order
-  // that the scheduler must send them while a batch drains
+  // that the scheduler must send them while a batch drains. The lists by
+  // queue are associative, because Verilator 5.046 corrupts a push or pop on
+  // a fixed array of queues whose size is not a power of two.
   int plan [$];
-  int expected [NUM_QUEUES][$];
+  int expected [int][$];
   int order [$];
   bit order_active = 1'b0;
   bit batch_sent = 1'b0;
@@ -246,7 +255,7 @@ module packet_buffer_tb;
   // quantum of 0 is visited but never served, so the batch ends when only
   // such queues hold packets.
   function automatic void predict_order();
-    int pending [NUM_QUEUES][$];
+    int pending [int][$];   // associative, as expected is
     int deficit [NUM_QUEUES];
     int queue = last_served;
     int left = 0, stuck = 0;

@@ -8,7 +8,7 @@ use crate::geom::Rect;
 use crate::grid::{EdgeKind, Source};
 use crate::group::{cut_rule, Group, GroupKind, ViaSpec};
 use crate::layout::{Kind, Layout};
-use crate::legality::{Block, Checker};
+use crate::legality::{crowds, Block, Checker};
 use crate::spots::Spot;
 
 /// What one hot spot's search found: legal groups and what blocked the rest.
@@ -47,19 +47,6 @@ fn merge_lines(mut lines: Vec<(i64, Rect)>, gap: i64) -> Vec<Reach> {
         }
     }
     out.into_iter().map(|(_, r)| r).collect()
-}
-
-/// Whether a cut of `new` comes within the cut spacing of a cut already in the group. The
-/// legality checks see only the layout, so two joints of one strap on neighbouring anchors
-/// could otherwise put their cuts too close.
-fn crowds(tech: &crate::tech::Tech, group: &[ViaSpec], new: &[ViaSpec]) -> bool {
-    new.iter().any(|v| {
-        let need = tech.layers[v.cut_layer].cut_spacing as f64;
-        let cuts = v.cuts();
-        group.iter().filter(|g| g.cut_layer == v.cut_layer).any(|g| {
-            g.cuts().iter().any(|c| cuts.iter().any(|n| n.overlaps(c) || n.gap(c) < need))
-        })
-    })
 }
 
 pub struct Generator<'a> {

@@ -2,11 +2,15 @@
 // legality.rs — spacing, blockage and keep-out checks of new shapes
 // =============================================================================
 
+use std::fmt;
+
 use crate::design::Design;
 use crate::geom::{Rect, Transform};
+use crate::group::{cut_rule, Group, ViaSpec};
 use crate::lef::PinUse;
 use crate::index::BinIndex;
 use crate::layout::{Kind, Layout, NO_NET};
+use crate::tech::Tech;
 
 // variants in name order, so the derived order is that of their printed form
 #[derive(Debug, Clone, PartialEq, Eq, PartialOrd, Ord, Hash)]
@@ -23,11 +27,98 @@ pub enum Block {
 /// A fault found by a check, by net and layer number, printed once at the end.
 #[derive(Clone, Copy, PartialEq, Eq, PartialOrd, Ord)]
 enum Hit {
+    /// outline of a cell whose pin access the layer serves
+    Access(usize),
     Blockage(usize),
+    /// a wire inside metal of its own net
+    Covered(u32, usize),
+    /// a cut within the cut spacing of another
+    Cut(u32, usize),
     DontTouch,
+    /// a supply pin of the block, by its net
+    Feed(u32, usize),
+    /// new metal of another group
+    Group(u32, usize),
     Net(u32, usize),
+    /// a narrow gap to metal of its own net
+    Notch(u32, usize),
     Obstruction(usize),
+    OutsideDie,
+    /// a pin shape of another net entered
+    Pin(u32, usize),
     Timing(u32, usize),
+}
+
+/// The legality rules of a new group, in the order in which a dropped group reports them.
+#[derive(Debug, Clone, Copy, PartialEq, Eq, PartialOrd, Ord)]
+pub enum Rule {
+    OutsideDie,
+    Spacing,
+    Width,
+    Area,
+    Enclosure,
+    CutSpacing,
+    Obstruction,
+    Blockage,
+    DontTouch,
+    CellPin,
+    OwnCuts,
+    Batch,
+    Clearance,
+    Covered,
+    PinAccess,
+    SupplyPin,
+    Unconnected,
+}
+
+/// One broken rule of a group, with the net and layer concerned where there is one.
+#[derive(Debug, Clone, PartialEq, Eq)]
+pub struct Fault {
+    pub rule: Rule,
+    pub net: String,
+    pub layer: String,
+    /// the kind of net whose clearance is broken, or the group of the batch that is too close
+    pub with: String,
+}
+
+impl Fault {
+    fn new(rule: Rule, net: &str, layer: &str) -> Fault {
+        Fault { rule, net: net.to_string(), layer: layer.to_string(), with: String::new() }
+    }
+
+    pub fn unconnected(net: &str) -> Fault {
+        Fault::new(Rule::Unconnected, net, "")
+    }
+}
+
+impl fmt::Display for Fault {
+    fn fmt(&self, f: &mut fmt::Formatter) -> fmt::Result {
+        let place = match (self.net.is_empty(), self.layer.is_empty()) {
+            (false, false) => format!("{}@{}", self.net, self.layer),
+            (true, false) => format!("on {}", self.layer),
+            _ => self.net.clone(),
+        };
+        let to = if self.net.is_empty() { place.clone() } else { format!("to {place}") };
+        match self.rule {
+            Rule::OutsideDie => write!(f, "outside the die {place}"),
+            Rule::Spacing => write!(f, "spacing {to}"),
+            Rule::Width => write!(f, "minimum width {place}"),
+            Rule::Area => write!(f, "minimum area {place}"),
+            Rule::Enclosure => write!(f, "via enclosure {place}"),
+            Rule::CutSpacing => write!(f, "cut spacing {to}"),
+            Rule::Obstruction => write!(f, "macro obstruction {place}"),
+            Rule::Blockage => write!(f, "routing blockage {place}"),
+            Rule::DontTouch => write!(f, "dont-touch region {place}"),
+            Rule::CellPin => write!(f, "cell pin of another net {place}"),
+            Rule::OwnCuts => write!(f, "cut spacing between the group's own vias {place}"),
+            Rule::Batch => write!(f, "too close to group {} of the same batch {place}", self.with),
+            Rule::Clearance => write!(f, "clearance of a {} net {place}", self.with),
+            Rule::Covered => write!(f, "wire inside metal of its own net {place}"),
+            Rule::PinAccess => write!(f, "pin access of the cells {place}"),
+            Rule::SupplyPin => write!(f, "supply pin of the block {place}"),
+            Rule::Unconnected => write!(f, "no connection to the grid of its net {place}"),
+        }
+    }
 }
 
 /// Shapes of some nets, with their index: layer, rectangle, net.
@@ -120,12 +211,14 @@ pub struct Checker {
     /// cell outlines whose pin access a new shape on the layer would block
     access: NetShapes,
     pub keepouts: Vec<Rect>,
-    /// supply pins of the block by layer, which no new wire may overlap
-    pub pins: Vec<(usize, Rect)>,
+    /// supply pins of the block by layer and net, which no new wire may overlap
+    pub pins: Vec<(usize, Rect, u32)>,
     /// by net: clearance on its own layers and the routing layers directly above and below
     critical: Vec<bool>,
     /// by net: critical for its slack alone, not as a clock or kept-out net
     slow_only: Vec<bool>,
+    /// by net: kept out by the timing guard, with its clearance on every layer
+    kept_out: Vec<bool>,
     /// by routing layer: shapes of the critical nets
     critical_shapes: Vec<NetShapes>,
     /// routing shapes of the nets whose clearance holds on every layer in plan view
@@ -184,7 +277,12 @@ impl Checker {
                 NetShapes::new(design, &layers, &critical)
             })
             .collect();
-        let pins = design.sidecar.feeds.iter().filter_map(|f| tech.layer_id(&f.layer).map(|l| (l, f.rect))).collect();
+        let pins = design
+            .sidecar
+            .feeds
+            .iter()
+            .filter_map(|f| tech.layer_id(&f.layer).map(|l| (l, f.rect, id(&f.net).map(|i| i as u32).unwrap_or(NO_NET))))
+            .collect();
         Checker {
             access: cell_access(design),
             keepouts,
@@ -193,6 +291,7 @@ impl Checker {
             slow_only,
             critical_shapes,
             plan_shapes: NetShapes::new(design, &routing, &plan_view),
+            kept_out: plan_view,
             clearance_tracks: design.rules.clock_clearance_tracks,
             die: design.def.die,
         }
@@ -206,6 +305,7 @@ impl Checker {
             pins: self.pins.clone(),
             critical: Vec::new(),
             slow_only: Vec::new(),
+            kept_out: Vec::new(),
             critical_shapes: (0..design.tech.layers.len()).map(|_| NetShapes::new(design, &[], &[])).collect(),
             plan_shapes: NetShapes::new(design, &[], &[]),
             clearance_tracks: self.clearance_tracks,
@@ -230,18 +330,15 @@ impl Checker {
 
     /// Checks one new metal rectangle on `layer` for net `net`, returning every reason it is illegal.
     pub fn metal(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32) -> Vec<Block> {
-        self.check_metal(design, layout, layer, rect, net, true)
+        self.blocks(design, self.metal_hits(design, layout, layer, rect, net, true))
     }
 
-    /// The checks of a via's enclosure, which the placement check does not read as a wire.
-    pub fn enclosure(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32) -> Vec<Block> {
-        self.check_metal(design, layout, layer, rect, net, false)
-    }
-
-    fn check_metal(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32, wire: bool) -> Vec<Block> {
+    /// A via's enclosure (`wire` false) is not held to the pin access of the cells, which the
+    /// placement check reads from wires alone.
+    fn metal_hits(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32, wire: bool) -> Vec<Hit> {
         let tech = &design.tech;
         if !self.die.contains(rect) {
-            return vec![Block::OutsideDie];
+            return vec![Hit::OutsideDie];
         }
         let mut hits = Vec::new();
         if self.keepouts.iter().any(|k| k.overlaps(rect)) {
@@ -251,7 +348,7 @@ impl Checker {
         // pin access of the cells below, which the placement check holds
         self.access.query(rect, |on, outline, _| {
             if wire && on == layer && outline.overlaps(rect) {
-                hits.push(Hit::Blockage(layer));
+                hits.push(Hit::Access(layer));
             }
         });
         let clearance = self.clearance(design, layer);
@@ -263,8 +360,10 @@ impl Checker {
 
         // A wire over a supply pin moves signoff's source onto new metal, so
         // only via pads may land on a pin.
-        if !pad && self.pins.iter().any(|(on, pin)| *on == layer && pin.overlaps(rect)) {
-            hits.push(Hit::DontTouch);
+        if !pad {
+            for (_, _, owner) in self.pins.iter().filter(|(on, pin, _)| *on == layer && pin.overlaps(rect)) {
+                hits.push(Hit::Feed(*owner, layer));
+            }
         }
         let cleared = |owner: u32| self.is_critical(owner) && !(pad && self.slow_only.get(owner as usize).copied().unwrap_or(false));
         let width = rect.min_side();
@@ -300,7 +399,11 @@ impl Checker {
             }
             let need = tech.spacing(layer, width.max(s.rect.min_side()), rect.parallel_run(&s.rect)) as f64;
             if gap < need {
-                hits.push(Hit::Net(s.net, layer));
+                hits.push(match s.kind {
+                    Kind::Added => Hit::Group(s.net, layer),
+                    Kind::Pin if rect.overlaps(&s.rect) => Hit::Pin(s.net, layer),
+                    _ => Hit::Net(s.net, layer),
+                });
             } else if cleared(s.net) && gap < need + clearance as f64 {
                 hits.push(Hit::Timing(s.net, layer));
             }
@@ -308,13 +411,13 @@ impl Checker {
 
         // metal that lies inside a shape of its own net adds no edge, so it cannot leave a notch
         if notch && !covered {
-            hits.push(Hit::Net(net, layer));
+            hits.push(Hit::Notch(net, layer));
         }
 
         // A wire inside metal of its own net adds no conductance, though the grid
         // model would count it as a parallel path. Only a via pad may land there.
         if covered && !pad {
-            hits.push(Hit::Net(net, layer));
+            hits.push(Hit::Covered(net, layer));
         }
 
         // critical nets on the routing layers directly above and below
@@ -338,30 +441,42 @@ impl Checker {
 
         hits.sort_unstable();
         hits.dedup();
+        hits
+    }
+
+    /// The reasons of the selection, in which several kinds of hit read alike.
+    fn blocks(&self, design: &Design, hits: Vec<Hit>) -> Vec<Block> {
         let name = |net: u32| design.layout.net_name(net).to_string();
-        let layer_name = |layer: usize| tech.layers[layer].name.clone();
+        let layer_name = |layer: usize| design.tech.layers[layer].name.clone();
         let mut blocks: Vec<Block> = hits
             .into_iter()
             .map(|h| match h {
-                Hit::Blockage(l) => Block::Blockage(layer_name(l)),
-                Hit::DontTouch => Block::DontTouch,
-                Hit::Net(n, l) => Block::Net(name(n), layer_name(l)),
+                Hit::Access(l) | Hit::Blockage(l) => Block::Blockage(layer_name(l)),
+                Hit::DontTouch | Hit::Feed(..) => Block::DontTouch,
+                Hit::Covered(n, l) | Hit::Cut(n, l) | Hit::Group(n, l) | Hit::Net(n, l) | Hit::Notch(n, l) | Hit::Pin(n, l) => {
+                    Block::Net(name(n), layer_name(l))
+                }
                 Hit::Obstruction(l) => Block::Obstruction(layer_name(l)),
+                Hit::OutsideDie => Block::OutsideDie,
                 Hit::Timing(n, l) => Block::Timing(name(n), layer_name(l)),
             })
             .collect();
         blocks.sort();
+        blocks.dedup();
         blocks
     }
 
     /// Checks one new cut against other cuts of its layer.
     pub fn cut(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32) -> Vec<Block> {
+        self.blocks(design, self.cut_hits(design, layout, layer, rect, net))
+    }
+
+    fn cut_hits(&self, design: &Design, layout: &Layout, layer: usize, rect: &Rect, net: u32) -> Vec<Hit> {
         let tech = &design.tech;
-        let mut blocks = Vec::new();
+        let mut hits = Vec::new();
         if self.keepouts.iter().any(|k| k.overlaps(rect)) {
-            blocks.push(Block::DontTouch);
+            hits.push(Hit::DontTouch);
         }
-        let layer_name = &tech.layers[layer].name;
         let need = tech.layers[layer].cut_spacing as f64;
         let q = rect.expand(tech.layers[layer].cut_spacing + 1);
         layout.query(layer, &q, |s| {
@@ -373,18 +488,165 @@ impl Checker {
                 match s.kind {
                     Kind::Blockage => {
                         if rect.overlaps(&s.rect) {
-                            blocks.push(Block::Blockage(layer_name.clone()))
+                            hits.push(Hit::Blockage(layer))
                         }
                     }
-                    Kind::Obstruction => blocks.push(Block::Obstruction(layer_name.clone())),
-                    _ => blocks.push(Block::Net(design.layout.net_name(s.net).to_string(), layer_name.clone())),
+                    Kind::Obstruction => hits.push(Hit::Obstruction(layer)),
+                    Kind::Added => hits.push(Hit::Group(s.net, layer)),
+                    _ => hits.push(Hit::Cut(s.net, layer)),
                 }
             }
         });
-        blocks.sort();
-        blocks.dedup();
-        blocks
+        hits.sort_unstable();
+        hits.dedup();
+        hits
     }
+
+    /// The kind of net whose clearance a timing hit breaks.
+    fn clearance_kind(&self, net: u32) -> &'static str {
+        let of = |list: &[bool]| list.get(net as usize).copied().unwrap_or(false);
+        if of(&self.kept_out) {
+            "kept-out"
+        } else if of(&self.slow_only) {
+            "low-slack"
+        } else {
+            "clock"
+        }
+    }
+
+    fn fault(&self, design: &Design, hit: Hit, layer: usize) -> Fault {
+        let net = |n: u32| if n == NO_NET { String::new() } else { design.layout.net_name(n).to_string() };
+        let layer_name = |l: usize| design.tech.layers[l].name.clone();
+        let at = |rule: Rule, n: u32, l: usize| Fault { rule, net: net(n), layer: layer_name(l), with: String::new() };
+        match hit {
+            Hit::Access(l) => at(Rule::PinAccess, NO_NET, l),
+            Hit::Blockage(l) => at(Rule::Blockage, NO_NET, l),
+            Hit::Covered(n, l) => at(Rule::Covered, n, l),
+            Hit::Cut(n, l) => at(Rule::CutSpacing, n, l),
+            Hit::DontTouch => at(Rule::DontTouch, NO_NET, layer),
+            Hit::Feed(n, l) => at(Rule::SupplyPin, n, l),
+            Hit::Group(n, l) => at(Rule::Batch, n, l),
+            Hit::Net(n, l) | Hit::Notch(n, l) => at(Rule::Spacing, n, l),
+            Hit::Obstruction(l) => at(Rule::Obstruction, NO_NET, l),
+            Hit::OutsideDie => at(Rule::OutsideDie, NO_NET, layer),
+            Hit::Pin(n, l) => at(Rule::CellPin, n, l),
+            Hit::Timing(n, l) => Fault { with: self.clearance_kind(n).to_string(), ..at(Rule::Clearance, n, l) },
+        }
+    }
+
+    /// Every rule of the legality that a whole group breaks on `layout`, first rule first, as the
+    /// selection holds its own groups to it. `batch` holds the groups chosen before it in one
+    /// batch, whose metal is already in `layout`. Groups that the generator builds meet the
+    /// drawn rules of their vias and keep their own cuts apart by construction, so these checks
+    /// tell only on a change list from elsewhere.
+    pub fn group_faults(&self, design: &Design, layout: &Layout, net: u32, group: &Group, batch: &[Group]) -> Vec<Fault> {
+        let tech = &design.tech;
+        let mut faults = Vec::new();
+        let name = |l: usize| tech.layers[l].name.as_str();
+
+        // width and area of the wires
+        for (layer, rect) in &group.wires {
+            faults.extend(drawn_faults(tech, *layer, rect));
+        }
+
+        // via arrays as drawn
+        for (k, via) in group.vias.iter().enumerate() {
+            let (cut, _, _, _) = cut_rule(tech, via.cut_layer);
+            let l = &tech.layers[via.cut_layer];
+            if via.cut_w.min(via.cut_h) < cut {
+                faults.push(Fault::new(Rule::Width, "", name(via.cut_layer)));
+            }
+            if (via.cols > 1 && via.space_x < l.cut_spacing) || (via.rows > 1 && via.space_y < l.cut_spacing) {
+                faults.push(Fault::new(Rule::CutSpacing, "", name(via.cut_layer)));
+            }
+            let (below, above) = (l.below.unwrap(), l.above.unwrap());
+            if !encloses(via.bottom_enclosure, l.enclosure_below) {
+                faults.push(Fault::new(Rule::Enclosure, "", name(below)));
+            }
+            if !encloses(via.top_enclosure, l.enclosure_above) {
+                faults.push(Fault::new(Rule::Enclosure, "", name(above)));
+            }
+            if crowds(tech, &group.vias[..k], std::slice::from_ref(via)) {
+                faults.push(Fault::new(Rule::OwnCuts, "", name(via.cut_layer)));
+            }
+        }
+
+        // every shape against the layout
+        for (k, (layer, rect, cut)) in group.shapes(tech).into_iter().enumerate() {
+            let hits = if cut {
+                self.cut_hits(design, layout, layer, &rect, net)
+            } else if k < group.wires.len() {
+                self.metal_hits(design, layout, layer, &rect, net, true)
+            } else {
+                // A via enclosure inside one of the group's wires is checked as that wire, and
+                // one inside metal of its own net adds nothing.
+                let mut inside = group.wires.iter().any(|(l, r)| *l == layer && r.contains(&rect));
+                let mut joined = group.wires.iter().any(|(l, r)| *l == layer && r.overlaps(&rect));
+                layout.query(layer, &rect, |s| {
+                    if s.net == net {
+                        inside |= s.rect.contains(&rect);
+                        joined |= s.rect.overlaps(&rect);
+                    }
+                });
+                if inside {
+                    continue;
+                }
+                if !joined {
+                    faults.extend(drawn_faults(tech, layer, &rect));
+                }
+                self.metal_hits(design, layout, layer, &rect, net, false)
+            };
+            faults.extend(hits.into_iter().map(|h| self.fault(design, h, layer)));
+        }
+
+        // the group of the batch that a conflict is with
+        let supplies = design.supply_nets();
+        for fault in faults.iter_mut().filter(|f| f.rule == Rule::Batch) {
+            let Some(layer) = tech.layer_id(&fault.layer) else { continue };
+            let near = tech.max_spacing(layer).max(tech.layers[layer].cut_spacing) as f64;
+            let ours: Vec<Rect> = group.shapes(tech).into_iter().filter(|s| s.0 == layer).map(|s| s.1).collect();
+            let other = batch.iter().find(|b| {
+                supplies.get(b.net).is_some_and(|s| s.1 == fault.net)
+                    && b.shapes(tech).iter().any(|s| s.0 == layer && ours.iter().any(|r| r.gap(&s.1) < near))
+            });
+            fault.with = other.map(|b| format!("g{}", b.id)).unwrap_or_else(|| "a group".into());
+        }
+        faults.sort_by_key(|f| f.rule);
+        faults
+    }
+}
+
+/// Minimum width and area of one new rectangle of metal.
+fn drawn_faults(tech: &Tech, layer: usize, rect: &Rect) -> Vec<Fault> {
+    let l = &tech.layers[layer];
+    let mut faults = Vec::new();
+    if rect.min_side() < l.width {
+        faults.push(Fault::new(Rule::Width, "", &l.name));
+    }
+    if rect.area() < l.min_area {
+        faults.push(Fault::new(Rule::Area, "", &l.name));
+    }
+    faults
+}
+
+/// An enclosure (x, y) against a rule of two values, which may lie either way round.
+fn encloses(enclosure: (i64, i64), rule: (i64, i64)) -> bool {
+    let (x, y) = enclosure;
+    let (a, b) = rule;
+    (x >= a && y >= b) || (x >= b && y >= a)
+}
+
+/// Whether a cut of `new` comes within the cut spacing of a cut already in the group. The
+/// checks against the layout see only existing metal, so two joints of one strap on
+/// neighbouring anchors could otherwise put their cuts too close.
+pub fn crowds(tech: &Tech, group: &[ViaSpec], new: &[ViaSpec]) -> bool {
+    new.iter().any(|v| {
+        let need = tech.layers[v.cut_layer].cut_spacing as f64;
+        let cuts = v.cuts();
+        group.iter().filter(|g| g.cut_layer == v.cut_layer).any(|g| {
+            g.cuts().iter().any(|c| cuts.iter().any(|n| n.overlaps(c) || n.gap(c) < need))
+        })
+    })
 }
 
 #[cfg(test)]

@@ -16,6 +16,8 @@ pub struct GroupLine {
     pub gain: f64,
     pub metal_um2: f64,
     pub vias: usize,
+    /// read from the replayed change list, not selected by the run
+    pub replayed: bool,
 }
 
 pub struct Report {
@@ -90,14 +92,15 @@ impl Report {
         for g in &self.groups {
             writeln!(
                 out,
-                "GROUP {} {} {} {} {:.6e} {:.3} {}",
+                "GROUP {} {} {} {} {:.6e} {:.3} {} {}",
                 g.id,
                 g.kind,
                 g.spot,
                 if g.kept { "kept" } else { "dropped" },
                 g.gain,
                 g.metal_um2,
-                g.vias
+                g.vias,
+                if g.replayed { "replayed" } else { "new" }
             )
             .unwrap();
         }

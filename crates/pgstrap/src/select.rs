@@ -17,7 +17,7 @@ use crate::geom::Rect;
 use crate::grid::{EdgeKind, Extra, NetGraph, Source, NO_GROUP};
 use crate::group::Group;
 use crate::layout::Kind;
-use crate::legality::{Block, Checker};
+use crate::legality::{Block, Checker, Fault};
 use crate::model::Model;
 use crate::report::{write_outputs, GroupLine};
 use crate::spots::{strap_pitch, Spot, SpotBook};
@@ -171,63 +171,31 @@ impl Run {
         }
     }
 
-    /// Legality of a whole group on the current layout, with the reason of the first fault.
-    fn group_fault(&self, g: &Group) -> Option<String> {
-        let net = self.design.layout.net_ids[&self.nets[g.net]];
-        let tech = &self.design.tech;
-        for (layer, rect) in &g.wires {
-            let l = &tech.layers[*layer];
-            if rect.min_side() < l.width {
-                return Some(format!("width: {} wire narrower than {} um", l.name, tech.um(l.width)));
-            }
-            if rect.area() < l.min_area {
-                return Some(format!("area: {} wire below the minimum area", l.name));
-            }
+    /// The first rule that a whole group breaks on the current layout, which holds the groups
+    /// kept before it, checked as the selection checks its own.
+    fn group_fault(&self, g: &Group) -> Option<Fault> {
+        let name = &self.nets[g.net];
+        let net = self.design.layout.net_ids[name];
+        let faults = self.checker.group_faults(&self.design, &self.design.layout, net, g, &self.kept);
+        if let Some(first) = faults.into_iter().next() {
+            return Some(first);
         }
-        for (k, (layer, rect, cut)) in g.shapes(tech).into_iter().enumerate() {
-            // a via enclosure inside one of the group's own wires is checked as that wire
-            if k >= g.wires.len() && !cut && g.wires.iter().any(|(l, r)| *l == layer && r.contains(&rect)) {
-                continue;
-            }
+        (!self.joins_grid(g)).then(|| Fault::unconnected(name))
+    }
 
-            // a landing pad inside grid metal of its own net adds no metal, as in the selection
-            if k >= g.wires.len() && !cut {
-                let mut inside = false;
-                self.design.layout.query(layer, &rect, |s| {
-                    if s.net == net && s.rect.contains(&rect) {
-                        inside = true;
-                    }
-                });
-                if inside {
-                    continue;
-                }
-            }
-            let blocks = if cut {
-                self.checker.cut(&self.design, &self.design.layout, layer, &rect, net)
-            } else if k >= g.wires.len() {
-                self.checker.enclosure(&self.design, &self.design.layout, layer, &rect, net)
-            } else {
-                self.checker.metal(&self.design, &self.design.layout, layer, &rect, net)
-            };
-            if let Some(b) = blocks.first() {
-                let what = match b {
-                    Block::Net(..) => "spacing",
-                    Block::Obstruction(_) => "obstruction",
-                    Block::Blockage(_) => "blockage",
-                    Block::DontTouch => "dont_touch",
-                    Block::Timing(..) => "timing_keepout",
-                    Block::OutsideDie => "outside_die",
-                };
-                return Some(format!("{what} {}", block_text(b)));
-            }
+    /// Whether a group joins the grid of its net, directly or through metal of a group kept
+    /// before it. The graph holds no kept group until the next solve.
+    fn joins_grid(&self, g: &Group) -> bool {
+        let Some(state) = self.states.get(g.net) else { return true };
+        if Model::build(&self.design, state, g).is_some() {
+            return true;
         }
-        if let Some(state) = self.states.get(g.net) {
-            match Model::build(&self.design, state, g) {
-                Some(m) if !m.boundary.is_empty() => {}
-                _ => return Some("unconnected to the grid of its net".into()),
-            }
-        }
-        None
+        let tech = &self.design.tech;
+        let shapes = g.shapes(tech);
+        let touch = |a: &Rect, b: &Rect| a.intersection(b).is_some_and(|x| x.width() > 0 || x.height() > 0);
+        self.kept.iter().filter(|k| k.net == g.net).any(|k| {
+            k.shapes(tech).iter().any(|(la, ra, _)| shapes.iter().any(|(lb, rb, _)| la == lb && touch(ra, rb)))
+        })
     }
 
     fn drop_group(&mut self, id: u32, reason: &str) {
@@ -257,6 +225,9 @@ impl Run {
 
     fn replay(&mut self, path: &str, withdraw_only: bool) -> Result<()> {
         let groups = changes::read(path, &self.design, &self.nets)?;
+
+        // The list is one batch in its own order. A kept group enters the layout, so the
+        // groups after it are checked against it as the selection checks a later batch.
         for g in groups {
             self.next_id = self.next_id.max(g.id);
             let line = GroupLine {
@@ -267,10 +238,11 @@ impl Run {
                 gain: 0.0,
                 metal_um2: g.metal_um2(&self.design.tech),
                 vias: g.via_count(),
+                replayed: true,
             };
             match self.group_fault(&g) {
-                Some(reason) => {
-                    self.dropped.push((format!("g{}", g.id), reason));
+                Some(fault) => {
+                    self.dropped.push((format!("g{}", g.id), fault.to_string()));
                     self.lines.push(GroupLine { kept: false, ..line });
                 }
                 None => {
@@ -669,6 +641,7 @@ impl Run {
                     gain: g.gain,
                     metal_um2: g.metal_um2(&self.design.tech),
                     vias: g.via_count(),
+                    replayed: false,
                 });
                 self.add_to_layout(&g);
                 self.kept.push(g);
@@ -929,8 +902,12 @@ fn research(run: &mut Run, book: &mut SpotBook, times: &mut HashMap<String, f64>
             run.resolve()?;
             break;
         }
-        // withdrawn groups of the first selection are not reported as dropped
-        let withdrawn: Vec<String> = blocking.iter().map(|id| format!("g{id}")).collect();
+        // withdrawn groups of the first selection are not reported as dropped, those of the list are
+        let withdrawn: Vec<String> = blocking
+            .iter()
+            .map(|id| format!("g{id}"))
+            .filter(|id| !run.lines.iter().any(|l| l.replayed && &l.id == id))
+            .collect();
         run.lines.retain(|l| !withdrawn.contains(&l.id));
         run.dropped.retain(|(id, _)| !withdrawn.contains(id));
     }
@@ -978,6 +955,7 @@ impl Run {
                     gain: g.gain,
                     metal_um2: g.metal_um2(&self.design.tech),
                     vias: g.via_count(),
+                    replayed: false,
                 });
                 self.add_to_layout(&g);
                 self.kept.push(g);

@@ -102,7 +102,7 @@ fn validate_report(report: &Report, design: &str, nets: &[&str], modes: &[&str])
                 }
             }
             "GROUP" => {
-                expect_fields(record, 8, &at);
+                expect_fields(record, 9, &at);
                 assert!(is_group_id(record.field(1)), "{at}: group identifier {}", record.field(1));
                 assert!(KINDS.contains(&record.field(2)), "{at}: kind {}", record.field(2));
                 assert!(spot_parts(record.field(3)).is_some(), "{at}: spot identifier {}", record.field(3));
@@ -111,6 +111,8 @@ fn validate_report(report: &Report, design: &str, nets: &[&str], modes: &[&str])
                 record.num(5);
                 assert!(record.num(6) >= 0.0, "{at}: metal area");
                 assert!(record.int(7) >= 0, "{at}: via count");
+                let origin = record.field(8);
+                assert!(origin == "replayed" || origin == "new", "{at}: origin {origin}");
             }
             "DROPPED" => {
                 assert!(record.fields.len() >= 3, "{at}: DROPPED takes a group and a reason");
@@ -193,10 +195,40 @@ fn fix_outputs_follow_the_grammar() {
     assert!(!changes.groups.is_empty(), "the case needs edits, so GROUP records are expected");
     assert!((report.limit_drop() - 60.0).abs() < 1e-6, "5% of 1.2 V is 60 mV");
     validate_changes(&changes, &report, "strap_only", &["VDD", "VSS"]);
+    for group in report.groups() {
+        assert_eq!(group.origin, "new", "group {} of a run without replay", group.id);
+    }
 
     let raw_changes = read(changes.path.as_path());
     let first = raw_changes.lines().next().unwrap();
     assert_eq!(first.trim(), "PGSTRAP_CHANGES 1");
+}
+
+// The replayed list holds g1 and g2, and late_0 on the planted block closes
+// the upper VDD stack site of g1, so g1 is dropped, g2 kept and VDD selected
+// again.
+#[test]
+fn replay_outputs_follow_the_grammar() {
+    let dir = scratch("format_replay");
+    let list = Changes::load(&case("replay/two_straps.changes"));
+    let run = Run::fix(&dir, "replay/planted.def", &["strap_only/block.sidecar"]).replay(&case("replay/two_straps.changes"));
+    let report = run.complete();
+    let changes = run.result_changes();
+    validate_report(&report, "strap_only", &["VDD", "VSS"], &["full"]);
+    validate_changes(&changes, &report, "strap_only", &["VDD", "VSS"]);
+
+    let listed: BTreeSet<String> = list.groups.iter().map(|g| g.id.clone()).collect();
+    let lines = report.groups();
+    for group in &lines {
+        let expected = if listed.contains(&group.id) { "replayed" } else { "new" };
+        assert_eq!(group.origin, expected, "origin of group {}:\n{}", group.id, report.text);
+    }
+    for id in &listed {
+        assert!(lines.iter().any(|g| &g.id == id), "group {id} of the list has no GROUP record:\n{}", report.text);
+    }
+    let states: Vec<(&str, &str)> = lines.iter().filter(|g| listed.contains(&g.id)).map(|g| (g.id.as_str(), g.state.as_str())).collect();
+    assert_eq!(states, [("g1", "dropped"), ("g2", "kept")], "states of the replayed groups:\n{}", report.text);
+    assert!(lines.iter().any(|g| g.origin == "new" && g.state == "kept"), "VDD must be selected again:\n{}", report.text);
 }
 
 // A check makes no edits, so every figure after is read as equal to the one
@@ -280,11 +312,22 @@ fn grammar_checks_reject_bad_files() {
         ("TIME total 0.01", "TIME total 0.0.1"),
         ("TIME total 0.01", "SPOT VDD.full.1 VDD full drop 0 0 1 1 70 70 60 open -"),
         ("TIME total 0.01", "SPOT VDD.full.1 VDD full drop 0 0 1 1 70 50 60 fixed no_free_track"),
-        ("TIME total 0.01", "GROUP 7 strap VDD.full.1 kept 1 2 3"),
+        ("TIME total 0.01", "GROUP 7 strap VDD.full.1 kept 1 2 3 new"),
         ("TIME total 0.01", "DELETE g1"),
         ("NET VSS full 0.91 0.91 x 0 0\n", ""),
     ] {
         assert!(report_is_rejected(&GOOD_REPORT.replacen(old, new, 1)), "a report with '{new}' must be rejected");
+    }
+
+    let with_group = GOOD_REPORT.replacen("TIME", "SPOT VDD.full.1 VDD full drop 0 0 1 1 70 50 60 fixed -\nGROUP g1 strap VDD.full.1 kept 1.5e-3 2.000 3 new\nTIME", 1);
+    assert!(!report_is_rejected(&with_group), "the good report with a group must pass");
+    for (old, new) in [
+        ("2.000 3 new", "2.000 3"),
+        ("2.000 3 new", "2.000 3 old"),
+        ("2.000 3 new", "2.000 3 new replayed"),
+        ("kept 1.5e-3", "lost 1.5e-3"),
+    ] {
+        assert!(report_is_rejected(&with_group.replacen(old, new, 1)), "a report with '{new}' must be rejected");
     }
 
     let good = "PGSTRAP_CHANGES 1\nUNITS 1000\nDESIGN d\nGROUP g1 stack VDD.full.1\n\

@@ -353,6 +353,8 @@ pub struct GroupLine {
     pub gain: f64,
     pub metal_um2: f64,
     pub vias: i64,
+    /// replayed or new
+    pub origin: String,
 }
 
 #[derive(Clone, Debug)]
@@ -412,14 +414,20 @@ impl Report {
     pub fn groups(&self) -> Vec<GroupLine> {
         self.all("GROUP")
             .into_iter()
-            .map(|r| GroupLine {
-                id: r.field(1).to_string(),
-                kind: r.field(2).to_string(),
-                spot: r.field(3).to_string(),
-                state: r.field(4).to_string(),
-                gain: r.num(5),
-                metal_um2: r.num(6),
-                vias: r.int(7),
+            .map(|r| {
+                assert_eq!(r.fields.len(), 9, "line {}: GROUP takes eight fields: {}", r.line, r.text());
+                let origin = r.field(8);
+                assert!(origin == "replayed" || origin == "new", "line {}: GROUP origin '{origin}': {}", r.line, r.text());
+                GroupLine {
+                    id: r.field(1).to_string(),
+                    kind: r.field(2).to_string(),
+                    spot: r.field(3).to_string(),
+                    state: r.field(4).to_string(),
+                    gain: r.num(5),
+                    metal_um2: r.num(6),
+                    vias: r.int(7),
+                    origin: origin.to_string(),
+                }
             })
             .collect()
     }
@@ -910,7 +918,9 @@ pub fn assert_open_reasons(report: &Report) {
 
 /// A replayed group written back whole, under its own identifier.
 pub fn assert_kept_unchanged(report: &Report, result: &Changes, original: &Group) {
-    assert_eq!(report.group(&original.id).state, "kept", "group {} should be kept:\n{}", original.id, report.text);
+    let line = report.group(&original.id);
+    assert_eq!(line.state, "kept", "group {} should be kept:\n{}", original.id, report.text);
+    assert_eq!(line.origin, "replayed", "GROUP {} origin", original.id);
     let written: Vec<&Group> = result.groups.iter().filter(|g| g.id == original.id).collect();
     assert_eq!(written.len(), 1, "kept group {} should appear once in the new list:\n{}", original.id, result.text);
     assert_eq!(written[0].shape_set(), original.shape_set(), "kept group {} changed its shapes", original.id);
@@ -922,7 +932,9 @@ pub fn assert_dropped_with_reason(report: &Report, result: &Changes, original: &
         report.dropped().into_iter().filter(|(id, _)| *id == original.id).map(|(_, reason)| reason).collect();
     assert_eq!(reasons.len(), 1, "expected one DROPPED record for {}:\n{}", original.id, report.text);
     assert!(!reasons[0].trim().is_empty(), "DROPPED {} carries no reason", original.id);
-    assert_eq!(report.group(&original.id).state, "dropped", "GROUP {} state", original.id);
+    let line = report.group(&original.id);
+    assert_eq!(line.state, "dropped", "GROUP {} state", original.id);
+    assert_eq!(line.origin, "replayed", "GROUP {} origin", original.id);
     let written: BTreeSet<String> = result.shapes().into_iter().collect();
     let left: Vec<String> = original.shape_set().intersection(&written).cloned().collect();
     assert!(left.is_empty(), "dropped group {} left shapes in the new list: {left:?}", original.id);

@@ -132,3 +132,75 @@ and `dont_touch` (VSS), and the instances in the spots open for
 `timing_keepout` and `iteration_limit` stay under the share.
 `tests/tcl/test_open_spots.tcl` copies the case with one edit for each way to
 fail or to stop the check.
+
+## 6 Subset search case
+
+`subset_search` holds the change lists of `tests/scripts/test_subset_search.sh`,
+which sources `scripts/subset_search.sh` and runs its prefix search with stub
+trial commands in place of apply, extraction and the timing guard. The groups
+of `twelve_groups.changes` are of every kind and hold one to nine wire and via
+records each, so a prefix can only be cut at its `GROUP` records. The main
+searches and their expected ends are listed in the table below.
+
+| List | Trial command | Expected |
+|---|---|---|
+| `twelve_groups.changes` | broken when the prefix holds g9 | trials 6, 9, 7 and 8, then best 8 by bounds, with `best` linked to `trial8`, whose list is the header and g1 to g8 byte for byte |
+| `twelve_groups.changes` | every prefix broken | trials 6, 3 and 1, then best 0 with no `best` link |
+| `twelve_groups.changes` | exits with 3 at trial 9 | status 2, a message naming trial 9 and no best line |
+| `twelve_groups.changes` | g9 broken, `--max-trials 1` | trial 6 alone, then best 6 by trials |
+| `twelve_groups.changes` | a deadline in the past | no trial, best 0 by deadline |
+| `one_group.changes` | any | no trial, best 0 by bounds |
+| `no_groups.changes` | any | status 2 |
+
+The test also writes a list of 300 one-wire groups in which only the whole
+list is broken, so the default limit of eight trials ends the search at 298.
+Run it with `make test-scripts`. `SUBSET_SEARCH_LIB` points it at another copy
+of the library.
+
+## 7 Replay legality case
+
+`replay_legality` holds change lists made on one export of a block, which the
+tests replay with `--withdraw-only` on a fresh export that differs in one
+point, as a netlist drop can leave it. Its files are written by
+`replay_legality/generate.py`, which takes the block model of `generate.py`.
+The ring block is the `strap_only` block with q_head on Metal3, 0.495 um above
+the upper VDD stack site of the middle track, and q_m5 on Metal5 under that
+track. Both nets have 5 ns of slack in `before.sidecar`. A 2.2 um VSS piece on
+TopMetal2 lies over the top 1 um of the inner VSS bar 300 tracks right of the
+middle. `two_groups.changes` holds g1, a VDD strap on the middle track with
+stacks on both VDD rails, and g2, a VSS strap 300 tracks left of it. The pin
+block is one row under a 0.44 um VDD rail crossed by two fed TopMetal1 straps,
+and its list joins each strap to the rail by a single-cut stack with Metal2 to
+Metal4 pads.
+
+The exports, lists and expected results are listed in the table below.
+
+| Export | List | Expected |
+|---|---|---|
+| `clock.def` with `clock.sidecar` (q_head `USE CLOCK` and `CLOCK_NET`), `before.def` with `clock.sidecar`, or `before.def` with `half_clock.sidecar` (a clock in mode half only) | `two_groups` | g1 dropped for the clearance of q_head, g2 kept, no record of g1 in the new list |
+| `before.def` with `m5_low_slack.sidecar` (q_m5 at 0.05 ns fast hold) | `two_groups` | g1 dropped for the clearance of q_m5, g2 kept |
+| `before.def` with `head_low_slack.sidecar` (q_head at 0.05 ns) | `two_groups` | both kept, because only stack pads lie within the clearance |
+| `before` | `two_groups`, `piece_strap`, `beside_vss_only`, `same_track_vss_only` | every group kept |
+| `before` | `beside` (g1 of VDD and g2 of VSS on neighbouring TopMetal1 tracks, 0.08 um apart) or `same_track` (both on one track) | g2 dropped, for the spacing in `beside`, and g1 kept |
+| `before` | `beside_swapped` (g2 listed before g1) | g1 dropped for the spacing, g2 kept |
+| `supply_pin.def` with `supply_pin.sidecar` (a fed 7 um VSS pin on TopMetal1 under g2 from y 0 to 14 um) | `two_groups` | g2 dropped for the supply pin, g1 kept |
+| `stock_stripe.def` (a 6 um VDD stripe on TopMetal1 over the middle track) | `two_groups` | g1 dropped for a wire inside metal of its own net, g2 kept |
+| `before` | `close_cuts` (g3 with TopVia2 arrays into the bar and the piece, cuts 0.72 um apart) | g3 dropped for the TopVia2 cut spacing, g1 kept |
+| `pins_moved.def` (u4 on q_move moved under the Metal2 pad of g1) | `pins` | g1 dropped and g2 kept, where `pins_before.def` keeps both |
+
+Two more tests read the origin field of the `GROUP` record. It is `replayed`
+for g1 and g2 in the clock replay. It is `new` for every group that a replay of
+the clock export without `--withdraw-only` selects on top, and these groups
+keep 1.05 um from q_head on Metal2 to Metal4. It is also `new` for every group
+of a run with no replay.
+
+The tests rest on the readings below.
+
+1. A `DROPPED` reason carries the words of the legality rule that the group
+   breaks first. The tests look for `clearance` and the net for a clock or
+   low-slack net, `spacing` for two groups too close, `spacing` and `TopVia2`
+   for the group's own cuts, `pin` or `FEED` for a supply pin, and `inside` or
+   `own` for a wire in metal of its own net. The overlap on one track and the
+   moved cell are checked for the drop alone.
+2. A stack pad written as a `WIRE` record is a new wire and is held to the
+   cell-outline rule. Only the enclosures of a `VIA` record are exempt.
