@@ -39,17 +39,16 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 set cells_before [placement_of $block]
 set terms_before [terms_of $block]
 
-# A database written after an ECO route keeps incomplete guides of the nets
-# that it rerouted, and repair_timing then fails to rebuffer them (RSZ-0074).
-# A fresh global route gives every net whole guides and moves no wire.
-log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 log_cmd global_route -start_incremental
 if {$check eq "hold"} {
     set ::env(HOLD_SLACK_MARGIN) $::env(ROUND_HOLD_MARGIN)
     repair_timing_helper -hold
 } elseif {$check eq "setup"} {
+    # Rebuffering builds its tree from global routes, which a detail-routed
+    # net does not give (RSZ-0074 on the reduced block, also after a fresh
+    # global route), so the setup rounds size, swap and clone only.
     set ::env(SETUP_SLACK_MARGIN) $::env(ROUND_SETUP_MARGIN)
-    repair_timing_helper -setup
+    repair_timing_helper -setup -skip_buffering
 } else {
     error "$stem: ROUND_CHECK is $check, neither hold nor setup"
 }
