@@ -2,7 +2,8 @@
 // engine.rs — check and fix runs
 // =============================================================================
 
-use std::time::Instant;
+use std::sync::OnceLock;
+use std::time::{Duration, Instant};
 
 use rayon::prelude::*;
 
@@ -22,6 +23,18 @@ pub struct Options {
     /// selection with no timing clearance and no kept-out net, which tells the hot spots that no
     /// legal site can relieve
     pub without_timing: bool,
+}
+
+// Time limit of the selection, counted from when the option was read
+static DEADLINE: OnceLock<Instant> = OnceLock::new();
+
+pub fn set_time_limit(seconds: f64) {
+    let _ = DEADLINE.set(Instant::now() + Duration::from_secs_f64(seconds));
+}
+
+/// Whether the run has reached its --time-limit; the selection then keeps what it has.
+pub fn out_of_time() -> bool {
+    DEADLINE.get().is_some_and(|deadline| Instant::now() >= *deadline)
 }
 
 pub fn drop_limit(design: &Design) -> f64 {

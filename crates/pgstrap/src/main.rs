@@ -11,7 +11,8 @@ const USAGE: &str = "usage:
                 [--rules FILE] [--drop-limit-pct PCT] --report FILE
   pgstrap fix   --lef FILE... --def FILE --sidecar FILE... [--liberty FILE...]
                 [--rules FILE] [--drop-limit-pct PCT] [--replay FILE]
-                [--withdraw-only] [--without-timing] --changes FILE --report FILE";
+                [--withdraw-only] [--without-timing] [--time-limit SECONDS]
+                --changes FILE --report FILE";
 
 fn parse(args: &[String]) -> Result<(String, Options), Error> {
     let usage = |m: String| Error::Usage(m);
@@ -75,6 +76,14 @@ fn parse(args: &[String]) -> Result<(String, Options), Error> {
                     return Err(usage("--withdraw-only takes no value".into()));
                 }
                 withdraw_only = true;
+            }
+            "--time-limit" if fix => {
+                let v = single(&values)?;
+                let seconds: f64 = v.parse().map_err(|_| usage(format!("--time-limit: '{v}' is not a number")))?;
+                if !(seconds > 0.0 && seconds.is_finite()) {
+                    return Err(usage(format!("--time-limit: {v} must be a positive number of seconds")));
+                }
+                pgstrap::engine::set_time_limit(seconds);
             }
             "--without-timing" if fix => {
                 if !values.is_empty() {

@@ -971,3 +971,128 @@ impl Run {
     }
 }
 
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::design::Inputs;
+    use std::path::PathBuf;
+
+    fn case(relative: &str) -> String {
+        PathBuf::from(env!("CARGO_MANIFEST_DIR")).join("../../tests/cases").join(relative).to_string_lossy().into_owned()
+    }
+
+    // folder, DEF, sidecar, rules
+    const CASES: [(&str, &str, &str, Option<&str>); 19] = [
+        ("strap_only", "block.def", "block.sidecar", None),
+        ("guard_keepout", "block.def", "block.sidecar", Some("keepout_head.rules")),
+        ("guard_keepout", "block.def", "block.sidecar", Some("keepout_m2.rules")),
+        ("keepout_window", "block.def", "block.sidecar", Some("keepout.rules")),
+        ("keepout_window", "block.def", "block.sidecar", Some("tm1.rules")),
+        ("spot_batches", "forty.def", "forty.sidecar", Some("tm1.rules")),
+        ("spot_batches", "blocked.def", "blocked.sidecar", Some("tm1.rules")),
+        ("clock_keepout", "clock_window_only.def", "clock_window_only.sidecar", Some("tm1.rules")),
+        ("clock_keepout", "two_windows.def", "two_windows.sidecar", Some("tm1.rules")),
+        ("timing_clearance", "late_metal2.def", "late_metal2.sidecar", Some("tm1.rules")),
+        ("timing_clearance", "clock_metal4.def", "clock_metal4.sidecar", Some("tm1.rules")),
+        ("supply_pins", "two_tracks.def", "pin_fed.sidecar", Some("tm1.rules")),
+        ("block_pin", "topmetal1_pin.def", "block.sidecar", Some("tm1.rules")),
+        ("open_reasons", "dont_touch.def", "dont_touch.sidecar", Some("tm1.rules")),
+        ("open_reasons", "stack_blocked.def", "stack_blocked.sidecar", Some("tm1.rules")),
+        ("dead_tiles", "crossing.def", "crossing.sidecar", Some("crossing.rules")),
+        ("own_metal", "block.def", "block.sidecar", Some("tm1.rules")),
+        ("cut_spacing", "piece.def", "block.sidecar", Some("tm1.rules")),
+        ("withdraw_overload", "block.def", "block.sidecar", Some("keepout.rules")),
+    ];
+
+    fn inputs(folder: &str, def: &str, sidecar: &str, rules: Option<&str>) -> Inputs {
+        Inputs {
+            lef: vec![case("tech/sg13g2_subset.lef"), case("tech/pgload.lef")],
+            def: case(&format!("{folder}/{def}")),
+            sidecar: vec![case(&format!("{folder}/{sidecar}"))],
+            liberty: Vec::new(),
+            rules: rules.map(|r| case(&format!("{folder}/{r}"))),
+            drop_limit_pct: None,
+        }
+    }
+
+    fn start(design: Design) -> Run {
+        let nets: Vec<String> = design.supply_nets().iter().map(|n| n.1.clone()).collect();
+        let states = crate::engine::solve_all(&design, &vec![Extra::default(); nets.len()]).unwrap();
+        let pitch = states.iter().map(|s| strap_pitch(s, design.tech.to_dbu(75.6))).collect();
+        let checker = Checker::new(&design);
+        Run { design, nets, kept: Vec::new(), lines: Vec::new(), dropped: Vec::new(), states, checker, pitch, next_id: 0, dead: HashMap::new() }
+    }
+
+    // Every group that the generator proposes must pass the check that a replay applies, or the
+    // two have drifted apart.
+    #[test]
+    fn proposed_groups_pass_the_replay_check() {
+        let mut proposed = 0;
+        for (folder, def, sidecar, rules) in CASES {
+            let run = start(Design::load(&inputs(folder, def, sidecar, rules)).unwrap());
+            let mut book = SpotBook::new();
+            let open = book.update(&run.states, &run.design.modes, &run.pitch);
+            let tiles: Vec<Spot> = open.iter().flat_map(|i| run.tiles(&book.spots[*i])).collect();
+            let generator = Generator {
+                design: &run.design,
+                checker: &run.checker,
+                layout: &run.design.layout,
+                states: &run.states,
+                pitch: &run.pitch,
+            };
+            for spot in &tiles {
+                for search in [generator.search(spot, &mut 0), generator.search_wide(spot, &mut 0)] {
+                    for g in &search.groups {
+                        let net = run.states[g.net].graph.net;
+                        let faults = run.checker.group_faults(&run.design, &run.design.layout, net, g, &[]);
+                        let text: Vec<String> = faults.iter().map(|f| f.to_string()).collect();
+                        assert!(faults.is_empty(), "{folder}/{def}: {} group for {} fails {text:?}", g.kind.name(), spot.id);
+                        assert!(run.group_fault(g).is_none(), "{folder}/{def}: {} group for {}", g.kind.name(), spot.id);
+                        proposed += 1;
+                    }
+                }
+            }
+        }
+        assert!(proposed > 1000, "only {proposed} groups proposed over every case");
+    }
+
+    // A withdraw-only replay of a run's own list on its own inputs drops no group for legality,
+    // which the search for a clean prefix of a list relies on.
+    #[test]
+    fn own_list_replays_whole() {
+        let dir = std::env::temp_dir().join(format!("pgstrap_own_list_{}", std::process::id()));
+        std::fs::create_dir_all(&dir).unwrap();
+        let path = |name: &str| dir.join(name).to_string_lossy().into_owned();
+        let mut replayed = 0;
+        for (k, (folder, def, sidecar, rules)) in CASES.into_iter().enumerate() {
+            let first = Options {
+                inputs: inputs(folder, def, sidecar, rules),
+                report: path(&format!("{k}.report")),
+                changes: Some(path(&format!("{k}.changes"))),
+                replay: None,
+                withdraw_only: false,
+                without_timing: false,
+            };
+            run_fix(&first).unwrap();
+            let again = Options {
+                inputs: inputs(folder, def, sidecar, rules),
+                report: path(&format!("{k}.replay.report")),
+                changes: Some(path(&format!("{k}.replay.changes"))),
+                replay: first.changes.clone(),
+                withdraw_only: true,
+                without_timing: false,
+            };
+            run_fix(&again).unwrap();
+            let report = std::fs::read_to_string(&again.report).unwrap();
+            let groups = report.lines().filter(|l| l.starts_with("GROUP ")).count();
+            for line in report.lines().filter(|l| l.starts_with("DROPPED ")) {
+                assert!(line.split_whitespace().nth(2) == Some("own_current:"), "{folder}/{def}: {line}\n{report}");
+            }
+            assert!(report.lines().filter(|l| l.starts_with("GROUP ")).all(|l| l.ends_with(" replayed")), "{folder}/{def}:\n{report}");
+            replayed += groups;
+        }
+        std::fs::remove_dir_all(&dir).unwrap();
+        assert!(replayed > 50, "only {replayed} groups replayed over every case");
+    }
+}
