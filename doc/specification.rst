@@ -589,7 +589,10 @@ A layout is clean when the guard finds no broken timing bar on it. The run
 keeps the best clean layout that it has timed, from every round and every
 trial below, and the start counts as clean. Of two clean layouts the better is
 the one with the lower worst drop that the engine reads over every net and mode
-(``NET`` records of its report), and of two equal ones the one with less metal.
+(``NET`` records of its report). Of two with equal worst drops the better is
+the one with the lower sum of the worst drops of every net and mode, because
+a worst node that no layout relieves would otherwise tie every layout with the
+start, and of two equal in both the one with less metal.
 A run therefore never ends above the drop of a layout that it has timed clean.
 
 When the round that ends the run holds fewer groups than the last list that

@@ -321,31 +321,38 @@ count_groups() {
 }
 
 # Worst drop in mV over the report's NET records, before (4) or after (5)
-# the edits
+# the edits, and the sum of the worst drops of every net and mode
 worst_drop() {
-  awk -v column="$2" '$1 == "NET" && $6 == "mV" { if (!seen || $column + 0 > worst) worst = $column + 0; seen = 1 }
-    END { if (!seen) exit 1; printf "%.3f\n", worst }' "$1"
+  awk -v column="$2" '$1 == "NET" && $6 == "mV" { if (!seen || $column + 0 > worst) worst = $column + 0; sum += $column; seen = 1 }
+    END { if (!seen) exit 1; printf "%.3f %.3f\n", worst, sum }' "$1"
 }
 
 kept_metal() {
   awk '$1 == "GROUP" && $5 == "kept" { metal += $7 } END { printf "%.3f\n", metal }' "$1"
 }
 
-# Best clean layout so far. A lower worst drop wins, then less metal, and a
-# full tie goes to a layout that has a folder over the start. A drop of "-"
-# was never read, which happens only when a given first list meets the bars.
-BEST= BEST_DROP= BEST_METAL=
+# Best clean layout so far. A lower worst drop wins, then a lower sum of the
+# worst drops of every net and mode, then less metal, and a full tie goes to
+# a layout that has a folder over the start. The sum decides where the worst
+# node cannot be relieved, which would otherwise leave every layout tied with
+# the start. A drop of "-" was never read, which happens only when a given
+# first list meets the bars.
+BEST= BEST_DROP= BEST_SUM= BEST_METAL=
 consider() {
-  local name=$1 drop=$2 metal=$3
-  printf 'pgstrap_run: clean  %-24s %10s mV %12s um2\n' "$name" "$drop" "$metal"
-  if [ -z "$BEST" ] || awk -v drop="$drop" -v metal="$metal" -v best_drop="$BEST_DROP" \
-       -v best_metal="$BEST_METAL" -v best_start="$([ "$BEST" = start ] && echo 1 || echo 0)" 'BEGIN {
+  local name=$1 drop=$2 metal=$3 sum
+  read -r drop sum <<< "$drop"
+  sum=${sum:--}
+  printf 'pgstrap_run: clean  %-24s %10s mV %10s mV summed %12s um2\n' "$name" "$drop" "$sum" "$metal"
+  if [ -z "$BEST" ] || awk -v drop="$drop" -v sum="$sum" -v metal="$metal" -v best_drop="$BEST_DROP" \
+       -v best_sum="$BEST_SUM" -v best_metal="$BEST_METAL" \
+       -v best_start="$([ "$BEST" = start ] && echo 1 || echo 0)" 'BEGIN {
          if (best_drop == "-") exit 0
          if (drop == "-") exit 1
          if (drop + 0 != best_drop + 0) exit !(drop + 0 < best_drop + 0)
+         if (sum + 0 != best_sum + 0) exit !(sum + 0 < best_sum + 0)
          if (metal + 0 != best_metal + 0) exit !(metal + 0 < best_metal + 0)
          exit !best_start }'; then
-    BEST=$name BEST_DROP=$drop BEST_METAL=$metal
+    BEST=$name BEST_DROP=$drop BEST_SUM=$sum BEST_METAL=$metal
   fi
 }
 
