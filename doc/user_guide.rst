@@ -648,10 +648,13 @@ Record                                                Reading
 ``SPOT spot net mode kind box ... reason [detail]``   a hot spot of kind ``drop`` or ``current``, its box, its worst
                                                       figure before and after, its limit, ``fixed`` or ``open``, and
                                                       the reason for an open one
-``GROUP group kind spot state gain metal vias``       an edit group, ``kept`` or ``dropped``, with the excess it removed
-                                                      when chosen (0 for a replayed group), its metal in um² and its
-                                                      via arrays
-``DROPPED group reason``                              why a replayed or withdrawn group was dropped
+``GROUP group kind spot state gain metal vias         an edit group, ``kept`` or ``dropped``, with the excess it removed
+origin``                                              when chosen (0 for a replayed group), its metal in um², its via
+                                                      arrays, and ``replayed`` for a group of the replayed list or
+                                                      ``new`` for one that the run chose
+``DROPPED group reason``                              why a replayed or withdrawn group was dropped: the first rule
+                                                      that it breaks, with net and layer (``timing_keepout
+                                                      clk_leaf@Metal3``, ``cut_spacing VDD@TopVia2``)
 ``TIME step seconds``                                 time of each engine step
 ====================================================  ===================================================================
 

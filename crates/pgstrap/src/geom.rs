@@ -91,6 +91,22 @@ impl Rect {
         (dx * dx + dy * dy).sqrt()
     }
 
+    /// The rectangle that spans the gap between two rectangles, or their overlap.
+    pub fn between(&self, other: &Rect) -> Rect {
+        let span = |a0: i64, a1: i64, b0: i64, b1: i64| {
+            if b0 > a1 {
+                (a1, b0)
+            } else if a0 > b1 {
+                (b1, a0)
+            } else {
+                (a0.max(b0), a1.min(b1))
+            }
+        };
+        let (x0, x1) = span(self.x0, self.x1, other.x0, other.x1);
+        let (y0, y1) = span(self.y0, self.y1, other.y0, other.y1);
+        Rect::new(x0, y0, x1, y1)
+    }
+
     /// Length over which the two rectangles run side by side.
     pub fn parallel_run(&self, other: &Rect) -> i64 {
         let px = self.x1.min(other.x1) - self.x0.max(other.x0);

@@ -64,11 +64,35 @@ pub enum Rule {
     CellPin,
     OwnCuts,
     Batch,
+    BatchCut,
     Clearance,
     Covered,
     PinAccess,
     SupplyPin,
     Unconnected,
+}
+
+impl Rule {
+    /// The report's word for the rule
+    pub fn word(&self) -> &'static str {
+        match self {
+            Rule::OutsideDie => "outside_die",
+            Rule::Spacing | Rule::Batch => "spacing",
+            Rule::Width => "width",
+            Rule::Area => "area",
+            Rule::Enclosure => "enclosure",
+            Rule::CutSpacing | Rule::OwnCuts | Rule::BatchCut => "cut_spacing",
+            Rule::Obstruction => "obstruction",
+            Rule::Blockage => "blockage",
+            Rule::DontTouch => "dont_touch",
+            Rule::CellPin => "cell_pin",
+            Rule::Clearance => "timing_keepout",
+            Rule::Covered => "own_metal",
+            Rule::PinAccess => "pin_access",
+            Rule::SupplyPin => "supply_pin",
+            Rule::Unconnected => "unconnected",
+        }
+    }
 }
 
 /// One broken rule of a group, with the net and layer concerned where there is one.
@@ -77,13 +101,13 @@ pub struct Fault {
     pub rule: Rule,
     pub net: String,
     pub layer: String,
-    /// the kind of net whose clearance is broken, or the group of the batch that is too close
-    pub with: String,
+    /// the group of the same batch that the new one comes too close to
+    pub group: String,
 }
 
 impl Fault {
     fn new(rule: Rule, net: &str, layer: &str) -> Fault {
-        Fault { rule, net: net.to_string(), layer: layer.to_string(), with: String::new() }
+        Fault { rule, net: net.to_string(), layer: layer.to_string(), group: String::new() }
     }
 
     pub fn unconnected(net: &str) -> Fault {
@@ -93,31 +117,17 @@ impl Fault {
 
 impl fmt::Display for Fault {
     fn fmt(&self, f: &mut fmt::Formatter) -> fmt::Result {
-        let place = match (self.net.is_empty(), self.layer.is_empty()) {
-            (false, false) => format!("{}@{}", self.net, self.layer),
-            (true, false) => format!("on {}", self.layer),
-            _ => self.net.clone(),
-        };
-        let to = if self.net.is_empty() { place.clone() } else { format!("to {place}") };
-        match self.rule {
-            Rule::OutsideDie => write!(f, "outside the die {place}"),
-            Rule::Spacing => write!(f, "spacing {to}"),
-            Rule::Width => write!(f, "minimum width {place}"),
-            Rule::Area => write!(f, "minimum area {place}"),
-            Rule::Enclosure => write!(f, "via enclosure {place}"),
-            Rule::CutSpacing => write!(f, "cut spacing {to}"),
-            Rule::Obstruction => write!(f, "macro obstruction {place}"),
-            Rule::Blockage => write!(f, "routing blockage {place}"),
-            Rule::DontTouch => write!(f, "dont-touch region {place}"),
-            Rule::CellPin => write!(f, "cell pin of another net {place}"),
-            Rule::OwnCuts => write!(f, "cut spacing between the group's own vias {place}"),
-            Rule::Batch => write!(f, "too close to group {} of the same batch {place}", self.with),
-            Rule::Clearance => write!(f, "clearance of a {} net {place}", self.with),
-            Rule::Covered => write!(f, "wire inside metal of its own net {place}"),
-            Rule::PinAccess => write!(f, "pin access of the cells {place}"),
-            Rule::SupplyPin => write!(f, "supply pin of the block {place}"),
-            Rule::Unconnected => write!(f, "no connection to the grid of its net {place}"),
+        write!(f, "{}", self.rule.word())?;
+        match (self.net.is_empty(), self.layer.is_empty()) {
+            (false, false) => write!(f, " {}@{}", self.net, self.layer)?,
+            (true, false) => write!(f, " {}", self.layer)?,
+            (false, true) => write!(f, " {}", self.net)?,
+            (true, true) => {}
         }
+        if !self.group.is_empty() {
+            write!(f, " {}", self.group)?;
+        }
+        Ok(())
     }
 }
 
@@ -217,8 +227,6 @@ pub struct Checker {
     critical: Vec<bool>,
     /// by net: critical for its slack alone, not as a clock or kept-out net
     slow_only: Vec<bool>,
-    /// by net: kept out by the timing guard, with its clearance on every layer
-    kept_out: Vec<bool>,
     /// by routing layer: shapes of the critical nets
     critical_shapes: Vec<NetShapes>,
     /// routing shapes of the nets whose clearance holds on every layer in plan view
@@ -291,7 +299,6 @@ impl Checker {
             slow_only,
             critical_shapes,
             plan_shapes: NetShapes::new(design, &routing, &plan_view),
-            kept_out: plan_view,
             clearance_tracks: design.rules.clock_clearance_tracks,
             die: design.def.die,
         }
@@ -305,7 +312,6 @@ impl Checker {
             pins: self.pins.clone(),
             critical: Vec::new(),
             slow_only: Vec::new(),
-            kept_out: Vec::new(),
             critical_shapes: (0..design.tech.layers.len()).map(|_| NetShapes::new(design, &[], &[])).collect(),
             plan_shapes: NetShapes::new(design, &[], &[]),
             clearance_tracks: self.clearance_tracks,
@@ -369,7 +375,7 @@ impl Checker {
         let width = rect.min_side();
         let q = rect.expand(reach);
         let mut covered = false;
-        let mut notch = false;
+        let mut notches: Vec<Rect> = Vec::new();
         layout.query(layer, &q, |s| {
             let gap = rect.gap(&s.rect);
             match s.kind {
@@ -393,7 +399,7 @@ impl Checker {
                 if s.rect.contains(rect) {
                     covered = true;
                 } else if gap > 0.0 && gap < tech.layers[layer].spacing.max(tech.spacing(layer, width, 0)) as f64 {
-                    notch = true;
+                    notches.push(s.rect);
                 }
                 return;
             }
@@ -409,9 +415,18 @@ impl Checker {
             }
         });
 
-        // metal that lies inside a shape of its own net adds no edge, so it cannot leave a notch
-        if notch && !covered {
-            hits.push(Hit::Notch(net, layer));
+        // Metal that lies inside a shape of its own net adds no edge, so it cannot leave a
+        // notch, and neither does a gap that other metal of the net fills.
+        if !covered && !notches.is_empty() {
+            notches.retain(|other| {
+                let bridge = rect.between(other);
+                let mut filled = false;
+                layout.query(layer, &bridge, |s| filled |= s.net == net && s.rect.contains(&bridge));
+                !filled
+            });
+            if !notches.is_empty() {
+                hits.push(Hit::Notch(net, layer));
+            }
         }
 
         // A wire inside metal of its own net adds no conductance, though the grid
@@ -502,22 +517,11 @@ impl Checker {
         hits
     }
 
-    /// The kind of net whose clearance a timing hit breaks.
-    fn clearance_kind(&self, net: u32) -> &'static str {
-        let of = |list: &[bool]| list.get(net as usize).copied().unwrap_or(false);
-        if of(&self.kept_out) {
-            "kept-out"
-        } else if of(&self.slow_only) {
-            "low-slack"
-        } else {
-            "clock"
-        }
-    }
-
     fn fault(&self, design: &Design, hit: Hit, layer: usize) -> Fault {
         let net = |n: u32| if n == NO_NET { String::new() } else { design.layout.net_name(n).to_string() };
         let layer_name = |l: usize| design.tech.layers[l].name.clone();
-        let at = |rule: Rule, n: u32, l: usize| Fault { rule, net: net(n), layer: layer_name(l), with: String::new() };
+        let at = |rule: Rule, n: u32, l: usize| Fault { rule, net: net(n), layer: layer_name(l), group: String::new() };
+        let cut = !design.tech.layers[layer].routing;
         match hit {
             Hit::Access(l) => at(Rule::PinAccess, NO_NET, l),
             Hit::Blockage(l) => at(Rule::Blockage, NO_NET, l),
@@ -525,12 +529,12 @@ impl Checker {
             Hit::Cut(n, l) => at(Rule::CutSpacing, n, l),
             Hit::DontTouch => at(Rule::DontTouch, NO_NET, layer),
             Hit::Feed(n, l) => at(Rule::SupplyPin, n, l),
-            Hit::Group(n, l) => at(Rule::Batch, n, l),
+            Hit::Group(n, l) => at(if cut { Rule::BatchCut } else { Rule::Batch }, n, l),
             Hit::Net(n, l) | Hit::Notch(n, l) => at(Rule::Spacing, n, l),
             Hit::Obstruction(l) => at(Rule::Obstruction, NO_NET, l),
             Hit::OutsideDie => at(Rule::OutsideDie, NO_NET, layer),
             Hit::Pin(n, l) => at(Rule::CellPin, n, l),
-            Hit::Timing(n, l) => Fault { with: self.clearance_kind(n).to_string(), ..at(Rule::Clearance, n, l) },
+            Hit::Timing(n, l) => at(Rule::Clearance, n, l),
         }
     }
 
@@ -543,6 +547,7 @@ impl Checker {
         let tech = &design.tech;
         let mut faults = Vec::new();
         let name = |l: usize| tech.layers[l].name.as_str();
+        let own = design.layout.net_name(net);
 
         // width and area of the wires
         for (layer, rect) in &group.wires {
@@ -557,7 +562,7 @@ impl Checker {
                 faults.push(Fault::new(Rule::Width, "", name(via.cut_layer)));
             }
             if (via.cols > 1 && via.space_x < l.cut_spacing) || (via.rows > 1 && via.space_y < l.cut_spacing) {
-                faults.push(Fault::new(Rule::CutSpacing, "", name(via.cut_layer)));
+                faults.push(Fault::new(Rule::CutSpacing, own, name(via.cut_layer)));
             }
             let (below, above) = (l.below.unwrap(), l.above.unwrap());
             if !encloses(via.bottom_enclosure, l.enclosure_below) {
@@ -567,21 +572,24 @@ impl Checker {
                 faults.push(Fault::new(Rule::Enclosure, "", name(above)));
             }
             if crowds(tech, &group.vias[..k], std::slice::from_ref(via)) {
-                faults.push(Fault::new(Rule::OwnCuts, "", name(via.cut_layer)));
+                faults.push(Fault::new(Rule::OwnCuts, own, name(via.cut_layer)));
             }
         }
 
         // every shape against the layout
-        for (k, (layer, rect, cut)) in group.shapes(tech).into_iter().enumerate() {
+        let shapes = group.shapes(tech);
+        for (k, &(layer, rect, cut)) in shapes.iter().enumerate() {
             let hits = if cut {
                 self.cut_hits(design, layout, layer, &rect, net)
             } else if k < group.wires.len() {
                 self.metal_hits(design, layout, layer, &rect, net, true)
             } else {
                 // A via enclosure inside one of the group's wires is checked as that wire, and
-                // one inside metal of its own net adds nothing.
+                // one inside metal of its own net adds nothing. Width and area are checked only
+                // on an enclosure that no other metal of its net overlaps, because the engine
+                // does not merge shapes into polygons.
                 let mut inside = group.wires.iter().any(|(l, r)| *l == layer && r.contains(&rect));
-                let mut joined = group.wires.iter().any(|(l, r)| *l == layer && r.overlaps(&rect));
+                let mut joined = shapes.iter().enumerate().any(|(j, s)| j != k && !s.2 && s.0 == layer && s.1.overlaps(&rect));
                 layout.query(layer, &rect, |s| {
                     if s.net == net {
                         inside |= s.rect.contains(&rect);
@@ -601,15 +609,17 @@ impl Checker {
 
         // the group of the batch that a conflict is with
         let supplies = design.supply_nets();
-        for fault in faults.iter_mut().filter(|f| f.rule == Rule::Batch) {
+        for fault in faults.iter_mut().filter(|f| matches!(f.rule, Rule::Batch | Rule::BatchCut)) {
             let Some(layer) = tech.layer_id(&fault.layer) else { continue };
             let near = tech.max_spacing(layer).max(tech.layers[layer].cut_spacing) as f64;
-            let ours: Vec<Rect> = group.shapes(tech).into_iter().filter(|s| s.0 == layer).map(|s| s.1).collect();
+            let ours: Vec<Rect> = shapes.iter().filter(|s| s.0 == layer).map(|s| s.1).collect();
             let other = batch.iter().find(|b| {
                 supplies.get(b.net).is_some_and(|s| s.1 == fault.net)
                     && b.shapes(tech).iter().any(|s| s.0 == layer && ours.iter().any(|r| r.gap(&s.1) < near))
             });
-            fault.with = other.map(|b| format!("g{}", b.id)).unwrap_or_else(|| "a group".into());
+            if let Some(other) = other {
+                fault.group = format!("g{}", other.id);
+            }
         }
         faults.sort_by_key(|f| f.rule);
         faults
@@ -761,5 +771,111 @@ mod tests {
         let over = Rect::new(1970880, 35000, 1971880, 45000);
         let checker = Checker::new(&design);
         assert!(checker.metal(&design, &design.layout, layer, &over, vdd).iter().any(|b| matches!(b, Block::Timing(..))));
+    }
+
+    /// A box of the die with no shape on Metal3, Via3 or Metal4 within 10 um.
+    fn empty_box(design: &Design) -> Rect {
+        let layers: Vec<usize> = ["Metal3", "Via3", "Metal4"].iter().map(|n| design.tech.layer_id(n).unwrap()).collect();
+        for x in (50..3000).step_by(20) {
+            for y in (15..45).step_by(5) {
+                let centre = Rect::new(x * 1000, y * 1000, x * 1000, y * 1000);
+                let mut used = false;
+                for &layer in &layers {
+                    design.layout.query(layer, &centre.expand(10000), |_| used = true);
+                }
+                if !used {
+                    return centre.expand(4000);
+                }
+            }
+        }
+        panic!("no empty box on Metal3 to Metal4");
+    }
+
+    fn via3(x: i64, y: i64, cols: i64, space: i64, enclosure: (i64, i64)) -> ViaSpec {
+        ViaSpec {
+            cut_layer: usize::MAX,
+            cut_w: 190,
+            cut_h: 190,
+            rows: 1,
+            cols,
+            x,
+            y,
+            space_x: space,
+            space_y: space,
+            bottom_enclosure: enclosure,
+            top_enclosure: enclosure,
+        }
+    }
+
+    fn vdd_group(design: &Design, wires: Vec<(&str, Rect)>, mut vias: Vec<ViaSpec>) -> Group {
+        let cut = design.tech.layer_id("Via3").unwrap();
+        for v in &mut vias {
+            v.cut_layer = cut;
+        }
+        let wires = wires.into_iter().map(|(l, r)| (design.tech.layer_id(l).unwrap(), r)).collect();
+        let net = design.supply_nets().iter().position(|n| n.1 == "VDD").unwrap();
+        Group { id: 7, kind: crate::group::GroupKind::Stack, net, spot: "VDD.full.1".into(), wires, vias, gain: 0.0, cost: 0.0 }
+    }
+
+    fn rules_broken(design: &Design, group: &Group) -> Vec<Rule> {
+        let checker = Checker::new(design);
+        let vdd = design.layout.net_ids["VDD"];
+        checker.group_faults(design, &design.layout, vdd, group, &[]).into_iter().map(|f| f.rule).collect()
+    }
+
+    #[test]
+    fn faults_read_as_report_words() {
+        let fault = |rule: Rule, net: &str, layer: &str| Fault::new(rule, net, layer).to_string();
+        assert_eq!(fault(Rule::Clearance, "clk_leaf", "Metal3"), "timing_keepout clk_leaf@Metal3");
+        assert_eq!(fault(Rule::Width, "", "Metal2"), "width Metal2");
+        assert_eq!(fault(Rule::OwnCuts, "VDD", "Via2"), "cut_spacing VDD@Via2");
+        assert_eq!(Fault::unconnected("VSS").to_string(), "unconnected VSS");
+        let batch = Fault { group: "g2".into(), ..Fault::new(Rule::Batch, "VSS", "TopMetal1") };
+        assert_eq!(batch.to_string(), "spacing VSS@TopMetal1 g2");
+    }
+
+    // Via3 cuts are 0.19 um with a spacing of 0.22 um and Metal3 and Metal4 enclosures of
+    // 0.005 by 0.05 um.
+    #[test]
+    fn drawn_via_rules_and_own_cuts_are_checked_in_order() {
+        let design = design_with("drawn", "SLACK q_m2 slow full 5.0 5.0");
+        let (x, y) = empty_box(&design).center();
+        let pad = |dx: i64| ("Metal3", Rect::new(x + dx - 300, y - 300, x + dx + 300, y + 300));
+        let top = |dx: i64| ("Metal4", Rect::new(x + dx - 300, y - 300, x + dx + 300, y + 300));
+
+        let legal = vdd_group(&design, vec![pad(0), top(0)], vec![via3(x, y, 1, 220, (50, 5))]);
+        assert_eq!(rules_broken(&design, &legal), Vec::<Rule>::new());
+
+        let thin = vdd_group(&design, vec![pad(0), top(0)], vec![via3(x, y, 1, 220, (0, 0))]);
+        assert_eq!(rules_broken(&design, &thin), [Rule::Enclosure, Rule::Enclosure]);
+
+        let packed = vdd_group(&design, vec![pad(0), top(0)], vec![via3(x, y, 2, 100, (50, 5))]);
+        assert_eq!(rules_broken(&design, &packed), [Rule::CutSpacing]);
+
+        // two single cuts 0.11 um apart under one pair of pads
+        let wide = |l: &'static str| (l, Rect::new(x - 600, y - 300, x + 600, y + 300));
+        let close = vdd_group(&design, vec![wide("Metal3"), wide("Metal4")], vec![via3(x - 150, y, 1, 220, (50, 5)), via3(x + 150, y, 1, 220, (50, 5))]);
+        assert_eq!(rules_broken(&design, &close), [Rule::OwnCuts]);
+
+        let small = vdd_group(&design, vec![("Metal3", Rect::new(x - 50, y - 50, x + 50, y + 50))], Vec::new());
+        assert_eq!(rules_broken(&design, &small), [Rule::Width, Rule::Area]);
+    }
+
+    // A new wire beside a short piece of its own net leaves a notch, unless a larger shape of
+    // the net holds the gap between them.
+    #[test]
+    fn gap_filled_by_own_metal_is_no_notch() {
+        let mut design = design_with("notch", "SLACK q_m2 slow full 5.0 5.0");
+        let (x, y) = empty_box(&design).center();
+        let metal3 = design.tech.layer_id("Metal3").unwrap();
+        let vdd = design.layout.net_ids["VDD"];
+        let wire = Rect::new(x - 2000, y - 500, x, y + 500);
+        let own = Block::Net("VDD".into(), "Metal3".into());
+
+        design.layout.add(metal3, Rect::new(x + 150, y - 500, x + 1150, y + 500), vdd, Kind::Wire);
+        assert!(Checker::new(&design).metal(&design, &design.layout, metal3, &wire, vdd).contains(&own));
+
+        design.layout.add(metal3, Rect::new(x - 1000, y - 3000, x + 3000, y + 3000), vdd, Kind::Wire);
+        assert!(!Checker::new(&design).metal(&design, &design.layout, metal3, &wire, vdd).contains(&own));
     }
 }

@@ -226,8 +226,10 @@ impl Run {
     fn replay(&mut self, path: &str, withdraw_only: bool) -> Result<()> {
         let groups = changes::read(path, &self.design, &self.nets)?;
 
-        // The list is one batch in its own order. A kept group enters the layout, so the
-        // groups after it are checked against it as the selection checks a later batch.
+        // Each group is checked against the fresh export and the groups kept before it in the
+        // list, which enter the layout as earlier metal does. The conflict test of one batch of
+        // the selection is not used, because it refuses a group that lands on an earlier group
+        // of its net, as the groups of a run's own list do.
         for g in groups {
             self.next_id = self.next_id.max(g.id);
             let line = GroupLine {
@@ -506,7 +508,7 @@ impl Run {
             if open_ids.is_empty() {
                 return Ok(false);
             }
-            if self.kept.len() >= max_groups {
+            if self.kept.len() >= max_groups || crate::engine::out_of_time() {
                 return Ok(true);
             }
             let tiles: Vec<Spot> = open_ids.iter().flat_map(|i| self.tiles(&book.spots[*i])).collect();
@@ -796,7 +798,7 @@ fn research(run: &mut Run, book: &mut SpotBook, times: &mut HashMap<String, f64>
     let replayed: Vec<u32> = Vec::new();
     for _round in 0..3 {
         let open = book.update(&run.states, &run.design.modes, &run.pitch);
-        if open.is_empty() || run.kept.is_empty() {
+        if open.is_empty() || run.kept.is_empty() || crate::engine::out_of_time() {
             break;
         }
         let own: Vec<Group> = run.kept.iter().filter(|g| !replayed.contains(&g.id)).cloned().collect();
@@ -923,7 +925,7 @@ impl Run {
         for _ in 0..self.design.rules.max_iterations {
             let open_ids = book.update(&self.states, &self.design.modes, &self.pitch);
             let open: Vec<Spot> = open_ids.iter().map(|i| book.spots[*i].clone()).filter(|s| ids.contains(&s.id)).collect();
-            if open.is_empty() {
+            if open.is_empty() || crate::engine::out_of_time() {
                 break;
             }
             let mut searches: Vec<Search> = {

@@ -333,8 +333,8 @@ UNITS 1000
 DESIGN guard_keepout
 LIMIT drop 60.000
 SPOT VDD.full.1 VDD full drop 762240 23780 2255520 31340 78.451 78.451 60.000 open iteration_limit
-GROUP g1 strap VDD.full.1 dropped 0 166.691 12
-GROUP g2 strap VSS.full.1 kept 0 142.969 17
+GROUP g1 strap VDD.full.1 dropped 0 166.691 12 replayed
+GROUP g2 strap VSS.full.1 kept 0 142.969 17 replayed
 DROPPED g1 timing_keepout q_head@Metal3
 ";
 
