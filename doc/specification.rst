@@ -463,7 +463,8 @@ Reason                Meaning
 ``timing_keepout``    every group that would relieve the hot spot, searched with the
                       clearances of section 2.5 ignored, enters one of them; the detail
                       lists up to eight of those nets as ``net@layer``
-``iteration_limit``   the run stopped at its iteration or metal limit
+``iteration_limit``   the run stopped at its iteration or metal limit, or at its time limit
+                      (``--time-limit``)
 ``withdraw_only``     the run only withdrew groups (``--withdraw-only``), and a legal group
                       would relieve the hot spot
 ====================  ==========================================================================
@@ -510,7 +511,8 @@ The engine is one program with the subcommands below.
 ``check`` solves the grid and writes the report with no edits. ``fix`` also
 chooses edits and writes the change list. ``--without-timing`` selects with no
 timing clearance and no kept-out net, for the probe of section 2.9. ``--time-limit`` stops the selection once the run has taken that many
-seconds, as section 6.1 gives it. ``--lef``
+seconds, a positive number, as section 6.1 gives it. A limit already spent when
+the selection starts takes no group. ``--lef``
 is given the technology LEF first. Without ``NETWORK`` records, ``--liberty``
 is needed for every macro with more than one supply pin of one kind. The exit status is 0 when the run completed (hot spots may remain
 open, as the report says), 1 on an input error and 2 on a usage error. On an

@@ -8,8 +8,7 @@ use common::*;
 use std::collections::BTreeSet;
 use std::ffi::OsString;
 
-// A limit of one microsecond is spent before the selection starts, so a run
-// under it may at most finish the iteration that is under way when it looks.
+// A limit of one microsecond is spent before the selection starts.
 const TINY: &str = "1e-6";
 const GENEROUS: &str = "3600";
 
@@ -34,8 +33,11 @@ impl Block {
 }
 
 const STRAP_ONLY: Block = Block { def: "strap_only/block.def", sidecar: "strap_only/block.sidecar", rules: None };
-const FORTY_RAILS: Block =
-    Block { def: "spot_batches/forty.def", sidecar: "spot_batches/forty.sidecar", rules: Some("spot_batches/tm1.rules") };
+const FORTY_RAILS: Block = Block {
+    def: "spot_batches/forty.def",
+    sidecar: "spot_batches/forty.sidecar",
+    rules: Some("spot_batches/tm1.rules"),
+};
 const WIDE_SEARCH: Block =
     Block { def: "dead_tiles/wide.def", sidecar: "dead_tiles/wide.sidecar", rules: Some("dead_tiles/wide.rules") };
 
@@ -89,8 +91,8 @@ fn assert_stopped_by_limit(report: &Report, changes: &Changes) {
     }
 }
 
-// Forty rails fail and one iteration serves 32 of them, so even a run that
-// finishes its first iteration leaves at least eight open.
+// Forty rails fail and one iteration serves 32 of them. The bounds below
+// hold even for an engine that looks at the clock only after an iteration.
 #[test]
 fn tiny_limit_leaves_the_forty_rails_open_for_iteration_limit() {
     let control = FORTY_RAILS.fix("time_limit_forty_control");
@@ -121,10 +123,10 @@ fn tiny_limit_leaves_the_forty_rails_open_for_iteration_limit() {
     );
 }
 
-// Both nets fail and one iteration can fix both, so a run that finishes its
-// first iteration may leave nothing open here.
+// The limit is spent before the first iteration, so no group is taken and
+// both nets stay at their start.
 #[test]
-fn tiny_limit_on_strap_only_completes_with_report_and_list() {
+fn tiny_limit_on_strap_only_selects_nothing() {
     let control = STRAP_ONLY.fix("time_limit_strap_control");
     let control_report = control.complete();
     assert_eq!(failing_at_start(&control_report).len(), 2, "VDD and VSS should fail:\n{}", control_report.text);
@@ -133,8 +135,13 @@ fn tiny_limit_on_strap_only_completes_with_report_and_list() {
     let run = limited(STRAP_ONLY.fix("time_limit_strap_tiny"), TINY);
     let report = run.complete();
     let changes = run.result_changes();
-    assert_eq!(report.spots().len(), control_report.spots().len(), "the same hot spots are found:\n{}", report.text);
     assert_stopped_by_limit(&report, &changes);
+    assert!(changes.groups.is_empty(), "a spent limit selects nothing:\n{}", changes.text);
+    assert_eq!(open_spots(&report).len(), 2, "both nets stay open:\n{}", report.text);
+    for net in ["VDD", "VSS"] {
+        let drop = report.net(net, "full", "mV");
+        assert_eq!(drop.worst_after, drop.worst_before, "{net} moved with no metal added:\n{}", report.text);
+    }
 }
 
 // -----------------------------------------------------------------------------
@@ -223,8 +230,7 @@ fn generous_limit_gives_the_same_list_with_a_kept_out_net() {
 // Usage errors
 // -----------------------------------------------------------------------------
 
-fn expect_usage_error(run: Run, edit: impl Fn(Vec<OsString>) -> Vec<OsString>) {
-    let mut run = run;
+fn expect_usage_error(mut run: Run, edit: impl Fn(Vec<OsString>) -> Vec<OsString>) {
     run.raw = Some(edit(run.args()));
     let outcome = run.exec();
     outcome.expect_code(2);

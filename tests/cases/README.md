@@ -204,3 +204,6 @@ The tests rest on the readings below.
    moved cell are checked for the drop alone.
 2. A stack pad written as a `WIRE` record is a new wire and is held to the
    cell-outline rule. Only the enclosures of a `VIA` record are exempt.
+
+A time limit already spent when the selection starts takes no group, and every
+hot spot stays open for ``iteration_limit`` (``time_limit.rs``).
