@@ -482,7 +482,84 @@ not a level of the full block's hierarchy. It draws 14.6 mW where the full
 block draws 50.5 mW, and its grid has other pitches (section 5.2), so at 1% it
 would meet the share at its start and give the tool nothing to do in CI.
 
-11 Open items
+11 Second-release starts
+=======================
+
+11.1 Settings
+-------------
+
+The first release's starts missed setup at signoff's slow corner, because the
+flow repaired mode full alone with both corners loaded in one session, and its
+hold repair at a margin of 0.15 ns added about 3,000 buffers. The starts of the
+second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
+other setting of section 7 and changes those in the table below. The first
+release's settings stay the default, and CI's reduced block keeps them.
+
+==================  ===========================  =============================================
+Setting             Release 1                    Second release
+==================  ===========================  =============================================
+``CORNERS``         slow fast                    slow, up to routing
+``HOLD_SLACK_       0.15 ns                      0.02 ns
+MARGIN``
+``PLACE_DENSITY``   0.70                         0.76
+Repair rounds       none                         after routing, a hold round of each mode at
+                                                 the fast corner, then a setup round of each
+                                                 mode at the slow corner
+==================  ===========================  =============================================
+
+Each repair round is a session of its own with one corner loaded. The routed
+block is extracted with the kit's rules in a session that writes no database,
+the capacitance is scaled as signoff scales it (1.12 at the slow corner, 0.88 at
+the fast one), and the signoff SDC is read in the round's mode with the tree
+built. The stock ``repair_timing`` then repairs hold or setup, the unchanged
+cells are locked while the new and resized ones are legalized, and the changed
+nets are routed again (``scripts/rounds``). The hold rounds come first, because
+a hold round that sees only the fast corner protects setup with that corner's
+3 ns of slack and can spend the few picoseconds that a path has at the slow
+one. The setup rounds size, swap and clone cells but add no buffer, because
+rebuffering builds its tree from global routes, which a detail-routed net does
+not give (``RSZ-0074`` on the reduced block). signoff then times all eight mode,
+corner and check sets.
+
+The hold margin covers only what changes after the hold rounds, since they time
+hold exactly as signoff does. In the owner's baseline of the first release the
+two setup rounds after its ECO route moved the fast corner's hold slack by
+0.3 ps (0.1347 to 0.1344 ns), and 0.02 ns leaves about 60 times that.
+
+The placement density was raised for the netlist drop. The design review
+estimated that eight more queues fill the rows to about 73%. GPL reads the
+first release's netlist at 72.3% utilization and had raised its 0.70 to 0.73
+with warning ``GPL-0302``, so 0.76 leaves room for the drop's cells.
+
+11.2 Queues of the netlist drop
+-------------------------------
+
+The drop adds as many queues as fit under the tool's 35,000 placed cells, at
+the placed cells per queue measured between the full and the reduced block,
+and at least four. Both blocks were built with the second release's settings
+on the floorplan grid, and their placed cells are signoff's ``placed_cells``.
+The arithmetic is given in the table below.
+
+==========================================  ==============================
+Quantity                                    Value
+==========================================  ==============================
+Pre-drop start, 64 queues                   31,491 placed cells
+Reduced block, 8 queues                     7,176 placed cells
+Placed cells per queue                      (31,491 − 7,176) / 56 = 434.2
+Room under 35,000                           3,509 cells
+Queues added                                floor(3,509 / 434.2) = 8
+Expected placed cells of the drop           31,491 + 8 × 434.2 = 34,965
+==========================================  ==============================
+
+The drop therefore has 72 queues. The difference between the two blocks
+holds the ten SRAMs' interfaces and the wider buffer of the full block as well
+as 56 queues, so the figure per queue is an upper bound, and the drop is
+expected a little under 34,965 cells. Queue identifiers stay 7 bits wide, so
+the ports do not change. The wrapper top ``packet_buffer_drop``
+(``blocks/packet_buffer/drop``) sets ``NUM_QUEUES = 72`` and changes nothing
+else.
+
+12 Open items
 =============
 
 The open items are given in the table below.
