@@ -20,15 +20,17 @@ usage() {
 usage: pgstrap_run.sh --odb 6_final.odb --out DIR --mode NAME:SDC... --power NAME:TSV...
            [--macro-lef FILE]... [--macro-gds FILE]... [--macro-lib-slow FILE]...
            [--macro-lib-fast FILE]... [--rules FILE] [--drop-limit-pct PCT]
-           [--changes FILE] [--noise-wns NS] [--noise-tns NS] [--cores N]
+           [--changes FILE | --replay FILE] [--noise-wns NS] [--noise-tns NS] [--cores N]
            [--time-limit SECONDS]
 The first --mode is the main mode. --changes gives the first round's change
-list in place of the engine's. --time-limit is the run's time budget (2400 s).
+list in place of the engine's. --replay gives the engine a list made on an
+earlier database, whose groups it checks on this one and selects on top of.
+--time-limit is the run's time budget (2400 s).
 EOF
   exit 2
 }
 
-ODB= OUT= RULES= DROP= GIVEN_CHANGES= NOISE_WNS=0 NOISE_TNS=0 CORES=3 TIME_LIMIT=2400
+ODB= OUT= RULES= DROP= GIVEN_CHANGES= REPLAY= NOISE_WNS=0 NOISE_TNS=0 CORES=3 TIME_LIMIT=2400
 MODES=() POWER=() MACRO_LEF=() MACRO_GDS=() MACRO_SLOW=() MACRO_FAST=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -43,6 +45,7 @@ while [ $# -gt 0 ]; do
     --rules)          RULES=$(realpath "$2") ;;
     --drop-limit-pct) DROP=$2 ;;
     --changes)        GIVEN_CHANGES=$(realpath "$2") ;;
+    --replay)         REPLAY=$(realpath "$2") ;;
     --noise-wns)      NOISE_WNS=$2 ;;
     --noise-tns)      NOISE_TNS=$2 ;;
     --cores)          CORES=$2 ;;
@@ -51,6 +54,10 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
+if [ -n "$GIVEN_CHANGES" ] && [ -n "$REPLAY" ]; then
+  echo "pgstrap_run: --changes and --replay exclude each other" >&2
+  usage
+fi
 if [ -z "$ODB" ] || [ -z "$OUT" ] || [ ${#MODES[@]} -eq 0 ]; then
   echo "pgstrap_run: --odb, --out and at least one --mode are required" >&2
   usage
@@ -78,7 +85,8 @@ MODE_NAMES=()
 for entry in "${MODES[@]}"; do MODE_NAMES+=("${entry%%:*}"); done
 
 for file in "$ODB" "${SDC[@]}" "${TABLE[@]}" "${MACRO_LEF[@]}" "${MACRO_GDS[@]}" \
-            "${MACRO_SLOW[@]}" "${MACRO_FAST[@]}" ${RULES:+"$RULES"} ${GIVEN_CHANGES:+"$GIVEN_CHANGES"}; do
+            "${MACRO_SLOW[@]}" "${MACRO_FAST[@]}" ${RULES:+"$RULES"} ${GIVEN_CHANGES:+"$GIVEN_CHANGES"} \
+            ${REPLAY:+"$REPLAY"}; do
   [ -r "$file" ] || { echo "pgstrap_run: cannot read $file" >&2; exit 1; }
 done
 
@@ -407,7 +415,7 @@ while :; do
         if [ -n "$GIVEN_CHANGES" ]; then
           cp "$GIVEN_CHANGES" "$folder/changes"
         else
-          step round1_fix engine "$folder" ${rules:+--rules "$rules"}
+          step round1_fix engine "$folder" ${rules:+--rules "$rules"} ${REPLAY:+--replay "$REPLAY"}
         fi ;;
       2|3|4)
         cap=$((DEADLINE - $(date +%s) - RESERVE))
