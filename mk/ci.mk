@@ -21,10 +21,10 @@ CI_SHARE  := 0.5
 CI_AIM    := 0.97
 CI_LIMIT  := $(shell awk 'BEGIN { print $(CI_SHARE) * $(CI_AIM) }')
 
-.PHONY: test-early test-block test-faults ci-block-inputs ci-block-flow ci-block-start ci-block-judge-start ci-block-power \
+.PHONY: test-early test-block test-faults test-floorplan ci-block-inputs ci-block-flow ci-block-start ci-block-judge-start ci-block-power \
         ci-start-check ci-block-tool ci-block-result ci-result-check
 
-test: test-early test-block test-faults
+test: test-early test-block test-faults test-floorplan
 
 # -----------------------------------------------------------------------------
 # Constraints, judged on the synthesized netlist
@@ -37,6 +37,16 @@ test-early:
 	$(MAKE) --no-print-directory packet-buffer-start SIZE=small START=floorplan STAGE=synth NUM_CORES=$(CI_CORES)
 	signoff run $(CI_CONFIG) -j $(CI_CORES) --early $(CI_START)/1_2_yosys.v --out $(CI_DIR)/early
 	$(MAKE) --no-print-directory test-sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+
+# On the reduced block's routed layout, against itself and changed copies. It
+# needs the flow that test-block builds.
+test-floorplan:
+	@$(call ci_need,test-floorplan,$(CI_START)/6_final.odb scripts/floorplan_compare.sh scripts/floorplan.tcl)
+	tests/scripts/test_floorplan_compare.sh $(CI_START)/6_final.odb $(CI_DIR)/floorplan
 
 # -----------------------------------------------------------------------------
 # Reduced block end to end
