@@ -1,0 +1,13 @@
+# =============================================================================
+# scripts.mk — tests of the flow's shell libraries
+# =============================================================================
+
+SCRIPTS_TEST_DIR := $(BUILD)/scripts
+
+.PHONY: test-scripts
+
+test: test-scripts
+
+test-scripts:
+	@mkdir -p $(SCRIPTS_TEST_DIR)
+	SUBSET_SEARCH_WORK=$(SCRIPTS_TEST_DIR) tests/scripts/test_subset_search.sh
