@@ -42,6 +42,33 @@ proc legalize_changed {block cells_before} {
     check_placement -verbose
 }
 
+# repair_timing -hold can leave a few endpoints short (RSZ-0064: the
+# scheduler's quantum registers in mode half on the pre-drop start, 0.014 ns).
+# Each data pin still under the margin gets a delay cell of its own in front.
+proc mend_hold {stem margin cell} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+            if {[string match "*/RESET_B" [get_full_name $pin]] || [string match "*/SET_B" [get_full_name $pin]]} continue
+            lappend pins [get_full_name $pin]
+        }
+        set pins [lsort -unique $pins]
+        if {[llength $pins] == 0} return
+        puts "$stem: pass $pass, [llength $pins] endpoints under the hold margin after repair: [lrange $pins 0 9]"
+        set number 0
+        foreach name $pins {
+            set pin [get_pins $name]
+            set net [get_nets -of_objects $pin]
+            incr number
+            insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $name] \
+                -buffer_name ${stem}_mend${pass}_$number -net_name ${stem}_mend${pass}_${number}_net
+        }
+    }
+    puts "$stem: endpoints still under the hold margin after three passes"
+}
+
 # Nets whose pins changed or whose cells moved, with the counts of the change
 proc changed_nets {block cells_before terms_before} {
     set added 0

@@ -43,6 +43,7 @@ log_cmd global_route -start_incremental
 if {$check eq "hold"} {
     set ::env(HOLD_SLACK_MARGIN) $::env(ROUND_HOLD_MARGIN)
     repair_timing_helper -hold
+    mend_hold $stem $::env(ROUND_HOLD_MARGIN) [setting ROUND_HOLD_CELL sg13g2_dlygate4sd3_1]
 } elseif {$check eq "setup"} {
     # Rebuffering builds its tree from global routes, which a detail-routed
     # net does not give (RSZ-0074 on the reduced block, also after a fresh
