@@ -289,8 +289,8 @@ routed database is only read.
        --power full:full.tsv --power half:half.tsv \
        --macro-lef RAM.lef --macro-gds RAM.gds \
        --macro-lib-slow RAM_slow.lib --macro-lib-fast RAM_fast.lib \
-       [--rules FILE] [--drop-limit-pct PCT] [--changes FILE] \
-       [--noise-wns NS] [--noise-tns NS] [--cores N]
+       [--rules FILE] [--drop-limit-pct PCT] [--changes FILE | --replay FILE] \
+       [--noise-wns NS] [--noise-tns NS] [--cores N] [--time-limit SECONDS]
 
 Its options are listed in the table below. Every option takes one value, and
 the options that name files may be repeated.
@@ -310,6 +310,10 @@ Option                 Meaning                                                  
 ``--rules``            rules file of round 1, carried into later rounds             none
 ``--drop-limit-pct``   drop limit of the engine in every round                      from the rules, else 5
 ``--changes``          a change list for round 1 in place of the engine's           none
+``--replay``           a change list of an earlier database, which round 1's        none
+                       engine checks on this one and selects on top of (section 6)
+``--time-limit``       time budget of the run in seconds, counted from the start    2400
+                       of the script (section 3.6)
 ``--noise-wns``        WNS noise of a rerun with no edits, in ns                    0
 ``--noise-tns``        TNS noise of a rerun with no edits, in ns                    0
 ``--cores``            openroad threads, parallel timing sessions, cargo jobs and    3
@@ -337,7 +341,7 @@ the target holds the guard's timing of the start to signoff's
 step stops the target when it fails, so both outputs must be read. The CI
 group ``test-block`` runs the same agreement check and fails on it.
 
-The script ends with status 0 when a round meets the timing bars, 1 when a
+The script ends with status 0 when it has a clean result (section 3.6), 1 when a
 step fails or an input cannot be read, and 2 on a usage error. A failed step
 names its log and shows its last lines.
 
@@ -590,6 +594,31 @@ change list is never applied. Its report tells which open hot spots have no
 legal site at all (section 4.4). The probe is skipped, with no message, when
 the run was given ``--changes`` and the engine does not build.
 
+The run ends with the best layout that it has timed clean. That can be the
+start, the round that met the bars, or a trial of the search below. Of two
+clean layouts the one with the lower worst drop in the engine's report wins,
+then the one with the lower sum of every net's and mode's worst drop, then the
+one with less metal. The script prints one ``clean`` line for each candidate
+and then the choice.
+
+When the round that ends the run holds fewer groups than the last list that
+broke the bars, the script searches that list for a larger clean prefix in
+``DIR/search``. It bisects the prefix length in selection order. Each trial
+replays the prefix with ``--withdraw-only`` and the rules of the round that
+broke, then applies, extracts, times and guards it like a round. A GDS is
+streamed only for the trial that becomes the result. A trial that fails to run
+ends the run with an error. The search stops when its bounds are one group
+apart, after eight trials, or at the end of the budget.
+
+The budget of ``--time-limit`` is shared out after round 1. The time of one
+trial is taken from round 1's engine, apply, extraction, timing and guard
+steps, and the search keeps that time times the trials that a bisection of
+round 1's list needs (at most eight). Rounds 2 to 4 give the engine the rest
+as its ``--time-limit``, at least 60 s, and a reselection that reaches it keeps
+what it has chosen and leaves the other hot spots open for
+``iteration_limit``. When the start is the best layout, the empty list is
+timed in ``DIR/empty`` to give the result its database.
+
 4 Outputs
 =========
 
@@ -617,7 +646,12 @@ File                               Content
 ``roundN/timing/``                 timing files of each mode and corner of the changed block
 ``roundN/keepout.rules``           guard output, with the verdict in its header
 ``roundN/broken``                  number of broken mode, corner and check sets
-``result``                         link to the round that met the timing bars
+``search/search.txt``              one line for each trial of the search (prefix length, verdict,
+                                   seconds), and the best length with the reason the search ended
+``search/trialK/``                 a trial: its prefix (``prefix``), its replayed list and report,
+                                   the changed block, its timing and its guard output
+``empty/``                         the empty list, timed when the start is the best layout
+``result``                         link to the best clean layout (a round, a trial or ``empty``)
 ``probe/changes``                  the probe's change list, which is never applied
 ``probe/report``                   the probe's report, with the reason of every open hot spot
 =================================  ===============================================================
@@ -886,31 +920,35 @@ takes the net named ``VSS`` as ground and every other net as a power net at
 mode in which the result fails the drop bar.
 
 6 Replay after a netlist drop
-=============================
+============================
 
 A change list can be carried to a new routed database of the same block, for
 example after a netlist drop. The old list is never applied as it is, because
-``pgstrap::apply`` does not check spacing. It is replayed by the engine on an
-export of the new database, which keeps or drops every group whole and selects
-more metal on top. The steps are given below.
+``pgstrap::apply`` does not check spacing, and the drop rebuilds the clock tree
+and retimes every net. It is replayed by the engine on an export of the new
+database, which checks every group with the whole legality of the
+specification's section 2.5 against the new export (the clearances of the new
+clock and low-slack nets included), keeps or drops it whole, and selects more
+metal on top. The steps are given below.
 
 #. Route the new netlist with the stock flow, and write a power table of each
    mode from the new netlist.
 #. Run the script on the new database with the empty change list
-   (``--changes empty.changes``). This run measures the noise of the new
-   netlist and leaves its export, with the networks, in ``DIR/start``. Its
-   probe selects on the new start with no timing clearance.
-#. Replay the old list on that export, as in the command below. With
-   ``--withdraw-only`` the engine only keeps the old groups that still pass.
+   (``--changes empty.changes``) to measure the noise of the new netlist.
+#. Run the script on the new database with ``--replay old.changes`` and the
+   measured noise. Round 1's engine replays the old list and selects on top of
+   it at the run's drop limit, and the guard, the later rounds and the probe
+   follow as in any run.
+#. Judge the result as in section 5.
 
-   ::
-
-      pgstrap fix --lef ... --liberty ... --def DIR/start/6_final.def \
-          --sidecar DIR/start/full.sidecar DIR/start/half.sidecar \
-          --replay old.changes --changes new.changes --report new.report
-
-#. Run the script again with ``--changes new.changes`` and the measured
-   noise, and judge the result as in section 5.
+The report of round 1 tells the groups apart. A ``GROUP`` record ends with
+``replayed`` for a group of the old list, kept or dropped, and ``new`` for one
+that the run chose. A dropped group has a ``DROPPED`` record with the first
+rule that it breaks, with its net and layer (``timing_keepout
+clk_core_leaf_3@Metal3``). A run without ``--replay`` on the same database is
+the fair comparison. Two runs on one start and share can end a few tenths of a
+percent apart by their selection path alone, so a difference in drop between
+the two is recorded and not judged.
 
 A replay checks the landing pad of every via as the selection does. A pad that
 lies inside grid metal of its own net adds no metal, so it keeps no timing
