@@ -13,6 +13,8 @@ says, and no requirement was eased. Rows NR-2 to NR-8 come from concrete cases
 worked through the change to solving openroad's own network, on the full
 block's networks and layouts, before that change was built. Rows TA, RP, SR,
 GB, SP, PR, NW and WR come from the full-size runs and the tests that followed them.
+Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
+RR, RL, TB and RE from the work on it.
 
 2 Findings
 ==========
@@ -361,3 +363,101 @@ table below. A row whose cover is a run names the record in runs/.
      - The mux output clocks the scheduler alone, and the queue side counts
        a request only in the phase that ends at the scheduler's edge.
      - Testbench runs in mode half against the reference model.
+   * - R2-1
+     - high
+     - Eight more queues do not fit. In the first release 24,599 synthesized
+       cells placed as 34,756, so 72 queues would place about 35,400 cells
+       even with no hold buffer. The drop's cells also fill the rows above the
+       flow's placement density of 0.70.
+     - The queues added are set from the pre-drop start's placed cells and
+       the cells per queue measured against the reduced block, recorded
+       before the drop's RTL was built (packet buffer physical datasheet,
+       section 11.2): 31,491 and 7,176 placed cells give 434.2 a queue and 8
+       queues. The density is 0.76 for both builds. GPL had raised the first
+       release's 0.70 to 0.73 with a warning rather than stop, so the stop
+       that the row foresaw did not happen.
+     - Placed cells of the pre-drop and drop starts
+       (``runs/fullsize2_starts.md``); the datasheet's arithmetic.
+   * - R2-2
+     - high
+     - A run that cannot meet its share timed only the empty list clean and
+       ended at the start, and bisecting its last list after reselection
+       rounds of 5,988 s does not fit in 40 minutes.
+     - The run keeps its best clean layout from every round and trial, and
+       bisects the prefixes of the last broken list before it ends
+       (``scripts/subset_search.sh``). Rounds 2 to 4 get ``pgstrap fix
+       --time-limit``, which leaves the search its trials' time (specification,
+       section 6.1).
+     - ``tests/scripts/test_subset_search.sh`` (the last list breaks and a
+       clean prefix of 8 of 12 groups exists; 72 checks); engine case
+       ``time_limit``; reach run record ``runs/fullsize_floorplan_share06_try3.md``.
+   * - R2-3
+     - medium
+     - A last repair round that ends with hold at the fast corner protects
+       setup with that corner's slack and can spend the few picoseconds that
+       a path has at the slow one. Both corners in one session bring back the
+       divided clock's mixed latency.
+     - After routing, a hold round of each mode at the fast corner and then a
+       setup round of each mode at the slow corner, each corner in a session
+       of its own (``scripts/rounds``), and all eight sets timed by signoff.
+     - Start records with all eight sets (``runs/fullsize2_starts.md``).
+   * - R2-4
+     - medium
+     - Replay rechecked only spacing, enclosure and connection, so a replayed
+       stack could sit beside a new clock or low-slack net after the drop.
+     - Replay checks every group with the selection's own legality
+       (``Checker::group_faults``) on the fresh export, the groups of the
+       list against each other in order, and reports each group's origin.
+     - Engine case ``replay_legality`` (19 tests, among them
+       ``strap_beside_a_net_that_became_a_clock_is_dropped``); replay record
+       ``runs/fullsize2_drop_replay.md``.
+   * - R2-5
+     - medium
+     - At a single 1% share the parser's starts would likely meet the share
+       and give the tool nothing to do.
+     - Every full start is judged at 5% and at the 1% and 0.6% shares, and
+       the tool runs at every share that a start fails.
+     - Parser start records and tool runs (``runs/parser_starts.md``).
+   * - RR-1
+     - high
+     - The setup round after the hold rounds stopped with ``RSZ-0074`` on the
+       reduced block: rebuffering builds its tree from global routes, which
+       a detail-routed net does not give, also after a fresh global route.
+     - The setup rounds size, swap and clone (``-skip_buffering``).
+     - The reduced block's build with the second release's settings, whose
+       four rounds ended and whose setup slack went from −0.48 to −0.023 ns
+       (``runs/fullsize2_starts.md``).
+   * - RR-2
+     - medium
+     - The pre-drop start's mode-half hold round left five scheduler quantum
+       registers up to 0.014 ns short (``RSZ-0064``), and signoff read hold
+       misses of up to 0.023 ns in mode half at every corner.
+     - A hold round gives every data pin still under the margin a delay cell
+       of its own (``insert_buffer``), in up to three passes.
+     - The pre-drop start's second build (``runs/fullsize2_starts.md``).
+   * - RL-1
+     - high
+     - Replay kept a group whose own TopVia2 cuts lie 0.72 um apart against
+       the 1.06 um spacing, never checked cut size or spacing inside a via
+       array as written, and dropped a group that joins the grid only
+       through an earlier group of the list.
+     - Replay and selection share one legality check of a whole group.
+     - ``own_vias_closer_than_the_cut_spacing_drop_the_group``
+       (``replay_legality``), which failed on the engine before; the
+       engine's own unit checks of the group check.
+   * - RE-1
+     - medium
+     - Comparing clean layouts by the worst drop alone ties every layout with
+       the start when the worst node cannot be relieved, and the start then
+       wins on metal.
+     - Ties on the worst drop go to the lower sum of every net's and mode's
+       worst drop before metal.
+     - Found by reasoning over the run script; no case fails on it yet.
+   * - TB-1
+     - medium
+     - The packet buffer's testbench failed at 66, 70 and 72 queues: Verilator
+       5.046 handled a fixed array of queues whose size is not a power of two
+       through one shared temporary, so every list took the pushes of those
+       below it.
+     - The bench keeps its lists in associative arrays.
+     - Every run of the bench at 64, 8, 68, 70 and 72 queues, seeds 1 to 30.
