@@ -401,9 +401,20 @@ fi
 round=1
 rules=$RULES
 empty=
-RESERVE=0
+stopped=
+RESERVE=0 ROUND_SECONDS=0
 BROKEN= BROKEN_RULES=
 while :; do
+  # Once the time left holds no more than the search and one round, the
+  # rounds end and the start stands as the clean layout to beat. In the third
+  # reach run the later rounds spent the search's share, and it ran no trial.
+  if [ $round -ge 2 ] && [ -z "$empty" ] && \
+     [ $((DEADLINE - $(date +%s))) -lt $((RESERVE + ROUND_SECONDS)) ]; then
+    echo "pgstrap_run: $((DEADLINE - $(date +%s))) s are left for the search of $RESERVE s and a round of $ROUND_SECONDS s, so the rounds end after round $((round - 1))"
+    stopped=1
+    round=$((round - 1))
+    break
+  fi
   folder=$OUT/round$round
   mkdir -p "$folder"
   if [ -n "$empty" ]; then
@@ -418,7 +429,9 @@ while :; do
           step round1_fix engine "$folder" ${rules:+--rules "$rules"} ${REPLAY:+--replay "$REPLAY"}
         fi ;;
       2|3|4)
-        cap=$((DEADLINE - $(date +%s) - RESERVE))
+        # Every round after this one, to the seventh, and this round's own
+        # timing take about a trial each
+        cap=$((DEADLINE - $(date +%s) - RESERVE - (8 - round) * ROUND_SECONDS))
         cap=$((cap < 60 ? 60 : cap))
         echo "pgstrap_run: round $round selects for at most $cap s"
         step "round${round}_fix" engine "$folder" --replay "$OUT/round$((round - 1))/changes" --rules "$rules" \
@@ -449,6 +462,7 @@ while :; do
     trials=0
     while [ $trials -lt 8 ] && [ $((1 << trials)) -lt $((groups + 1)) ]; do trials=$((trials + 1)); done
     RESERVE=$((trial_seconds * trials))
+    ROUND_SECONDS=$trial_seconds
     echo "pgstrap_run: $trials trials of about $trial_seconds s on round 1's $groups groups, so the search keeps $RESERVE s"
   fi
 
@@ -471,12 +485,17 @@ done
 
 # Bisects the prefixes of the last list that broke the bars, when the run
 # ended on fewer groups, until the run's time budget ends.
-ended=$(count_groups "$folder/changes")
+ended=0
+[ -n "$stopped" ] || ended=$(count_groups "$folder/changes")
 broken_groups=0
 [ -z "$BROKEN" ] || broken_groups=$(count_groups "$BROKEN/changes")
 searched=
 if [ "$ended" -lt "$broken_groups" ]; then
-  echo "pgstrap_run: round $round ends on $ended groups, so $(basename "$BROKEN")'s $broken_groups are searched for a larger clean prefix"
+  if [ -n "$stopped" ]; then
+    echo "pgstrap_run: the run ends at the start, so $(basename "$BROKEN")'s $broken_groups groups are searched for a clean prefix"
+  else
+    echo "pgstrap_run: round $round ends on $ended groups, so $(basename "$BROKEN")'s $broken_groups are searched for a larger clean prefix"
+  fi
   SEARCH_RULES=$BROKEN_RULES
   rm -rf "$OUT/search"
   started=$SECONDS
@@ -507,7 +526,9 @@ for number in $(seq 1 "$round"); do
 done
 consider start "$start_drop" 0.000
 
-if [ -e "$folder/report" ]; then
+if [ -n "$stopped" ]; then
+  :
+elif [ -e "$folder/report" ]; then
   drop=$(worst_drop "$folder/report" 5) || { echo "pgstrap_run: no NET drop record in $folder/report" >&2; exit 1; }
   consider "round$round" "$drop" "$(kept_metal "$folder/report")"
 elif [ "$ended" = 0 ]; then
