@@ -62,8 +62,9 @@ proc mend_hold {stem margin cell} {
             set pin [get_pins $name]
             set net [get_nets -of_objects $pin]
             incr number
+            # Names start with a letter, since the Verilog netlist takes them as written
             insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $name] \
-                -buffer_name ${stem}_mend${pass}_$number -net_name ${stem}_mend${pass}_${number}_net
+                -buffer_name mend_${stem}_${pass}_$number -net_name mend_${stem}_${pass}_${number}_net
         }
     }
     puts "$stem: endpoints still under the hold margin after three passes"
