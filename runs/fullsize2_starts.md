@@ -1,0 +1,88 @@
+# Second-release starts of the packet buffer
+
+## Runs
+
+The starts of the second release are built with the settings of section 11.1
+of the packet buffer physical datasheet (`PACKET_BUFFER_SETTINGS = 2`): repair
+of mode full at the slow corner alone up to routing, a hold margin of 0.02 ns,
+a placement density of 0.76, and after routing a hold round of each mode at
+the fast corner and a setup round of each mode at the slow corner
+(`scripts/rounds`). They are built and judged by `make
+fullsize-start/START FULL_RELEASE=2 FULL_SIZE=full|drop`, from the committed
+files of the commit named below, and judged by `scripts/judge.sh` with
+`signoff/packet_buffer2.toml` (signoff 1.6d, both modes, DRC and LVS, and
+`pgcheck em`).
+
+The reduced block was built once with the same settings
+(`make packet-buffer-start SIZE=small SETTINGS=2`) to prove the rounds and to
+measure the cells per queue. Its placed cells and timing were read by
+`signoff run --only placement,timing`.
+
+## Faults on the way
+
+Four builds were stopped or repeated, each for a fault found in the new
+rounds and fixed at its cause.
+
+1. The reduced block's setup round stopped with `RSZ-0074` ("Failed to build
+   tree from global routes ... found route to 1 pins, expected 5"). The
+   setup rounds now size,
+   swap and clone without rebuffering (3d9d77b, after a fresh global
+   route in c2f355c had not helped), and the reduced block's
+   four rounds then took its setup slack from −0.48 to −0.023 ns. The
+   pre-drop build that was running was stopped before its third round.
+2. The first complete pre-drop build (3d9d77b) met setup in both modes
+   (+0.026 ns) but missed hold in mode half at every corner, by up to
+   0.023 ns on two to five scheduler quantum registers. Its mode-half hold
+   round had ended with `RSZ-0064` ("Unable to repair all hold checks within
+   margin") at −0.014 ns. A hold round now gives each data pin still under the
+   margin a delay cell of its own (a329fda).
+3. That build's signoff power check stopped on the netlist, because the
+   mended cells were named after the round (`5_4_round2_hold_half_...`), which
+   is no Verilog identifier. They now start with a letter (5c42a2f), and the
+   pre-drop start and both drop starts were rebuilt from their routed
+   databases at that commit (the stages before the rounds were kept by their
+   stamps).
+4. The drop builds were stopped once in placement when item 2 was found,
+   and restarted at the rounds after item 3.
+
+## Figures
+
+The figures are given in the table below. Drops are signoff's worst instance
+of each net at the 5% limit, and TNS is the sum of the missing slack.
+
+| Figure                                   | Reduced block     | Pre-drop start (64 queues)   |
+|------------------------------------------|-------------------|------------------------------|
+| Grid                                     | floorplan         | floorplan, 128.52 um         |
+| Placed cells                             | 7,176             | 31,496 (31,491 before the mends) |
+| Utilization (cells and macros)           |                   | 76.8%                        |
+| Power, mode full / half                  |                   | 50.2 / 44.0 mW               |
+| Drop VDD / VSS, mode full                |                   | 1.039% / 1.040%              |
+| Drop VDD / VSS, mode half                |                   | 0.934% / 0.940%              |
+| Setup WNS, slow, full / half             | −0.023 / −0.023 ns | +0.026 / +0.026 ns          |
+| Hold WNS, fast, full / half              | +0.037 / +0.012 ns | +0.019 / +0.004 ns          |
+| Hold WNS, slow and typical, half         |                   | +0.069 / +0.016 ns           |
+| Failing endpoints, all eight sets        | setup only        | none                         |
+| Clocks, electrical, routing, antenna     |                   | pass                         |
+| Router violations                        |                   | 0                            |
+
+The pre-drop start meets every timing set that signoff times, which no start
+of the first release did. The floorplan start of the first release, built
+with the same floorplan and grid, placed 34,756 cells with 173 and 237 failing
+setup endpoints and 12.8 mV of drop. The new settings removed about 3,260
+cells, most of them the hold buffers of the 0.15 ns margin, and left the drop
+nearly as it was (12.5 mV). The start meets the 5% limit and fails both
+shares (1% and 0.6%), so the tool runs at both.
+
+The flow's stages took 27, 16, 125, 50, 938 and 94 s (synthesis to
+finishing) on 5 cores at a load of about 15, and the four rounds 346, 509, 397
+and 31 s. The hold round of mode half inserted 18 cells and mended five
+endpoints, the setup round of mode full resized one cell, and the setup round
+of mode half found nothing to repair.
+
+`fullsize2_predrop_start.png` shows the pre-drop start's placement (Metal1)
+with its TopMetal1 and TopMetal2 grid.
+
+## Not checked
+
+The pre-drop start was judged once. The reduced block with the new settings
+was judged for placement and timing only.
