@@ -1,5 +1,5 @@
 # =============================================================================
-# fullsize.mk — full packet buffer: starts, pgstrap, baseline, judging
+# fullsize.mk — full-size blocks: starts, pgstrap, baseline, judging
 # =============================================================================
 
 # make fullsize                    every result below, for both starts
@@ -13,6 +13,12 @@
 # netlist drop, with results under build/fullsize2/SIZE in place of
 # build/fullsize.
 #
+# FULL_BLOCK=packet_parser takes the packet parser's starts, which have the
+# second release's settings only, with results under build/fullsize2/parser.
+#
+# FULL_REPLAY=CHANGES makes the tool's first round replay a list made on
+# another database and select on top of it (user guide, section 6).
+#
 # START is platform or floorplan. Results go to build/fullsize/START, or to
 # build/fullsize/START-shareN for FULL_SHARE=N below 5, the block's share of a
 # hierarchy's drop budget in percent of VDD, with FULL_SUFFIX appended to keep
@@ -22,9 +28,23 @@
 
 FULL_STARTS  := platform floorplan
 FULL_CORES   ?= 6
+FULL_BLOCK   ?= packet_buffer
 FULL_RELEASE ?= 1
 FULL_SIZE    ?= full
-ifeq ($(FULL_RELEASE),2)
+ifeq ($(FULL_BLOCK),packet_parser)
+# judge.sh runs modes full and half unless told the block's own
+FULL_RELEASE := 2
+FULL_SIZE    := full
+FULL_DIR     := $(BUILD)/fullsize2/parser
+FULL_DESIGN  := designs/packet_parser.json
+FULL_CONFIG  := signoff/packet_parser
+FULL_VARS    := --modes func
+full_work     = $(BUILD)/packet_parser/full/$(1)
+FULL_SDC     := blocks/packet_parser/flow/packet_parser.sdc
+FULL_MODES   := func
+FULL_PREFIX  := PACKET_PARSER
+FULL_TOP     := packet_parser
+else ifeq ($(FULL_RELEASE),2)
 full_name     = packet_buffer$(if $(filter drop,$(FULL_SIZE)),_drop)
 FULL_DIR     := $(BUILD)/fullsize2/$(FULL_SIZE)
 FULL_DESIGN  := designs/$(full_name).json
@@ -38,15 +58,22 @@ FULL_CONFIG  := signoff/packet_buffer
 FULL_VARS    :=
 full_work     = $(BUILD)/packet_buffer/full/$(1)
 endif
+ifneq ($(FULL_BLOCK),packet_parser)
 FULL_SDC     := blocks/packet_buffer/flow/packet_buffer.sdc
-FULL_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FULL_MODES   := full half
+FULL_PREFIX  := PACKET_BUFFER
+FULL_TOP     := packet_buffer
+endif
+FULL_FLOW    := $(subst _,-,$(FULL_BLOCK))-start
+FULL_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FULL_SHARE   ?= 5
 FULL_AIM     ?= 0.97
 full_limit    = $(shell echo "$(FULL_SHARE) * $(FULL_AIM)" | bc -l | sed 's/^\./0./')
 full_tag      = $(if $(filter 5,$(FULL_SHARE)),,-share$(FULL_SHARE))$(FULL_SUFFIX)
 full_start    = $(if $(FULL_START_READY),,fullsize-start/%)
-full_base     = $(call full_work,$(1))/results/ihp-sg13g2/packet_buffer/base
+full_base     = $(call full_work,$(1))/results/ihp-sg13g2/$(FULL_BLOCK)/base
+full_tables   = $(subst ] [,] && [,$(foreach mode,$(FULL_MODES),[ -f $(FULL_DIR)/$(1)/start/$(mode)/power/instances.tsv ]))
+full_in_modes = $(if $(word 2,$(FULL_MODES)),both modes,mode $(FULL_MODES))
 full_macros   = $$(for macro in $$(jq -r '.macros[]' $(FULL_DESIGN)); do \
   printf -- '--macro-lef %s --macro-gds %s --macro-lib-slow %s --macro-lib-fast %s ' \
     $(FULL_SRAM)/lef/$$macro.lef $(FULL_SRAM)/gds/$$macro.gds \
@@ -60,7 +87,7 @@ fullsize: $(foreach start,$(FULL_STARTS),fullsize-pgstrap/$(start) fullsize-noed
 # -----------------------------------------------------------------------------
 
 fullsize-flow/%:
-	$(MAKE) --no-print-directory packet-buffer-start SOURCE=head SIZE=$(FULL_SIZE) START=$* \
+	$(MAKE) --no-print-directory $(FULL_FLOW) SOURCE=head SIZE=$(FULL_SIZE) START=$* \
 	  SETTINGS=$(FULL_RELEASE) NUM_CORES=$(FULL_CORES)
 	@[ -f $(call full_base,$*)/6_final.odb ] || { echo "fullsize: the flow left no 6_final.odb for $*"; exit 1; }
 
@@ -79,8 +106,8 @@ fullsize-start/%: fullsize-flow/%
 	    --odb $(call full_base,$*)/6_final.odb --out $(FULL_DIR)/$*/start; \
 	  echo "$$stamp" > $(FULL_DIR)/$*/start/inputs.md5; \
 	fi
-	@[ -f $(FULL_DIR)/$*/start/full/power/instances.tsv ] && [ -f $(FULL_DIR)/$*/start/half/power/instances.tsv ] \
-	  || { echo "fullsize: no power table of the start in both modes"; exit 1; }
+	@$(call full_tables,$*) \
+	  || { echo "fullsize: no power table of the start in $(full_in_modes)"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # pgstrap and its no-edit rerun
@@ -92,9 +119,9 @@ fullsize-pgstrap/%: $(full_start)
 	  ODB=$(call full_base,$*)/6_final.odb OUT=$(FULL_DIR)/$*$(full_tag)/pgstrap \
 	  MODES="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_SDC))" \
 	  POWER="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_DIR)/$*/start/$(mode)/power/instances.tsv)" \
-	  RUN_ARGS="--drop-limit-pct $(full_limit) $(full_macros)"
+	  RUN_ARGS="--drop-limit-pct $(full_limit) $(full_macros) $(if $(FULL_REPLAY),--replay $(abspath $(FULL_REPLAY)))"
 	-tclsh scripts/timing_agreement.tcl --timing $(FULL_DIR)/$*$(full_tag)/pgstrap/start/timing \
-	  --report $(FULL_DIR)/$*/start/full/report.json | tee $(FULL_DIR)/$*$(full_tag)/pgstrap/timing_agreement.txt
+	  --report $(FULL_DIR)/$*/start/$(firstword $(FULL_MODES))/report.json | tee $(FULL_DIR)/$*$(full_tag)/pgstrap/timing_agreement.txt
 	-scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag) \
@@ -104,7 +131,7 @@ fullsize-pgstrap/%: $(full_start)
 fullsize-noedit/%: $(full_start)
 	rm -rf $(FULL_DIR)/$*/noedit $(FULL_DIR)/$*/noedit_judge
 	mkdir -p $(FULL_DIR)/$*
-	printf 'PGSTRAP_CHANGES 1\nUNITS 1000\nDESIGN packet_buffer\n' > $(FULL_DIR)/$*/empty.changes
+	printf 'PGSTRAP_CHANGES 1\nUNITS 1000\nDESIGN $(FULL_TOP)\n' > $(FULL_DIR)/$*/empty.changes
 	$(MAKE) --no-print-directory pgstrap-run PGSTRAP_CORES=$(FULL_CORES) \
 	  ODB=$(call full_base,$*)/6_final.odb OUT=$(FULL_DIR)/$*/noedit \
 	  MODES="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_SDC))" \
@@ -120,18 +147,18 @@ fullsize-noedit/%: $(full_start)
 # -----------------------------------------------------------------------------
 
 fullsize-baseline/%: $(full_start)
-	PACKET_BUFFER_SIZE=$(FULL_SIZE) PACKET_BUFFER_START=$* PACKET_BUFFER_SETTINGS=$(FULL_RELEASE) \
+	$(FULL_PREFIX)_SIZE=$(FULL_SIZE) $(FULL_PREFIX)_START=$* $(FULL_PREFIX)_SETTINGS=$(FULL_RELEASE) \
 	  $(MAKE) --no-print-directory baseline \
-	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/packet_buffer/flow/config.mk \
+	  BASELINE_CORES=$(FULL_CORES) BASELINE_CONFIG=blocks/$(FULL_BLOCK)/flow/config.mk \
 	  BASELINE_WORK=$(call full_work,$*) BASELINE_VARIANT=baseline$(FULL_SUFFIX) \
 	  BASELINE_ODB=$(call full_base,$*)/6_final.odb BASELINE_SDC=$(call full_base,$*)/6_final.sdc \
 	  BASELINE_DROP_PCT=$(FULL_SHARE) BASELINE_MODES="$(FULL_MODES)" BASELINE_MODE_SDC=$(FULL_SDC) \
 	  BASELINE_VOLTAGE="$(wildcard $(foreach mode,$(FULL_MODES),$(FULL_DIR)/$*/start/$(mode)/ir/*.voltage.csv))"
 	-scripts/judge.sh --config $(FULL_CONFIG)_baseline.toml $(FULL_VARS) -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
-	  -D result=$(call full_work,$*)/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX) \
+	  -D result=$(call full_work,$*)/results/ihp-sg13g2/$(FULL_BLOCK)/baseline$(FULL_SUFFIX) \
 	  -D tag=baseline$(FULL_SUFFIX) \
-	  --odb $(call full_work,$*)/results/ihp-sg13g2/packet_buffer/baseline$(FULL_SUFFIX)/6_final.odb \
+	  --odb $(call full_work,$*)/results/ihp-sg13g2/$(FULL_BLOCK)/baseline$(FULL_SUFFIX)/6_final.odb \
 	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge
 	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge \
 	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \

@@ -19,7 +19,7 @@ packet_buffer_source = $(BUILD)/packet_buffer/source/$(shell git -C $(ROOT) rev-
 packet-buffer-source:
 	@if [ ! -d $(packet_buffer_source) ]; then \
 	  mkdir -p $(packet_buffer_source).tmp && \
-	  git -C $(ROOT) archive HEAD blocks/packet_buffer $$(git -C $(ROOT) ls-tree --name-only HEAD scripts/rounds) | tar -x -C $(packet_buffer_source).tmp && \
+	  git -C $(ROOT) archive HEAD blocks/packet_buffer $$(git -C $(ROOT) ls-tree --name-only HEAD scripts/rounds scripts/run_flow.sh blocks/packet_parser) | tar -x -C $(packet_buffer_source).tmp && \
 	  mv $(packet_buffer_source).tmp $(packet_buffer_source); \
 	fi
 	@echo "source $(packet_buffer_source)"

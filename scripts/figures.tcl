@@ -6,14 +6,16 @@ package require json
 
 set folder [lindex $argv 0]
 if {$folder eq "" || ![file isdirectory $folder]} {
-  puts stderr "usage: tclsh figures.tcl JUDGE_FOLDER"
+  puts stderr "usage: tclsh figures.tcl JUDGE_FOLDER \[MODES\]"
   exit 2
 }
+set modes {full half}
+if {[llength $argv] > 1} { set modes [lindex $argv 1] }
 
 set missing 0
 
 # Sign-off reports
-foreach run {full half decks} {
+foreach run [concat $modes decks] {
   set path [file join $folder $run report.json]
   if {![file exists $path]} {
     puts "$run: no report.json"
@@ -40,7 +42,7 @@ foreach run {full half decks} {
 }
 
 # Current density
-foreach mode {full half} {
+foreach mode $modes {
   set path [file join $folder em_$mode em.rpt]
   if {![file exists $path]} {
     puts "em $mode: no report"
