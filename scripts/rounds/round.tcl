@@ -49,7 +49,11 @@ if {$check eq "hold"} {
     # net does not give (RSZ-0074 on the reduced block, also after a fresh
     # global route), so the setup rounds size, swap and clone only.
     set ::env(SETUP_SLACK_MARGIN) $::env(ROUND_SETUP_MARGIN)
-    repair_timing_helper -setup -skip_buffering
+    if {[setting ROUND_NO_UNBUFFER 0]} {
+        repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+    } else {
+        repair_timing_helper -setup -skip_buffering
+    }
 } else {
     error "$stem: ROUND_CHECK is $check, neither hold nor setup"
 }

@@ -60,9 +60,19 @@ for round in "${rounds[@]}"; do
   sed -i "0,/^\*C_UNIT 1 PF/s//*C_UNIT ${scale[$corner]} PF/" "$results/$stem.spef"
 
   rm -f "$results/$output"
-  "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/round.tcl" RUN_LOG_NAME_STEM="$stem" \
-    ROUND_IN="$input" ROUND_OUT="$output" ROUND_SPEF="$stem.spef" \
-    ROUND_CHECK="$check" ROUND_MODE="$mode" ROUND_STEM="$stem"
+  repair() {
+    "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/round.tcl" RUN_LOG_NAME_STEM="$stem$2" \
+      ROUND_IN="$input" ROUND_OUT="$output" ROUND_SPEF="$stem.spef" \
+      ROUND_CHECK="$check" ROUND_MODE="$mode" ROUND_STEM="$stem" ROUND_NO_UNBUFFER="$1"
+  }
+  # repair_timing crashed (signal 11 in UnbufferMove, Resizer::stitchTrees)
+  # in the drop's platform start, so a round that fails is run once more
+  # without buffer removal.
+  if ! repair 0 ""; then
+    echo "== round $number failed, run again without buffer removal"
+    rm -f "$results/$output"
+    repair 1 _again
+  fi
   [ -f "$results/$output" ] || { echo "error: round $number left no $output" >&2; exit 1; }
   rm -f "$results/$stem.spef"
   echo "== round $number: done in $(( $(date +%s) - begin )) s"
