@@ -163,3 +163,36 @@ fullsize-baseline/%: $(full_start)
 	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge \
 	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
 	  status=$$?; cat $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Second release
+# -----------------------------------------------------------------------------
+
+# make fullsize2: the packet buffer's pre-drop start and its tool runs, the
+# netlist drop on both grids with its tool runs, replays, no-edit reruns and
+# baselines, and the packet parser's starts and tool runs, one after another.
+# The first release's list that the drop replays is the 1% run of the first
+# release's floorplan start, made here with this commit's tool.
+FULL2        = $(MAKE) --no-print-directory FULL_CORES=$(FULL_CORES)
+FULL2_BUFFER = FULL_RELEASE=2
+FULL2_PARSER = FULL_BLOCK=packet_parser
+FULL2_SHARES = 1 0.6
+
+.PHONY: fullsize2
+fullsize2:
+	$(FULL2) fullsize-start/floorplan $(FULL2_BUFFER) FULL_SIZE=full
+	set -e; $(foreach share,$(FULL2_SHARES),$(FULL2) fullsize-pgstrap/floorplan $(FULL2_BUFFER) FULL_SIZE=full \
+	  FULL_SHARE=$(share) FULL_START_READY=1;)
+	$(FULL2) fullsize-pgstrap/floorplan FULL_SHARE=1
+	set -e; $(foreach start,$(FULL_STARTS),$(FULL2) fullsize-start/$(start) $(FULL2_BUFFER) FULL_SIZE=drop;)
+	set -e; $(foreach start,$(FULL_STARTS),$(foreach share,$(FULL2_SHARES),$(FULL2) fullsize-pgstrap/$(start) \
+	  $(FULL2_BUFFER) FULL_SIZE=drop FULL_SHARE=$(share) FULL_START_READY=1;))
+	$(FULL2) fullsize-pgstrap/floorplan $(FULL2_BUFFER) FULL_SIZE=drop FULL_SHARE=1 FULL_START_READY=1 \
+	  FULL_SUFFIX=-replay-predrop FULL_REPLAY=$(BUILD)/fullsize2/full/floorplan-share1/pgstrap/result/changes
+	$(FULL2) fullsize-pgstrap/floorplan $(FULL2_BUFFER) FULL_SIZE=drop FULL_SHARE=1 FULL_START_READY=1 \
+	  FULL_SUFFIX=-replay-r1 FULL_REPLAY=$(BUILD)/fullsize/floorplan-share1/pgstrap/result/changes
+	set -e; $(foreach start,$(FULL_STARTS),$(FULL2) fullsize-noedit/$(start) $(FULL2_BUFFER) FULL_SIZE=drop FULL_START_READY=1;)
+	set -e; $(foreach share,$(FULL2_SHARES),$(FULL2) fullsize-baseline/floorplan $(FULL2_BUFFER) FULL_SIZE=drop \
+	  FULL_SHARE=$(share) FULL_START_READY=1 FULL_SUFFIX=-share$(share);)
+	set -e; $(foreach start,$(FULL_STARTS),$(FULL2) fullsize-start/$(start) $(FULL2_PARSER);)
+	set -e; $(foreach start,$(FULL_STARTS),$(FULL2) fullsize-pgstrap/$(start) $(FULL2_PARSER) FULL_SHARE=0.6 FULL_START_READY=1;)
