@@ -551,12 +551,32 @@ Queues added                                floor(3,509 / 434.2) = 8
 Expected placed cells of the drop           31,491 + 8 × 434.2 = 34,965
 ==========================================  ==============================
 
-The drop therefore has 72 queues. The difference between the two blocks
-holds the ten SRAMs' interfaces and the wider buffer of the full block as well
-as 56 queues, so the figure per queue is an upper bound, and the drop is
-expected a little under 34,965 cells. Queue identifiers stay 7 bits wide, so
-the ports do not change. The wrapper top ``packet_buffer_drop``
-(``blocks/packet_buffer/drop``) sets ``NUM_QUEUES = 72`` and changes nothing
+The first drop therefore had 72 queues. It placed 36,950 cells on the
+floorplan grid, 1,950 over the limit, because a queue beyond 64 costs more
+than one of the first 64. The queue index widens from 6 to 7 bits, and every
+per-queue table, mux and first-set search of the scheduler and the queue
+manager grows with it, which the difference between the full and the reduced
+block, both at or below 64 queues, does not show. The drop's own figures give
+the cost of the added queues, and the count is set again from them in the
+table below.
+
+==========================================  ==============================
+Quantity                                    Value
+==========================================  ==============================
+Drop of 72 queues, floorplan grid           36,950 placed cells
+Placed cells per added queue                (36,950 − 31,496) / 8 = 681.75
+Room under 35,000 (pre-drop start rebuilt)  3,504 cells
+Five queues                                 31,496 + 5 × 681.75 = 34,905
+Four queues                                 31,496 + 4 × 681.75 = 34,223
+Queues added                                4
+==========================================  ==============================
+
+Five queues would leave 95 cells, less than the 116 cells by which the first
+release's two starts of one netlist differed (34,872 and 34,756), so the
+platform start could pass the limit. The drop therefore adds the four queues
+that the rule gives as its least, and has 68 queues. Queue identifiers stay 7
+bits wide, so the ports do not change. The wrapper top ``packet_buffer_drop``
+(``blocks/packet_buffer/drop``) sets ``NUM_QUEUES = 68`` and changes nothing
 else.
 
 12 Open items

@@ -46,11 +46,14 @@ FULL_PREFIX  := PACKET_PARSER
 FULL_TOP     := packet_parser
 else ifeq ($(FULL_RELEASE),2)
 full_name     = packet_buffer$(if $(filter drop,$(FULL_SIZE)),_drop)
-FULL_DIR     := $(BUILD)/fullsize2/$(FULL_SIZE)
+# The drop's builds are named by its queue count, since a first drop of 72
+# queues placed over 35,000 cells (packet buffer physical datasheet, 11.2)
+FULL_WORK_TAG := $(if $(filter drop,$(FULL_SIZE)),-q68)
+FULL_DIR     := $(BUILD)/fullsize2/$(FULL_SIZE)$(FULL_WORK_TAG)
 FULL_DESIGN  := designs/$(full_name).json
 FULL_CONFIG  := signoff/packet_buffer2
-FULL_VARS    := -D size=$(FULL_SIZE) -D design=$(full_name)
-full_work     = $(BUILD)/packet_buffer2/$(FULL_SIZE)/$(1)
+FULL_VARS    := -D size=$(FULL_SIZE)$(FULL_WORK_TAG) -D design=$(full_name)
+full_work     = $(BUILD)/packet_buffer2/$(FULL_SIZE)$(FULL_WORK_TAG)/$(1)
 else
 FULL_DIR     := $(BUILD)/fullsize
 FULL_DESIGN  := designs/packet_buffer.json
@@ -87,7 +90,7 @@ fullsize: $(foreach start,$(FULL_STARTS),fullsize-pgstrap/$(start) fullsize-noed
 # -----------------------------------------------------------------------------
 
 fullsize-flow/%:
-	$(MAKE) --no-print-directory $(FULL_FLOW) SOURCE=head SIZE=$(FULL_SIZE) START=$* \
+	$(MAKE) --no-print-directory $(FULL_FLOW) SOURCE=head SIZE=$(FULL_SIZE) START=$* WORK_TAG=$(FULL_WORK_TAG) \
 	  SETTINGS=$(FULL_RELEASE) NUM_CORES=$(FULL_CORES)
 	@[ -f $(call full_base,$*)/6_final.odb ] || { echo "fullsize: the flow left no 6_final.odb for $*"; exit 1; }
 

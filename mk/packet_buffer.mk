@@ -25,7 +25,7 @@ packet-buffer-source:
 	@echo "source $(packet_buffer_source)"
 
 # Second-release starts (SETTINGS=2) are built under build/packet_buffer2
-packet_buffer_work = $(BUILD)/packet_buffer$(if $(filter 2,$(SETTINGS)),2)/$(or $(SIZE),small)/$(or $(START),floorplan)
+packet_buffer_work = $(BUILD)/packet_buffer$(if $(filter 2,$(SETTINGS)),2)/$(or $(SIZE),small)$(WORK_TAG)/$(or $(START),floorplan)
 
 packet-buffer-start: $(if $(filter head,$(SOURCE)),packet-buffer-source)
 	$(if $(filter head,$(SOURCE)),$(packet_buffer_source),$(ROOT))/$(PACKET_BUFFER_RUN) \
