@@ -1,5 +1,5 @@
 // =============================================================================
-// packet_buffer_drop.sv — packet buffer after the netlist drop, 72 queues
+// packet_buffer_drop.sv — packet buffer after the netlist drop, 68 queues
 // =============================================================================
 
 module packet_buffer_drop (
@@ -33,7 +33,7 @@ module packet_buffer_drop (
 );
 
   packet_buffer #(
-    .NUM_QUEUES       (72),
+    .NUM_QUEUES       (68),
     .NUM_SRAMS        (12),
     .MAX_PACKET_WORDS (256),
     .QUEUE_ID_WIDTH   (7)
