@@ -5,8 +5,9 @@ the static drop and the branch currents of VDD and VSS in every mode, and adds
 straps and via stacks in free tracks and via sites, worst first, until the
 block meets its drop limit and the kit's current limits, or until no legal
 metal is left. A thin Tcl layer inside openroad exports the routed block and
-applies the engine's change list. The repository also holds the packet buffer,
-the test block on which the first release is judged.
+applies the engine's change list. The repository also holds the two test blocks
+on which it is judged: the packet buffer (first release, and a netlist drop
+that adds queues in the second) and the packet parser (second release).
 
 ## Layout
 
@@ -15,11 +16,12 @@ the test block on which the first release is judged.
 | `crates/pgstrap` | engine: readers of openroad's grid network, grid, solver, checks, edit selection, change list and report |
 | `crates/pgcheck` | current-density check of signoff's per-segment currents against the kit's limits |
 | `tcl/` | Tcl layer: `pgstrap::write_network`, `pgstrap::export`, `pgstrap::apply`, `pgstrap::write_slacks`, `pgstrap::write_timing`, `pgstrap::guard` |
-| `scripts/` | run script of a whole pgstrap run, judge script, timing agreement and open-spot checks, baseline scripts, release stage timer and summary |
-| `blocks/packet_buffer` | RTL, testbench and flow of the packet buffer |
+| `scripts/` | run script of a whole pgstrap run and its prefix search, block flow stages, repair rounds after routing, judge script, floorplan check, timing agreement and open-spot checks, baseline scripts, release stage timer and summary |
+| `blocks/packet_buffer` | RTL, netlist drop, testbench and flow of the packet buffer |
+| `blocks/packet_parser` | RTL, testbench and flow of the packet parser |
 | `designs/`, `signoff/` | design descriptions and judge configurations |
-| `doc/` | user guide, specification, packet buffer datasheets, review record |
-| `tests/` | engine cases, Tcl tests, constraint tests, planted faults |
+| `doc/` | user guide, specification, datasheets of both blocks, review record |
+| `tests/` | engine cases, Tcl tests, script tests, constraint tests, planted faults |
 | `runs/` | records of the runs that decided something |
 
 The user guide (`doc/user_guide.rst`) tells a block owner how to prepare the
@@ -34,7 +36,9 @@ make test
 `make test` builds the engine and the current-density check and runs their
 unit and case tests, the Tcl tests in openroad, the early constraint check,
 the reduced packet buffer end to end (stock flow, start judged, pgstrap,
-result judged) and the planted faults. `.ci/run` installs what is missing and
+result judged), the floorplan check on that layout, the tests of the run
+script's prefix search, the packet parser's testbench on its reduced top, and
+the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
@@ -48,7 +52,14 @@ make fullsize                     # both starts, pgstrap, no-edit rerun, baselin
 make fullsize FULL_SHARE=1        # the same with a drop share of 1% of VDD
 make fullsize-pgstrap/floorplan FULL_SHARE=1 FULL_SUFFIX=-tryN   # one tool run kept beside the others
 make fullsize-decks/floorplan     # density, the kit's extra rules and equivalence of a layout
+make fullsize2                    # second release: pre-drop and drop starts, the parser, every tool run, replay and baseline
+make fullsize-start/floorplan FULL_RELEASE=2 FULL_SIZE=full|drop       # a second-release start of the packet buffer
+make fullsize-pgstrap/floorplan FULL_RELEASE=2 FULL_SIZE=drop FULL_SHARE=1 FULL_REPLAY=LIST FULL_SUFFIX=-replay
+make fullsize-start/floorplan FULL_BLOCK=packet_parser                 # a start of the packet parser
 ```
+
+`make release` builds the first release's figures only. A release run of the
+second release has not been written or made.
 
 ## Frozen sources
 
@@ -61,7 +72,55 @@ the flow settings are again those of c767e94. No start was built with the
 1.0 ns margin. Every start below was rebuilt from those sources with the
 figures of its first build.
 
+The second release's starts are built with `PACKET_BUFFER_SETTINGS = 2`
+(packet buffer physical datasheet, section 11.1) and the repair rounds of
+`scripts/rounds`. The pre-drop start was built and frozen at 5c42a2f, the
+packet parser's starts at 21ed55d, and the 68-queue netlist drop at 291b682.
+The first drop, of 72 queues, was built at 5c42a2f and superseded because it
+placed more than 35,000 cells.
+
 ## Status
+
+### Second release
+
+The second release is not named. Its work is in and its full-size figures
+are partly judged, each from the run and commit named in the tables below.
+Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC and LVS,
+and `pgcheck em`) in a fresh process. The starts of both blocks meet the 5%
+bar with a wide margin, so the tool is judged at the block shares of 1% and
+0.6% of VDD (architecture, section 11.5).
+
+The packet buffer's bars are given in the table below.
+
+| Bar | Pre-drop start (64 queues), 1% | Pre-drop start, 0.6% | Drop of 72 queues, 1% (superseded) | Drop of 68 queues |
+|---|---|---|---|---|
+| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (`runs/fullsize2_starts.md`, 5c42a2f) | same start | 36,950 cells, over 35,000; 1.130% / 1.127%; setup −0.126 ns in both modes (`runs/fullsize2_starts.md`) | building at 291b682, not judged |
+| Drop below the share, both nets, both modes | met: 0.846% / 0.894% (mode full), 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625% in mode full, met in mode half; the probe without timing rules reaches 0.617% on VDD, `stack_blocked` | DROP72_FRESH | not run |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, all eight timing sets met, DRC 0, LVS pass, no change | met, the same | DROP72_BARS | not run |
+| Replay of a 1% list | | | DROP72_REPLAY | not run |
+| Tool time | 229 s | 291 s | DROP72_TIME | |
+| Owner's baseline | not run | not run | not run | not run |
+
+The packet parser's bars are given in the table below (`runs/parser_starts.md`,
+`runs/parser_tool.md`, commits 21ed55d and ca86483).
+
+| Bar | Floorplan start (173.88 um) | Platform start (75.6 um) |
+|---|---|---|
+| Start | 19,842 cells, 0.739% / 0.711%, timing met at every corner, DRC 0, LVS pass | 19,823 cells, 0.586% / 0.586%, timing met, DRC 0, LVS pass |
+| 1% share | met at the start | met at the start |
+| 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
+| Owner's baseline | PARSER_BASELINE | not run |
+
+The reach run on the first release's floorplan start, which ended at the
+start twice in the first release, now ends with its best clean layout: a
+prefix search kept 37 groups, and signoff reads 0.956% on VDD and 0.942% on
+VSS in mode full, below the 1% run's 0.986% and 0.985%, with the start's
+timing, DRC 0 and LVS pass, in 1,792 s of tool time (fourth reach run,
+9222e60, `runs/fullsize_floorplan_share06_try4.md`). It does not meet 0.6%,
+and its probe leaves every hot spot open for `stack_blocked`.
+
+### Release 1.0
 
 Release 1.0 is commit 2ef0962, whose CI passed every group (run 9 of
 `runs/ci_time.md`). Its full-size figures come from the release run, `make
@@ -113,6 +172,41 @@ in `runs/correlation_network.md`, the baseline's attempts in
 
 ## Known issues
 
+- The first netlist drop, of 72 queues, placed 36,950 cells, over the
+  tool's 35,000. The count came from the rule of the design review (row
+  R2-1), whose cells per queue (434.2) were measured between the full and the
+  reduced block, both at or below 64 queues. A queue beyond 64 widens every
+  queue index to 7 bits and cost 681.75 cells. The drop now has 68 queues
+  (34,223 cells expected), and its two starts were still being built when this
+  README was written: no figure, tool run, replay, floorplan check or
+  baseline of the 68-queue drop is in, and the drop's bars are open. The
+  72-queue drop's platform start was stopped unbuilt.
+- The replays of the pre-drop start's and the first release's 1% lists were
+  judged on the 72-queue drop only (`runs/fullsize2_drop_replay.md`).
+- The owner's baseline has not been run on any start of the packet buffer's
+  second release. On the parser it ran on the floorplan start only.
+- No no-edit rerun was made on the second release's starts, so their timing
+  noise is taken as the first release's measured 0. The density, extra-rule
+  and equivalence decks were not run on any layout of the second release.
+- The setup rounds after routing add no buffer (`-skip_buffering`), because
+  rebuffering stopped with `RSZ-0074` on detail-routed nets, and a round that
+  crashes is run again without buffer removal, because `repair_timing`
+  crashed with signal 11 in its buffer removal on the 72-queue drop's platform
+  start (review rows RR-1 and RR-2). A hold round that `repair_timing` leaves
+  short is mended by one delay cell on each pin.
+- The packet parser places about 19,800 cells, some 10% under the estimate of
+  about 22,000 (`runs/parser_starts.md`). Its platform start met the 0.6%
+  share at 0.586%, but the engine aims at 97% of a share and added four
+  small groups there.
+- The packet buffer's testbench keeps its lists in associative arrays,
+  because Verilator 5.046 merged the lists of a fixed array of queues whose
+  size is not a power of two (review row TB-1).
+- The tie-break of the best clean layout by the sum of every net's and mode's
+  worst drop (review row RE-1) has no case that fails without it.
+- `make release` still builds the first release. No release run of the
+  second release was written or made, and `make fullsize2` has not been run
+  as a whole.
+
 - The release run was made at 83af4e4, before the baseline's setup rounds,
   so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,
   DRC 0, LVS pass). The baseline figure of the status table is attempt 3's,
@@ -127,17 +221,15 @@ in `runs/correlation_network.md`, the baseline's attempts in
   seventh tries, with fewer reselection rounds, ended at 1.01% on both nets
   (`runs/fullsize_floorplan_share1_network.md`). The margin of the eighth try
   under the share is 1.4% of it.
-- The reach run at a 0.6% share ends at the start. In the second reach run
-  (b81eb5f) every round with new metal moved the setup TNS of the start's
-  failing paths. The last such round (136 groups, 310,339 um², engine 10.72
-  mV on VDD and 10.17 mV on VSS) was 0.1 ps from the start in mode full and
-  2.3 ps in mode half with no new failing endpoint, the withdraw-only round
-  found no group near the 999 blamed nets, and the run applied the empty
-  list. Which groups cause the last 2.3 ps was not found. Without timing
-  rules the probe reaches 0.69% on VDD and leaves three hot spots open for
-  `stack_blocked`. The run took 6,932 s, over the 40-minute bar of a tool
-  run, with the re-search of rounds 2 to 4 about half of it
-  (`runs/fullsize_floorplan_share06_try2.md`).
+- The reach run at 0.6% on the first release's floorplan start does not meet
+  the share. Its fourth run (9222e60) ends at its best clean layout, 0.956%
+  and 0.942% in mode full, below the 1% run, and the probe without timing
+  rules leaves every hot spot open for `stack_blocked` at 0.67% and 0.60%.
+  The first two reach runs and the third (0eeef1b, which spent the search's
+  time in its later rounds) ended at the start
+  (`runs/fullsize_floorplan_share06_try3.md`). The engine checks its time
+  limit only between passes of its re-search, so a capped round can overrun
+  its cap by about a pass (38 s in the third run).
 - Signoff judged the second reach run's round 6, the last layout with new
   metal, at 12.9 mV on VSS, worse than the start's 12.2 mV, because one
   strap lay over the block's VSS pin, where signoff feeds the net. Without
