@@ -158,15 +158,25 @@ while {[dict size $changed] > 0} {
     incr attempt
     if {![catch { tee -file $drt_log [list log_cmd detailed_route {*}[route_arguments]] } message]} break
     set stream [open $drt_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $stream]]
+    set text [read $stream]
     close $stream
-    if {$attempt >= 3 || [llength $pins] == 0} { error "baseline: detailed_route failed: $message" }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
+    # A net left open (DRT-0206, "checkConnectivity break, net clk" on the
+    # parser's floorplan start) is routed again whole, as for DRT-1231.
+    set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
+    if {$attempt >= 3 || [llength $pins] + [llength $broken] == 0} { error "baseline: detailed_route failed: $message" }
     log_cmd global_route -start_incremental
     foreach {match pin} $pins {
         set term [$block findITerm $pin]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "baseline: no net on $pin" }
         set net [$term getNet]
         puts "baseline: $pin has no access point, [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach {match name} $broken {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "baseline: no net $name" }
+        puts "baseline: $name is left open, it is routed again"
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     log_cmd global_route -end_incremental
