@@ -1018,6 +1018,29 @@ and the probe in 82 s (run record "Full packet buffer, floorplan start,
 second reach run at a 0.6% share"). At the 1% share the tool took 604 s on
 the same machine at commit 4eb22b8, the engine's build included.
 
+The runs of the second release are given in the table below, each the sum of
+its run folder's ``times.txt`` (tool steps from the start's export to the
+probe, the engine's build included), on 3 to 6 cores of a machine at a load
+of 12 to 40.
+
+===========================================================  =========  ========  ==============================
+Block and run                                                Commit     Time, s   End
+===========================================================  =========  ========  ==============================
+Packet buffer, first release's start, 0.6%, fourth reach     9222e60    1,792     prefix search, 37 groups
+Packet buffer, pre-drop start (31,496 cells), 1%             9cf72c1    229       round 1, 7 groups
+Packet buffer, pre-drop start, 0.6%                          9cf72c1    291       round 1, 46 groups
+Packet buffer, 72-queue drop (36,950 cells), 1%              2ed25d5    1,363     prefix search, 3 groups
+Packet buffer, 72-queue drop, 1%, pre-drop list replayed     2ed25d5    1,396     prefix search, 4 groups
+Packet buffer, 72-queue drop, 1%, first release's list       2ed25d5    1,157     prefix search, 24 groups
+Packet parser, floorplan start (19,842 cells), 0.6%          ca86483    202       round 1, 75 groups
+Packet parser, platform start (19,823 cells), 0.6%           ca86483    182       round 1, 4 groups
+===========================================================  =========  ========  ==============================
+
+On a start that meets timing the first round usually meets the timing bars,
+and a run takes a few minutes. On a start with failing endpoints every round
+moves their TNS, and the run goes through its reselection and withdrawal
+rounds and the search, which the time budget of 2,400 s bounds (section 3.6).
+
 ``pgstrap::write_network`` alone took 63 s for VDD and 22.5 s for VSS on the
 full block, on four threads at commit 14d997a
 (``/var/cache/badalona-pdn/fullnet/net.log``). The engine alone, at commit
