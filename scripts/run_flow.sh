@@ -7,13 +7,14 @@ set -euo pipefail
 
 usage() {
   echo "usage: $0 --block DIR --size SIZE --start platform|floorplan --work DIR" \
-    "[--design NAME] [--rtl DIR]... [--settings 1|2] [--source DIR] [--cores N] [--to STAGE]" >&2
+    "[--design NAME] [--rtl DIR]... [--make-var NAME=FILE]... [--settings 1|2] [--source DIR] [--cores N] [--to STAGE]" >&2
   exit 2
 }
 
 block=""
 design=""
 rtl_dirs=()
+make_vars=()
 size=""
 start=""
 work=""
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --block)    block="$2"; shift 2 ;;
     --design)   design="$2"; shift 2 ;;
     --rtl)      rtl_dirs+=("$2"); shift 2 ;;
+    --make-var) make_vars+=("$2"); shift 2 ;;
     --size)     size="$2"; shift 2 ;;
     --start)    start="$2"; shift 2 ;;
     --work)     work="$2"; shift 2 ;;
@@ -141,13 +143,16 @@ stamp=$(
     openroad -version 2>&1
     yosys -V
     section ""
+    # A file given to the flow on its command line counts by name here and
+    # by content in the stage whose inputs hold it
+    for variable in "${make_vars[@]}"; do echo "make-var ${variable%%=*}=$(basename "${variable#*=}")"; done
   } | sha256sum | cut -d' ' -f1
 )
 
 orfs=(make -C "$FLOW_HOME"
   DESIGN_CONFIG="$config" WORK_HOME="$work"
   "${prefix}_SIZE=$size" "${prefix}_START=$start"
-  "${prefix}_SETTINGS=$settings" NUM_CORES="$cores")
+  "${prefix}_SETTINGS=$settings" NUM_CORES="$cores" "${make_vars[@]}")
 
 for stage in "${stages[@]}"; do
   text=$(section "${titles[$stage]}")

@@ -31,4 +31,8 @@ case "$size" in full|small|drop) ;; *) usage ;; esac
 rtl=(--rtl rtl)
 [ "$size" = drop ] && rtl+=(--rtl drop)
 
+# The drop keeps the pre-drop start's signal pins, which the pin placer
+# would otherwise move with the new placement
+[ "$size" = drop ] && rtl+=(--make-var "POST_IO_PLACEMENT_TCL=$source_root/blocks/packet_buffer/drop/keep_pins.tcl")
+
 exec "$source_root/scripts/run_flow.sh" --block blocks/packet_buffer "${rtl[@]}" "${arguments[@]}"
