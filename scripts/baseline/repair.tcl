@@ -163,7 +163,16 @@ while {[dict size $changed] > 0} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
     # A net left open (DRT-0206, "checkConnectivity break, net clk" on the
     # parser's floorplan start) is routed again whole, as for DRT-1231.
-    set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
+    # The router prints that net outside the command's own output, so the
+    # session's log is read as well.
+    set session_log [file join $::env(LOG_DIR) [setting RUN_LOG_NAME_STEM 6_0_baseline_repair].log]
+    if {[file exists $session_log]} {
+        set stream [open $session_log]
+        append text [read $stream]
+        close $stream
+    }
+    set broken [lsort -unique [lmap {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] { list $match $name }]]
+    set broken [concat {*}$broken]
     if {$attempt >= 3 || [llength $pins] + [llength $broken] == 0} { error "baseline: detailed_route failed: $message" }
     log_cmd global_route -start_incremental
     foreach {match pin} $pins {
