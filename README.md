@@ -94,11 +94,11 @@ The packet buffer's bars are given in the table below.
 
 | Bar | Pre-drop start (64 queues), 1% | Pre-drop start, 0.6% | Drop of 72 queues, 1% (superseded) | Drop of 68 queues |
 |---|---|---|---|---|
-| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (`runs/fullsize2_starts.md`, 5c42a2f) | same start | 36,950 cells, over 35,000; 1.130% / 1.127%; setup −0.126 ns in both modes (`runs/fullsize2_starts.md`) | building at 291b682, not judged |
-| Drop below the share, both nets, both modes | met: 0.846% / 0.894% (mode full), 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625% in mode full, met in mode half; the probe without timing rules reaches 0.617% on VDD, `stack_blocked` | DROP72_FRESH | not run |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, all eight timing sets met, DRC 0, LVS pass, no change | met, the same | DROP72_BARS | not run |
-| Replay of a 1% list | | | DROP72_REPLAY | not run |
-| Tool time | 229 s | 291 s | DROP72_TIME | |
+| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (`runs/fullsize2_starts.md`, 5c42a2f) | same start | 36,950 cells, over 35,000; 1.130% / 1.127%; setup −0.126 ns in both modes; 8 current-density violations; pins moved against the pre-drop start (`runs/fullsize2_starts.md`) | building at 49e86e2 with the pre-drop start's pins, not judged |
+| Drop below the share, both nets, both modes | met: 0.846% / 0.894% (mode full), 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625% in mode full, met in mode half; the probe without timing rules reaches 0.617% on VDD, `stack_blocked` | not met: 1.119% / 1.101%, the prefix search kept 3 groups, since every layout moved the start's failing TNS (`runs/fullsize2_drop_replay.md`, 2ed25d5) | not run |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, all eight timing sets met, DRC 0, LVS pass, no change | met, the same | timing, DRC, LVS and frozen kept; the start's 8 current-density violations stay | not run |
+| Replay of a 1% list | | | pre-drop list: 7 of 7 kept, 1.107% / 1.127%; first release's list: 13 of 18 kept (two dropped beside new clock nets, two for spacing), 1.063% / 1.052%, and its 24 groups clear the 8 current-density violations; no replay fault | not run |
+| Tool time | 229 s | 291 s | 1,363 s, 1,396 s and 1,157 s | |
 | Owner's baseline | not run | not run | not run | not run |
 
 The packet parser's bars are given in the table below (`runs/parser_starts.md`,
@@ -110,7 +110,7 @@ The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 | 1% share | met at the start | met at the start |
 | 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
-| Owner's baseline | PARSER_BASELINE | not run |
+| Owner's baseline | two attempts stopped in the ECO route (`DRT-0206`, the clock root net left open); a third was running | not run |
 
 The reach run on the first release's floorplan start, which ended at the
 start twice in the first release, now ends with its best clean layout: a
@@ -182,9 +182,16 @@ in `runs/correlation_network.md`, the baseline's attempts in
   baseline of the 68-queue drop is in, and the drop's bars are open. The
   72-queue drop's platform start was stopped unbuilt.
 - The replays of the pre-drop start's and the first release's 1% lists were
-  judged on the 72-queue drop only (`runs/fullsize2_drop_replay.md`).
+  judged on the 72-queue drop only (`runs/fullsize2_drop_replay.md`). That
+  drop also moved its signal pins, which the floorplan check caught; the
+  68-queue drop keeps the pre-drop start's pins.
 - The owner's baseline has not been run on any start of the packet buffer's
-  second release. On the parser it ran on the floorplan start only.
+  second release. On the parser's floorplan start its first two attempts
+  stopped in the ECO route with `DRT-0206` (the clock root net `clk` left
+  open); the second retry did not find the net, which the router prints
+  outside the command's output, and a third attempt that reads the session's
+  log was running at the last commit. The parser's platform start has no
+  baseline.
 - No no-edit rerun was made on the second release's starts, so their timing
   noise is taken as the first release's measured 0. The density, extra-rule
   and equivalence decks were not run on any layout of the second release.
