@@ -375,9 +375,14 @@ table below. A row whose cover is a run names the record in runs/.
        section 11.2): 31,491 and 7,176 placed cells give 434.2 a queue and 8
        queues. The density is 0.76 for both builds. GPL had raised the first
        release's 0.70 to 0.73 with a warning rather than stop, so the stop
-       that the row foresaw did not happen.
+       that the row foresaw did not happen. The 72-queue drop then placed
+       36,950 cells: a queue beyond 64 widens every queue index and cost
+       681.75 cells, which the full and reduced blocks, both at or below 64
+       queues, did not show. The count was set again from the drop's own
+       figure, with the spread between two grids' starts as margin, to 68.
      - Placed cells of the pre-drop and drop starts
-       (``runs/fullsize2_starts.md``); the datasheet's arithmetic.
+       (``runs/fullsize2_starts.md``); the datasheet's arithmetic. The
+       68-queue drop's count is open until its starts are built.
    * - R2-2
      - high
      - A run that cannot meet its share timed only the empty list clean and
@@ -461,3 +466,29 @@ table below. A row whose cover is a run names the record in runs/.
        below it.
      - The bench keeps its lists in associative arrays.
      - Every run of the bench at 64, 8, 68, 70 and 72 queues, seeds 1 to 30.
+   * - FP-1
+     - high
+     - The 72-queue drop kept die, core, rows, SRAMs, ring and grid, but its
+       signal pins moved with the new placement (294 records differ), so the
+       drop did not keep the floorplan that the plan promised.
+     - The drop places its signal pins where the pre-drop start has them,
+       from a file generated from that start (``scripts/pin_places.sh``),
+       after the pin placer.
+     - ``scripts/floorplan_compare.sh``, which found it, and its test
+       ``test_floorplan_compare.sh`` (moved macro and moved pin copies fail);
+       the reduced block's build with a planted pin place.
+   * - RR-3
+     - medium
+     - ``repair_timing`` crashed with signal 11 in buffer removal
+       (``Resizer::stitchTrees``) in the 72-queue drop's platform setup round.
+     - A round whose session fails runs once more without buffer removal.
+     - Not yet seen on a build that needed it; the 68-queue drop's builds
+       run with it.
+   * - BL-1
+     - medium
+     - The owner's baseline on the parser's floorplan start stopped in its ECO
+       route with ``DRT-0206``: the clock root net ``clk`` was left open.
+     - A net that the route leaves open is routed again whole, its name read
+       from the session's log as well, since the router prints it outside the
+       command's output.
+     - The parser's third baseline attempt (running at the last commit).
