@@ -491,4 +491,5 @@ table below. A row whose cover is a run names the record in runs/.
      - A net that the route leaves open is routed again whole, its name read
        from the session's log as well, since the router prints it outside the
        command's output.
-     - The parser's third baseline attempt (running at the last commit).
+     - The parser's third baseline attempt, which routed ``clk`` again once
+       and met every bar (``runs/parser_baseline.md``).

@@ -110,7 +110,7 @@ The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 | 1% share | met at the start | met at the start |
 | 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
-| Owner's baseline | two attempts stopped in the ECO route (`DRT-0206`, the clock root net left open); a third was running | not run |
+| Owner's baseline | met at the third attempt: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added (`runs/parser_baseline.md`, d45717b) | not run |
 
 The reach run on the first release's floorplan start, which ended at the
 start twice in the first release, now ends with its best clean layout: a
@@ -186,12 +186,11 @@ in `runs/correlation_network.md`, the baseline's attempts in
   drop also moved its signal pins, which the floorplan check caught; the
   68-queue drop keeps the pre-drop start's pins.
 - The owner's baseline has not been run on any start of the packet buffer's
-  second release. On the parser's floorplan start its first two attempts
-  stopped in the ECO route with `DRT-0206` (the clock root net `clk` left
-  open); the second retry did not find the net, which the router prints
-  outside the command's output, and a third attempt that reads the session's
-  log was running at the last commit. The parser's platform start has no
-  baseline.
+  second release, nor on the parser's platform start. On the parser's
+  floorplan start its first two attempts stopped in the ECO route with
+  `DRT-0206` (the clock root net left open), and the third met every bar.
+  `scripts/baseline/compare.tcl` reads the packet buffer's mode folders and
+  failed on the parser's one mode.
 - No no-edit rerun was made on the second release's starts, so their timing
   noise is taken as the first release's measured 0. The density, extra-rule
   and equivalence decks were not run on any layout of the second release.
