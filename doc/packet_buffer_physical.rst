@@ -577,7 +577,10 @@ platform start could pass the limit. The drop therefore adds the four queues
 that the rule gives as its least, and has 68 queues. Queue identifiers stay 7
 bits wide, so the ports do not change. The wrapper top ``packet_buffer_drop``
 (``blocks/packet_buffer/drop``) sets ``NUM_QUEUES = 68`` and changes nothing
-else.
+else. Its signal pins stand where the pre-drop start placed them
+(``blocks/packet_buffer/drop/pins.tcl``, generated from that start), because
+the pin placer otherwise moves them with the new placement, and the 72-queue
+drop's pins had moved.
 
 12 Open items
 =============

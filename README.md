@@ -75,7 +75,8 @@ figures of its first build.
 The second release's starts are built with `PACKET_BUFFER_SETTINGS = 2`
 (packet buffer physical datasheet, section 11.1) and the repair rounds of
 `scripts/rounds`. The pre-drop start was built and frozen at 5c42a2f, the
-packet parser's starts at 21ed55d, and the 68-queue netlist drop at 291b682.
+packet parser's starts at 21ed55d, and the 68-queue netlist drop, which keeps the
+pre-drop start's signal pins, is being built from 49e86e2.
 The first drop, of 72 queues, was built at 5c42a2f and superseded because it
 placed more than 35,000 cells.
 
