@@ -74,6 +74,9 @@ start's eight current-density violations. The three runs ended 0.04 to 0.06
 points apart, which the review's row R2-4 warned can come from the selection
 path alone. The timing bars hold exactly on every result.
 
+`fullsize2_drop72_replay_r1.png` shows the result of the first release's
+list replayed, its 24 groups in black over the drop's grid.
+
 ## Not checked
 
 The replays have not been made on the 68-queue drop, which supersedes this
