@@ -256,7 +256,9 @@ in `runs/correlation_network.md`, the baseline's attempts in
 - The engine reads 1.1 to 1.6% less drop than signoff, because the export
   feeds each net at its block pins where signoff feeds it at the source boxes
   of its configuration. The engine aims at 97% of the share to cover it.
-- CI's time depends on the load of the machine. On a quiet machine the
+- CI's time depends on the load of the machine. At 1ec2076 a fresh clone
+  passed its 12 groups in about 700 s on 8 cores beside two full-size flows
+  (`runs/ci_time.md`, section 12). On a quiet machine the
   landing check of 4465362 passed in 984 s, within the twenty-minute aim;
   run 9 at 2ef0962 took 1,554 s at a load of 18 to 21, with the reduced
   block's flow 1,208 s of it (`runs/ci_time.md`). Only two whole runs on a

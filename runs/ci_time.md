@@ -436,6 +436,15 @@ At commit a6235ab, with the same method and a full-size judging beside it,
 every group passed, "9 passed, 0 failed", in 1,039 s, with `test-block` the
 longest lane.
 
-## 12 Not run
+## 12 Run at 1ec2076
+
+`.ci/run` in a fresh clone of 1ec2076 with an empty `HOME`, `CI_CORES=8`,
+beside two full-size flows of the packet buffer (load about 10 to 20), passed
+12 groups in about 700 s: test-block 696 s on its lane, test-faults 425 s,
+test-engine 154 s, test-tcl 213 s, test-tcl-run 155 s, test-parser 25 s,
+test-scripts 6 s and test-floorplan 4 s, the last three new in this run.
+Only commits of records and documents followed it before the stop.
+
+## 13 Not run
 
 The decks were not run in CI.
