@@ -163,7 +163,7 @@ fullsize-baseline/%: $(full_start)
 	  -D tag=baseline$(FULL_SUFFIX) \
 	  --odb $(call full_work,$*)/results/ihp-sg13g2/$(FULL_BLOCK)/baseline$(FULL_SUFFIX)/6_final.odb \
 	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge
-	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge \
+	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge $(firstword $(FULL_MODES)) \
 	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
 	  status=$$?; cat $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; exit $$status
 

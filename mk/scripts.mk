@@ -11,3 +11,4 @@ test: test-scripts
 test-scripts:
 	@mkdir -p $(SCRIPTS_TEST_DIR)
 	SUBSET_SEARCH_WORK=$(SCRIPTS_TEST_DIR) tests/scripts/test_subset_search.sh
+	COMPARE_WORK=$(SCRIPTS_TEST_DIR) tests/scripts/test_compare.sh

@@ -3,17 +3,18 @@
 # compare.tcl — slack of a judged result against its judged start
 # =============================================================================
 
-# tclsh compare.tcl START_JUDGE RESULT_JUDGE
-# Reads signoff's sta.tsv of every mode and corner under full/timing and
-# prints WNS, TNS and failing endpoints of both, with the endpoints that fail
-# in the result only. Exits 1 on a new failing endpoint, 2 if a table is
-# missing or unreadable.
+# tclsh compare.tcl START_JUDGE RESULT_JUDGE ?MODE?
+# Reads signoff's sta.tsv of every mode and corner under MODE/timing, the
+# judge's mode folder (full by default), and prints WNS, TNS and failing
+# endpoints of both, with the endpoints that fail in the result only. Exits 1
+# on a new failing endpoint, 2 if a table is missing or unreadable.
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: compare.tcl START_JUDGE RESULT_JUDGE"
+if {[llength $argv] < 2 || [llength $argv] > 3} {
+    puts stderr "usage: compare.tcl START_JUDGE RESULT_JUDGE ?MODE?"
     exit 2
 }
-lassign $argv start_dir result_dir
+lassign $argv start_dir result_dir mode
+if {[llength $argv] == 2} { set mode full }
 
 proc slack_table {file} {
     if {![file readable $file]} {
@@ -26,7 +27,9 @@ proc slack_table {file} {
         set fields [split $line \t]
         if {[lindex $fields 0] ne "slack"} continue
         lassign $fields - side check - slack endpoint
-        if {![string is double -strict $slack] || $endpoint eq ""} {
+        # Tcl's double check passes nan and inf, which would stop the script
+        # in min with status 1, the status of a new failing endpoint.
+        if {![regexp {^[-+]?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?$} $slack] || $endpoint eq ""} {
             puts stderr "compare: unparsed line in $file: $line"
             exit 2
         }
@@ -43,9 +46,9 @@ proc slack_table {file} {
     return $table
 }
 
-set scenarios [lsort [glob -nocomplain -directory $start_dir/full/timing -type d */*]]
+set scenarios [lsort [glob -nocomplain -directory $start_dir/$mode/timing -type d */*]]
 if {[llength $scenarios] == 0} {
-    puts stderr "compare: no timing scenarios under $start_dir/full/timing"
+    puts stderr "compare: no timing scenarios under $start_dir/$mode/timing"
     exit 2
 }
 
@@ -55,7 +58,7 @@ puts [format "%-26s %-8s %9s %9s %10s %10s %7s %7s %5s" \
 foreach folder $scenarios {
     set scenario [join [lrange [file split $folder] end-1 end] /]
     set before [slack_table $folder/sta.tsv]
-    set after  [slack_table $result_dir/full/timing/$scenario/sta.tsv]
+    set after  [slack_table $result_dir/$mode/timing/$scenario/sta.tsv]
     foreach key {{max setup} {min hold}} {
         set row {}
         foreach table [list $before $after] {

@@ -138,14 +138,23 @@ it, which holds only for a block whose routed area has none.
 
 `compare.tcl` reads signoff's `sta.tsv` of every mode and corner of a judged
 start and a judged result, and prints setup and hold WNS, TNS and failing
-endpoints of both, with the endpoints that fail in the result only.
+endpoints of both, with the endpoints that fail in the result only. The
+tables are read under the judge's mode folder given as the third argument,
+which is `full` by default. The packet parser is judged in mode `func` alone,
+so `fullsize-baseline` passes the first of the block's modes. Rows of the
+checks `output setup`, `output hold`, `recovery` and `removal` are not read.
 
     tclsh scripts/baseline/compare.tcl build/fullsize/floorplan/start RESULT_JUDGE
+    tclsh scripts/baseline/compare.tcl build/fullsize2/parser/floorplan/start RESULT_JUDGE func
 
-It exits with 1 on a new failing endpoint and with 2 when a table is missing
-or holds an unparsed slack row. Against the old baseline's judged result it
-exits with 1 (253 and 246 new setup misses), against the start itself with 0,
-and with 2 for a folder without tables.
+It exits with 0 when every endpoint that fails in the result also fails in
+the start, with 1 on a new failing endpoint, and with 2 when a table is
+missing or empty or holds an unparsed slack row (a `nan` or `inf` slack
+included). Against the old baseline's judged result it exits with 1 (253 and
+246 new setup misses), against the start itself with 0, and with 2 for a
+folder without tables. `tests/scripts/test_compare.sh` runs it on small
+judged folders built from the tables in `tests/cases/compare`, and
+`COMPARE_TCL` points the test at another copy of the script.
 
 The overlap check of the repair round (`region_shorts` in `shapes.tcl`) found
 31 signal nets on gcd's strapped database with five-column stacks before any

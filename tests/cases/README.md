@@ -207,3 +207,11 @@ The tests rest on the readings below.
 
 A time limit already spent when the selection starts takes no group, and every
 hot spot stays open for ``iteration_limit`` (``time_limit.rs``).
+
+## 8 Slack comparison case
+
+`compare` holds signoff `sta.tsv` tables cut down to a few rows, which
+`tests/scripts/test_compare.sh` copies into judged folders of mode full and of
+the packet parser's mode func and compares with `scripts/baseline/compare.tcl`.
+The tables and the exit status that each pair must give are described in
+`compare/README.md`. Run it with `make test-scripts`.
