@@ -78,7 +78,7 @@ declare -A files=(
   [place]=""
   [cts]="$flow/post_cts.tcl"
   [route]="$flow/global_route.tcl"
-  [rounds]="$rounds/rounds.sh $rounds/extract.tcl $rounds/round.tcl $rounds/eco.tcl"
+  [rounds]="$rounds/rounds.sh $rounds/extract.tcl $rounds/round.tcl $rounds/eco.tcl $rounds/check.tcl"
   [finish]=""
 )
 for file in ${files[synth]} ${files[cts]} ${files[route]}; do

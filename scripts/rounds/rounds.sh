@@ -44,25 +44,35 @@ rounds=()
 for mode in $modes; do rounds+=("hold:$mode:fast"); done
 for mode in $modes; do rounds+=("setup:$mode:slow"); done
 
-input=5_3_fillcell.odb
-number=0
-for round in "${rounds[@]}"; do
-  IFS=: read -r check mode corner <<< "$round"
-  number=$((number + 1))
-  stem="5_4_round${number}_${check}_${mode}"
-  output="$stem.odb"
-  echo "== round $number: $check of mode $mode at the $corner corner ($(date '+%H:%M:%S'))"
-  begin=$(date +%s)
-
+extract() {
+  local stem=$1
   "${orfs[@]}" run RUN_SCRIPT="$here/extract.tcl" RUN_LOG_NAME_STEM="${stem}_extract" \
     ROUND_IN="$input" ROUND_SPEF="$stem.spef"
   grep -q '^\*C_UNIT 1 PF' "$results/$stem.spef" || { echo "error: no '*C_UNIT 1 PF' in $stem.spef" >&2; exit 1; }
-  sed -i "0,/^\*C_UNIT 1 PF/s//*C_UNIT ${scale[$corner]} PF/" "$results/$stem.spef"
+}
+
+scale_spef() {
+  sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT ${scale[$2]} PF/" "$results/$1.spef" > "$results/$1_$2.spef"
+}
+
+input=5_3_fillcell.odb
+number=0
+run_round() {
+  local check=$1 mode=$2 corner=$3
+  number=$((number + 1))
+  local stem="5_4_round${number}_${check}_${mode}"
+  local output="$stem.odb"
+  echo "== round $number: $check of mode $mode at the $corner corner ($(date '+%H:%M:%S'))"
+  local begin
+  begin=$(date +%s)
+
+  extract "$stem"
+  scale_spef "$stem" "$corner"
 
   rm -f "$results/$output"
   repair() {
     "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/round.tcl" RUN_LOG_NAME_STEM="$stem$2" \
-      ROUND_IN="$input" ROUND_OUT="$output" ROUND_SPEF="$stem.spef" \
+      ROUND_IN="$input" ROUND_OUT="$output" ROUND_SPEF="${stem}_$corner.spef" \
       ROUND_CHECK="$check" ROUND_MODE="$mode" ROUND_STEM="$stem" ROUND_NO_UNBUFFER="$1"
   }
   # repair_timing crashed (signal 11 in UnbufferMove, Resizer::stitchTrees)
@@ -74,9 +84,53 @@ for round in "${rounds[@]}"; do
     repair 1 _again
   fi
   [ -f "$results/$output" ] || { echo "error: round $number left no $output" >&2; exit 1; }
-  rm -f "$results/$stem.spef"
+  rm -f "$results/$stem.spef" "$results/${stem}_$corner.spef"
   echo "== round $number: done in $(( $(date +%s) - begin )) s"
   input=$output
+}
+
+for round in "${rounds[@]}"; do
+  IFS=: read -r check mode corner <<< "$round"
+  run_round "$check" "$mode" "$corner"
+done
+
+# Checks after the rounds
+# The last setup round of the 68-queue drop read +0.023 ns before its ECO
+# route and signoff -0.029 ns after it, so every mode is timed again on the
+# routed result, and a set that still fails gets one more round, up to
+# ROUND_EXTRA_PASSES passes. A start that meets every set is left as it is.
+passes=$(setting ROUND_EXTRA_PASSES)
+for pass in $(seq 0 "$passes"); do
+  stem="5_4_check$pass"
+  extract "$stem"
+  scale_spef "$stem" slow
+  scale_spef "$stem" fast
+  failing=()
+  for mode in $modes; do
+    for round in "hold:$mode:fast" "setup:$mode:slow"; do
+      IFS=: read -r check mode corner <<< "$round"
+      rm -f "$results/${stem}_${check}_$mode.slack"
+      "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/check.tcl" RUN_LOG_NAME_STEM="${stem}_${check}_$mode" \
+        ROUND_IN="$input" ROUND_SPEF="${stem}_$corner.spef" ROUND_CHECK="$check" ROUND_MODE="$mode" \
+        ROUND_STEM="${stem}_${check}_$mode"
+      read -r worst count < "$results/${stem}_${check}_$mode.slack" \
+        || { echo "error: check $stem left no slack of $check in mode $mode" >&2; exit 1; }
+      echo "== check $pass: $check of mode $mode at the $corner corner, worst $worst ns, $count failing"
+      if [ "$count" -gt 0 ]; then failing+=("$round"); fi
+    done
+  done
+  rm -f "$results/$stem.spef" "$results/${stem}_slow.spef" "$results/${stem}_fast.spef"
+  [ ${#failing[@]} -gt 0 ] || break
+  if [ "$pass" -eq "$passes" ]; then
+    echo "== checks: ${failing[*]} still failing after $passes extra passes"
+    break
+  fi
+  for round in "${failing[@]}"; do
+    case $round in hold:*) IFS=: read -r check mode corner <<< "$round"; run_round "$check" "$mode" "$corner" ;; esac
+  done
+  for round in "${failing[@]}"; do
+    case $round in setup:*) IFS=: read -r check mode corner <<< "$round"; run_round "$check" "$mode" "$corner" ;; esac
+  done
 done
 
 cp "$results/$input" "$results/5_4_rounds.odb"

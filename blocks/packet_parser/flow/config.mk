@@ -108,11 +108,13 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # -----------------------------------------------------------------------------
 # After routing, a hold round at the fast corner and then a setup round at the
 # slow corner, each timed on the extracted block with signoff's constraints
-# and capacitance scale.
+# and capacitance scale. Both sets are then timed again, and one that still
+# fails gets another round.
 export ROUND_SDC          = $(PACKET_PARSER_SDC)
 export ROUND_MODES        = func
 export ROUND_SETUP_MARGIN = 0.02
 export ROUND_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+export ROUND_EXTRA_PASSES = 2
 
 # -----------------------------------------------------------------------------
 # Finishing
