@@ -1003,9 +1003,9 @@ step, which came later. The judging of the fourth try's result took 426 s for
 signoff's checks of both modes and 2,752 s for its DRC and LVS, which ran
 beside them (``build/fullsize/floorplan-share1-try4/result/times.txt``).
 
-The release run (``make release`` at commit 83af4e4, run record "Release
-1.0: the full-size run from a clean checkout", section 3) took 1,053 s on the
-same block with ``FULL_CORES=6`` at a load of 25 to 29, the engine's first build of 124 s included. Its steps were
+The first release's run, now ``make release1`` (``make release`` at commit
+83af4e4, run record "Release 1.0: the full-size run from a clean checkout",
+section 3), took 1,053 s on the same block with ``FULL_CORES=6`` at a load of 25 to 29, the engine's first build of 124 s included. Its steps were
 extraction 15 s, timing 61 s, network 50 s, exports 14 and 14 s, and four
 rounds of 80, 233, 254 and 196 s (round 1 selecting, rounds 2 to 4 selecting
 again around kept-out nets), then the probe in 12 s. At a share of 0.6% the
@@ -1017,6 +1017,9 @@ a load of 4 to 9, with engine rounds of 84, 3,716, 1,055, 1,217, 16 and 16 s
 and the probe in 82 s (run record "Full packet buffer, floorplan start,
 second reach run at a 0.6% share"). At the 1% share the tool took 604 s on
 the same machine at commit 4eb22b8, the engine's build included.
+``make release`` now builds the second release's run, with its starts, tool
+runs, replays, no-edit reruns, baselines and decks, into
+``build/fullsize2/release``.
 
 The runs of the second release are given in the table below, each the sum of
 its run folder's ``times.txt`` (tool steps from the start's export to the

@@ -9,15 +9,21 @@
 # make fullsize-decks-all/START FULL_SHARE=N        all four above
 #
 # Each layout gets signoff's drc with density and the extra rules, and
-# signoff's equiv against the start's synthesized netlist. Results go to
-# build/fullsize/START/decks_extra or to
-# build/fullsize/START-shareN/{result,VARIANT}_decks_extra. Each run takes
-# DECKS_CORES cores and about 70 minutes.
+# signoff's equiv against the start's synthesized netlist. The block and
+# release are chosen as in fullsize.mk (FULL_RELEASE, FULL_SIZE, FULL_BLOCK),
+# and results go to the run folder there: START/decks_extra for the start,
+# START-shareN/result_decks_extra and START-shareN/VARIANT_decks_extra for
+# the others. Each run takes DECKS_CORES cores and about 70 minutes.
 
 DECKS_CORES   ?= 2
 DECKS_VARIANT ?= baseline$(FULL_SUFFIX)
-DECKS_CONFIG  := signoff/packet_buffer_decks.toml
-decks_base     = $(BUILD)/packet_buffer/full/$(1)/results/ihp-sg13g2/packet_buffer/$(2)
+DECKS_CONFIG   = signoff/$(FULL_BLOCK)_decks.toml
+decks_judged   = $(notdir $(FULL_CONFIG))
+decks_base     = $(call full_work,$(1))/results/ihp-sg13g2/$(FULL_BLOCK)/$(2)
+
+# FULL_VARS also holds judge.sh's own flags (--modes), and signoff takes
+# only its -D settings
+decks_vars     = $(foreach word,$(FULL_VARS),$(if $(findstring =,$(word)),-D $(word)))
 
 # One layout: $(1) judged configuration, $(2) output folder, $(3) GDS, $(4) signoff variables
 define decks_run
@@ -31,19 +37,20 @@ define decks_run
 endef
 
 fullsize-decks/%:
-	$(call decks_run,packet_buffer,$(FULL_DIR)/$*/decks_extra,$(call decks_base,$*,base)/6_final.gds,-D start=$*)
+	$(call decks_run,$(decks_judged),$(FULL_DIR)/$*/decks_extra,$(call decks_base,$*,base)/6_final.gds, \
+	  -D start=$* $(decks_vars))
 
 fullsize-decks-result/%:
-	$(call decks_run,packet_buffer_result,$(FULL_DIR)/$*$(full_tag)/result_decks_extra, \
+	$(call decks_run,$(decks_judged)_result,$(FULL_DIR)/$*$(full_tag)/result_decks_extra, \
 	  $(FULL_DIR)/$*$(full_tag)/pgstrap/result/6_final.gds, \
 	  -D start=$* -D share=$(FULL_SHARE) -D start_db=$(call decks_base,$*,base) \
-	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag))
+	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag) $(decks_vars))
 
 fullsize-decks-baseline/%:
-	$(call decks_run,packet_buffer_baseline,$(FULL_DIR)/$*$(full_tag)/$(DECKS_VARIANT)_decks_extra, \
+	$(call decks_run,$(decks_judged)_baseline,$(FULL_DIR)/$*$(full_tag)/$(DECKS_VARIANT)_decks_extra, \
 	  $(call decks_base,$*,$(DECKS_VARIANT))/6_final.gds, \
 	  -D start=$* -D share=$(FULL_SHARE) -D start_db=$(call decks_base,$*,base) \
-	  -D result=$(call decks_base,$*,$(DECKS_VARIANT)) -D tag=$(DECKS_VARIANT))
+	  -D result=$(call decks_base,$*,$(DECKS_VARIANT)) -D tag=$(DECKS_VARIANT) $(decks_vars))
 
 fullsize-decks-compare/%:
 	tclsh scripts/decks_rules.tcl --start $(FULL_DIR)/$*/decks_extra \

@@ -42,12 +42,14 @@ the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
-Full-size runs are outside CI. The release run builds everything from a
-clean build folder in one target and writes its stage times, picture and
-figures to `build/fullsize/release`:
+Full-size runs are outside CI. Each release run builds everything from a
+clean build folder in one target and writes the commit, stage times,
+pictures and every judged figure to its release folder, `build/fullsize2/release`
+for `make release` and `build/fullsize/release` for `make release1`:
 
 ```
-make release                      # both starts, pgstrap at 1% and 0.6%, no-edit reruns, baseline, decks
+make release                      # second release: six starts, pgstrap, replays, no-edit reruns, baselines, decks
+make release1                     # first release: both starts, pgstrap at 1% and 0.6%, no-edit reruns, baseline, decks
 make fullsize                     # both starts, pgstrap, no-edit rerun, baseline
 make fullsize FULL_SHARE=1        # the same with a drop share of 1% of VDD
 make fullsize-pgstrap/floorplan FULL_SHARE=1 FULL_SUFFIX=-tryN   # one tool run kept beside the others
@@ -58,8 +60,25 @@ make fullsize-pgstrap/floorplan FULL_RELEASE=2 FULL_SIZE=drop FULL_SHARE=1 FULL_
 make fullsize-start/floorplan FULL_BLOCK=packet_parser                 # a start of the packet parser
 ```
 
-`make release` builds the first release's figures only. A release run of the
-second release has not been written or made.
+The runs that `make release` makes on each start are given in the table
+below. Every start is judged before the runs on it, and every pgstrap result
+and baseline is judged too. The decks (density, the kit's extra rules and
+equivalence) of each result and baseline are compared with the start's rule
+by rule. The added metal is drawn for the drop's floorplan results at 1%
+and 0.6%, the pre-drop start's 1% result and the parser's floorplan result.
+
+| Start | pgstrap | Replayed 1% lists | No-edit rerun | Baseline | Decks |
+|---|---|---|---|---|---|
+| Packet buffer, pre-drop, floorplan grid | 1%, 0.6% | | yes | | |
+| Packet buffer drop, floorplan grid | 1%, 0.6% | pre-drop start's, first release's | yes | 1%, 0.6% | start, 1% result, 1% baseline |
+| Packet buffer drop, platform grid | 0.6% | | yes | | |
+| Packet parser, floorplan grid | 0.6% | | yes | 0.6% | start, result, baseline |
+| Packet parser, platform grid | 0.6% | | yes | | |
+| Packet buffer, first release, floorplan grid | 1% | | | | |
+
+Stages run side by side where their inputs allow, eight at a time with four
+cores each by default (`RELEASE_JOBS`, `FULL_CORES`). `make release1` runs
+the first release's stages as they were, on six cores each.
 
 ## Frozen sources
 
