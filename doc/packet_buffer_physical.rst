@@ -504,7 +504,8 @@ MARGIN``
 ``PLACE_DENSITY``   0.70                         0.76
 Repair rounds       none                         after routing, a hold round of each mode at
                                                  the fast corner, then a setup round of each
-                                                 mode at the slow corner
+                                                 mode at the slow corner, then up to two more
+                                                 rounds of a set that still fails
 ==================  ===========================  =============================================
 
 Each repair round is a session of its own with one corner loaded. The routed
@@ -518,8 +519,19 @@ a hold round that sees only the fast corner protects setup with that corner's
 3 ns of slack and can spend the few picoseconds that a path has at the slow
 one. The setup rounds size, swap and clone cells but add no buffer, because
 rebuffering builds its tree from global routes, which a detail-routed net does
-not give (``RSZ-0074`` on the reduced block). signoff then times all eight mode,
-corner and check sets.
+not give (``RSZ-0074`` on the reduced block).
+
+After the rounds every mode is timed again, setup at the slow corner and hold
+at the fast one, each in a session of its own on a new extraction of the
+routed block. A set that still fails gets one more round, hold rounds first,
+and the check is repeated, up to two extra passes (``ROUND_EXTRA_PASSES``).
+A start that meets every set after the rounds is left as it is. The check is
+needed because a setup round times the resized cells with the parasitics of
+the nets before its ECO route. On the floorplan start of the 68-queue drop
+the last setup round read +0.023 ns and signoff −0.029 ns after the route
+(3 endpoints in mode half), with a hold miss of −0.0047 ns at the fast corner
+in the same mode (2 endpoints), and the check read exactly those figures on
+that layout. signoff then times all eight mode, corner and check sets.
 
 The hold margin covers only what changes after the hold rounds, since they time
 hold exactly as signoff does. In the owner's baseline of the first release the

@@ -291,7 +291,9 @@ Routing      layer adjustment 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4
 Rounds       a hold round of mode ``func`` at the fast corner, then a setup
              round at the slow corner, each extracted and timed with the SDC
              and signoff's capacitance scale; ``ROUND_SETUP_MARGIN = 0.02``,
-             ``ROUND_HOLD_MARGIN = 0.02``
+             ``ROUND_HOLD_MARGIN = 0.02``; both sets timed again after them,
+             and up to two more rounds of a set that still fails
+             (``ROUND_EXTRA_PASSES = 2``)
 ===========  =====================================================================
 
 The values that differ from the packet buffer's second-release settings are
