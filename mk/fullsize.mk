@@ -65,7 +65,8 @@ ifneq ($(FULL_BLOCK),packet_parser)
 FULL_SDC     := blocks/packet_buffer/flow/packet_buffer.sdc
 FULL_MODES   := full half
 FULL_PREFIX  := PACKET_BUFFER
-FULL_TOP     := packet_buffer
+# The drop's top is packet_buffer_drop, and an empty change list names it
+FULL_TOP     := packet_buffer$(if $(and $(filter 2,$(FULL_RELEASE)),$(filter drop,$(FULL_SIZE))),_drop)
 endif
 FULL_FLOW    := $(subst _,-,$(FULL_BLOCK))-start
 FULL_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
