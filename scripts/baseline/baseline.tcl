@@ -129,6 +129,7 @@ puts "baseline: [llength $regions] regions after growth and merging"
 if {[llength $regions] == 0} {
     puts "baseline: no failing region, the start goes to the repair round unchanged"
     close [open $out_dir/baseline_touched_nets.txt w]
+    close [open $out_dir/baseline_refill.txt w]
     write_db $out_dir/baseline_edit.odb
     exit
 }
