@@ -482,8 +482,10 @@ table below. A row whose cover is a run names the record in runs/.
      - ``repair_timing`` crashed with signal 11 in buffer removal
        (``Resizer::stitchTrees``) in the 72-queue drop's platform setup round.
      - A round whose session fails runs once more without buffer removal.
-     - Not yet seen on a build that needed it; the 68-queue drop's builds
-       run with it.
+     - The 68-queue drop's platform start, whose setup round of mode half
+       stopped with ``RSZ-0074`` (a tree from global routes, in buffer
+       removal) and passed when run again without buffer removal. No build
+       has hit the signal 11 again.
    * - BL-1
      - medium
      - The owner's baseline on the parser's floorplan start stopped in its ECO
@@ -493,3 +495,30 @@ table below. A row whose cover is a run names the record in runs/.
        command's output.
      - The parser's third baseline attempt, which routed ``clk`` again once
        and met every bar (``runs/parser_baseline.md``).
+   * - RR-4
+     - high
+     - The last setup round of the 68-queue drop's floorplan start read
+       +0.023 ns in mode half before its ECO route, and signoff read
+       −0.029 ns after it (3 endpoints), with hold at the fast corner short by
+       0.0047 ns (2 endpoints). A round times resized cells on the parasitics
+       of their old nets, and nothing timed the block after the last round.
+     - Every mode is timed again at both corners after the rounds, each in a
+       session of its own on a new extraction, and a set that still fails gets
+       another round, up to two extra passes (``scripts/rounds/check.tcl``).
+     - The check read signoff's figures exactly on the failing layout; the
+       rebuilt floorplan start of the 68-queue drop
+       (``runs/fullsize2_starts.md``).
+   * - NE-1
+     - medium
+     - The no-edit rerun of the drop wrote an empty change list that named
+       the top ``packet_buffer``, and the apply step refused it against the
+       drop's database, ``packet_buffer_drop``.
+     - The empty list names the top of the block that the run reads.
+     - The no-edit reruns of both drop starts.
+   * - BL-2
+     - medium
+     - The owner's baseline on a start without a failing region (the parser's
+       platform start, which meets 0.6%) stopped in its repair round, which
+       reads a refill list that only the strap branch wrote.
+     - An empty refill list is written on that branch too.
+     - The parser's platform baseline at 0.6% (``runs/parser_baseline.md``).

@@ -225,12 +225,21 @@ global_connect
 
 if {![design_is_routed]} { error "baseline: the design has unrouted nets" }
 
-# No signal wire or via may overlap supply metal in the edited regions
-set shorted [region_shorts $block $out_dir/baseline_regions.txt]
-if {[llength $shorted] > 0} {
-    error "baseline: [llength $shorted] signal nets overlap supply metal in the regions: [lrange $shorted 0 9]"
+# No signal wire or via may overlap supply metal in the edited regions. A
+# start without a failing region got no strap, and its region file holds
+# only comments.
+set stream [open $out_dir/baseline_regions.txt]
+set region_lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*(#.*)?$}]
+close $stream
+if {[llength $region_lines] == 0} {
+    puts "baseline: no region was edited, so no supply metal was added to check for shorts"
+} else {
+    set shorted [region_shorts $block $out_dir/baseline_regions.txt]
+    if {[llength $shorted] > 0} {
+        error "baseline: [llength $shorted] signal nets overlap supply metal in the regions: [lrange $shorted 0 9]"
+    }
+    puts "baseline: no signal net overlaps supply metal in the regions"
 }
-puts "baseline: no signal net overlaps supply metal in the regions"
 
 write_db $out_dir/6_1_fill.odb
 if {$round_mode eq ""} { write_sdc -no_timestamp $out_dir/6_1_fill.sdc }
