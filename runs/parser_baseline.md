@@ -41,9 +41,46 @@ The baseline meets the share too, with 0.8% and 2.7% less margin than the
 tool on VDD and VSS, and it added one cell and rerouted the nets beside its
 metal, where the tool moved no cell and no signal wire.
 
+## Platform start
+
+The tool changed the platform start too (four groups from the engine's 97%
+aim, `runs/parser_tool.md`), so the baseline was run on it at 0.6% with
+`make fullsize-baseline/platform FULL_BLOCK=packet_parser FULL_SHARE=0.6
+FULL_START_READY=1 FULL_CORES=3` at d53f8bd. The first two attempts stopped.
+At d8b21a9 the repair round could not open the refill list, which only the
+strap branch wrote (fixed in cb2fdb4). At cb2fdb4 the short check of the
+edited regions stopped on an empty region file (fixed in d53f8bd, which
+skips that check with a message when no region was edited). The third attempt
+ran through:
+
+```
+baseline: VDD has 0 of 35569 instance pins over 0.6% of 1.2 V
+baseline: VSS has 0 of 35569 instance pins over 0.6% of 1.2 V
+baseline: no failing region, the start goes to the repair round unchanged
+baseline: repair added 0 cells, resized 0 and removed 0; 0 nets to route, 0 of them beside the new metal
+baseline: no region was edited, so no supply metal was added to check for shorts
+```
+
+The start meets the share, so the owner's method adds nothing, and the
+judged baseline has the start's figures: 0.586% on both nets, 19,823 placed
+cells, setup +0.302 ns at the slow corner, hold +0.0639 ns at the fast corner,
+no current-density violation, DRC 0 and LVS pass. The slack comparison
+against the start finds no new failing endpoint, and every WNS is the
+start's.
+
+## Slack against the start
+
+After the comparison learned the parser's mode (70c701e), it was run on the
+floorplan baseline again. No endpoint fails in either layout, and the worst
+setup slack at the slow corner moved from +0.5396 to +0.5021 ns.
+
+```
+func/fast_1p32V_m40C       hold        0.0706    0.0706      0.000      0.000       0       0     0
+func/slow_1p08V_125C       setup       0.5396    0.5021      0.000      0.000       0       0     0
+func/slow_1p08V_125C       hold        0.2088    0.2125      0.000      0.000       0       0     0
+```
+
 ## Not checked
 
-The baseline's slack comparison against the start (`scripts/baseline/compare.tcl`)
-stopped, because it reads the packet buffer's mode folder `full` and the
-parser's mode is `func`. The comparison above is from signoff's own items.
-The decks beyond DRC and LVS were not run.
+The density, extra-rule and equivalence decks were not run on either
+baseline.
