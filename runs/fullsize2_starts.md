@@ -119,8 +119,77 @@ pins, one of them planted elsewhere, came out where the file puts them. The
 platform start of this drop was stopped in its rounds, after `repair_timing`
 crashed (fault list above), and never finished.
 
-The drop of 68 queues with the kept pins was started at 49e86e2 on both
-grids and had not finished when this record was written.
+## The netlist drop (68 queues)
+
+The drop of 68 queues keeps the pre-drop start's signal pins and was built on
+both grids with `make fullsize-start/START FULL_RELEASE=2 FULL_SIZE=drop`.
+The platform start was built at 49e86e2, and its setup round of mode half
+stopped with `RSZ-0074` (a tree from global routes, in buffer removal) and
+passed when run again without buffer removal. The flow's stages took 36, 19,
+169, 65, 1,497, 2,036 and 82 s (synthesis to finishing) on 4 cores.
+
+The floorplan start's first build (rounds at 6366566, same flow files as
+49e86e2) missed two timing sets in mode half at signoff:
+
+```
+FAIL  slack        40 of 42 items passed, 56 s
+        fail setup/half/slow_1p08V_125C: -0.02898 ns (at least 0), u_buffer.u_scheduler.dequeue_request$_DFFE_PN0P_/Q to u_buffer.u_queue_manager.head_cell[385]$_DFFE_PN0P_/D; 3 of 5699 endpoints miss, by 0.0573 ns in all
+        fail hold/half/fast_1p32V_m40C: -0.004667 ns (at least 0), u_buffer.u_config.quantum_queue[4]$_DFFE_PN0P_/Q to u_buffer.u_scheduler.quantum[291]$_DFFE_PN0P_/D; 2 of 5674 endpoints miss, by 0.009303 ns in all
+```
+
+Its last round, the setup round of mode half, had read +0.023 ns after
+resizing six cells, on the parasitics of the nets before its ECO route.
+Nothing timed the block after that route. Since d8b21a9 every mode is timed
+again after the rounds, setup at the slow corner and hold at the fast one,
+each in a session of its own on a new extraction, and a set that still fails
+gets another round, up to two extra passes (review row RR-4). On the first
+build's layout the check read −0.0290 ns (3 endpoints) and −0.0047 ns
+(2 endpoints), exactly signoff's figures. Both starts were then built again
+at d8b21a9 from their routed databases:
+
+```
+== check 0: hold of mode half at the fast corner, worst -0.004667 ns, 2 failing
+== check 0: setup of mode half at the slow corner, worst -0.028980 ns, 3 failing
+== check 1: setup of mode half at the slow corner, worst -0.019547 ns, 3 failing
+== check 2: setup of mode half at the slow corner, worst 0.034042 ns, 0 failing
+```
+
+On the floorplan start the first extra pass ran a hold round (one delay cell)
+and a setup round of mode half, and the second a setup round that resized
+one cell. The rounds took 1,982 s in all. On the platform start the check
+found every set met, so no round was added, and its `6_final.odb` and
+`6_final.def` came out byte for byte as in the first build (MD5 4660108a…
+and b0226c51…), so its judged figures were kept.
+
+The figures of both drop starts are given in the table below, beside the
+pre-drop start, from signoff 1.6d and `pgcheck em`.
+
+| Figure                                   | Pre-drop start (64 queues) | Drop, floorplan grid        | Drop, platform grid         |
+|------------------------------------------|----------------------------|-----------------------------|-----------------------------|
+| Placed cells                             | 31,496                     | 34,050                      | 34,048                      |
+| Utilization (cells and macros)           | 76.8%                      | 78.9%                       | 78.9%                       |
+| Power, mode full / half                  | 50.2 / 44.0 mW             | 52.9 / 46.3 mW              | 52.6 / 45.9 mW              |
+| Drop VDD / VSS, mode full                | 1.039% / 1.040%            | 1.135% / 1.052%             | 0.859% / 0.803%             |
+| Drop VDD / VSS, mode half                | 0.934% / 0.940%            | 1.032% / 0.950%             | 0.770% / 0.714%             |
+| Setup WNS, slow, full / half             | +0.026 / +0.026 ns         | +0.042 / +0.034 ns          | +0.130 / +0.130 ns          |
+| Hold WNS, fast, full / half              | +0.019 / +0.004 ns         | +0.022 / +0.021 ns          | +0.014 / +0.014 ns          |
+| Failing endpoints, all eight sets        | none                       | none                        | none                        |
+| Current density violations               | 0                          | 0                           | 0                           |
+| Router violations, DRC, LVS              | 0, 0, pass                 | 0, 0, pass                  | 0, 0, pass                  |
+
+Both drops stay under 35,000 placed cells. The four added queues cost
+(34,050 − 31,496) / 4 = 638.5 cells each on the floorplan grid, near the
+681.75 of the 72-queue drop. The floorplan check
+(`scripts/floorplan_compare.sh` on the pre-drop and the drop's floorplan
+`6_final.odb`) passes, `floorplan_compare: equal, 15154 records`, on both
+builds of the floorplan start. The platform start has no pre-drop twin, since
+the pre-drop start was built on the floorplan grid only, so it was not
+compared. The floorplan start fails the 1% and 0.6% shares in both modes, and
+the platform start fails 0.6% in both modes and meets 1%, so the tool runs at
+those shares.
+
+`fullsize2_drop68_floorplan_start.png` and `fullsize2_drop68_platform_start.png`
+show both placements (Metal1) with their TopMetal1 and TopMetal2 grids.
 
 ## Not checked
 
