@@ -110,16 +110,20 @@ and `pgcheck em`) in a fresh process. The starts of both blocks meet the 5%
 bar with a wide margin, so the tool is judged at the block shares of 1% and
 0.6% of VDD (architecture, section 11.5).
 
-The packet buffer's bars are given in the table below.
+The packet buffer's bars are given in the tables below. The pre-drop start
+has 64 queues, and the netlist drop 68, in the same floorplan with the same
+signal pins (`runs/fullsize2_starts.md`). A first drop of 72 queues placed
+36,950 cells, over the tool's 35,000, and was superseded.
 
-| Bar | Pre-drop start (64 queues), 1% | Pre-drop start, 0.6% | Drop of 72 queues, 1% (superseded) | Drop of 68 queues |
-|---|---|---|---|---|
-| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (`runs/fullsize2_starts.md`, 5c42a2f) | same start | 36,950 cells, over 35,000; 1.130% / 1.127%; setup −0.126 ns in both modes; 8 current-density violations; pins moved against the pre-drop start (`runs/fullsize2_starts.md`) | building at 49e86e2 with the pre-drop start's pins, not judged |
-| Drop below the share, both nets, both modes | met: 0.846% / 0.894% (mode full), 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625% in mode full, met in mode half; the probe without timing rules reaches 0.617% on VDD, `stack_blocked` | not met: 1.119% / 1.101%, the prefix search kept 3 groups, since every layout moved the start's failing TNS (`runs/fullsize2_drop_replay.md`, 2ed25d5) | not run |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, all eight timing sets met, DRC 0, LVS pass, no change | met, the same | timing, DRC, LVS and frozen kept; the start's 8 current-density violations stay | not run |
-| Replay of a 1% list | | | pre-drop list: 7 of 7 kept, 1.107% / 1.127%; first release's list: 13 of 18 kept (two dropped beside new clock nets, two for spacing), 1.063% / 1.052%, and its 24 groups clear the 8 current-density violations; no replay fault | not run |
-| Tool time | 229 s | 291 s | 1,363 s, 1,396 s and 1,157 s | |
-| Owner's baseline | not run | not run | not run | not run |
+| Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | Drop, floorplan grid, 1% | Drop, floorplan grid, 0.6% | Drop, platform grid, 0.6% |
+|---|---|---|---|---|---|
+| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (5c42a2f) | same start | 34,050 cells, 1.135% / 1.052%, every timing set met, DRC 0, LVS pass, floorplan equal to the pre-drop start's (d8b21a9) | same start | 34,048 cells, 0.859% / 0.803%, every timing set met, DRC 0, LVS pass (49e86e2, rebuilt byte for byte at d8b21a9); meets 1% at the start |
+| Drop below the share, both nets, both modes (mode full shown) | met: 0.846% / 0.894%, 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625%, met in mode half; the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups (`runs/fullsize2_drop68_tool.md`, 4ab5b2c) | not met: 0.731% / 0.647%, below the 1% run; VDD open for `timing_keepout` beside clock nets, the probe reaches 0.661%, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over; mode half met (6366566) |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | met, the same | met, the same | met, the same |
+| Timing noise (no-edit rerun) | not run, taken as 0 | | 0 on every set | | 0 on every set |
+| Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
+| Tool time | 229 s | 291 s | 162 s (replays 166 s and 238 s) | 506 s | 320 s |
+| Owner's baseline | not run | not run | running | running | not run |
 
 The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 `runs/parser_tool.md`, commits 21ed55d and ca86483).
@@ -130,7 +134,7 @@ The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 | 1% share | met at the start | met at the start |
 | 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
-| Owner's baseline | met at the third attempt: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added (`runs/parser_baseline.md`, d45717b) | not run |
+| Owner's baseline | met at the third attempt: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added (`runs/parser_baseline.md`, d45717b) | the start meets the share, so the baseline adds nothing and keeps every figure of the start (d53f8bd) |
 
 The reach run on the first release's floorplan start, which ended at the
 start twice in the first release, now ends with its best clean layout: a
