@@ -382,7 +382,8 @@ table below. A row whose cover is a run names the record in runs/.
        figure, with the spread between two grids' starts as margin, to 68.
      - Placed cells of the pre-drop and drop starts
        (``runs/fullsize2_starts.md``); the datasheet's arithmetic. The
-       68-queue drop's count is open until its starts are built.
+       68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
+       the platform grid.
    * - R2-2
      - high
      - A run that cannot meet its share timed only the empty list clean and
@@ -414,8 +415,10 @@ table below. A row whose cover is a run names the record in runs/.
        (``Checker::group_faults``) on the fresh export, the groups of the
        list against each other in order, and reports each group's origin.
      - Engine case ``replay_legality`` (19 tests, among them
-       ``strap_beside_a_net_that_became_a_clock_is_dropped``); replay record
-       ``runs/fullsize2_drop_replay.md``.
+       ``strap_beside_a_net_that_became_a_clock_is_dropped``); replay records
+       ``runs/fullsize2_drop_replay.md`` (72 queues) and
+       ``runs/fullsize2_drop68_tool.md`` (68 queues: a replayed macro feed
+       beside a clock leaf net dropped for ``timing_keepout``).
    * - R2-5
      - medium
      - At a single 1% share the parser's starts would likely meet the share
