@@ -95,7 +95,9 @@ The second release's starts are built with `PACKET_BUFFER_SETTINGS = 2`
 (packet buffer physical datasheet, section 11.1) and the repair rounds of
 `scripts/rounds`. The pre-drop start was built and frozen at 5c42a2f, the
 packet parser's starts at 21ed55d, and the 68-queue netlist drop, which keeps the
-pre-drop start's signal pins, is being built from 49e86e2.
+pre-drop start's signal pins, at 49e86e2 (platform grid) and d8b21a9
+(floorplan grid, with the check and extra rounds after the repair rounds,
+which leave the platform start byte for byte as it was).
 The first drop, of 72 queues, was built at 5c42a2f and superseded because it
 placed more than 35,000 cells.
 
@@ -123,7 +125,7 @@ signal pins (`runs/fullsize2_starts.md`). A first drop of 72 queues placed
 | Timing noise (no-edit rerun) | not run, taken as 0 | | 0 on every set | | 0 on every set |
 | Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
 | Tool time | 229 s | 291 s | 162 s (replays 166 s and 238 s) | 506 s | 320 s |
-| Owner's baseline | not run | not run | running | running | not run |
+| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted (`runs/fullsize2_drop68_baseline.md`, 4ab5b2c) | not met: 0.795% / 0.731%, and 2 current-density violations | not run |
 
 The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 `runs/parser_tool.md`, commits 21ed55d and ca86483).
@@ -201,29 +203,39 @@ in `runs/correlation_network.md`, the baseline's attempts in
   R2-1), whose cells per queue (434.2) were measured between the full and the
   reduced block, both at or below 64 queues. A queue beyond 64 widens every
   queue index to 7 bits and cost 681.75 cells. The drop now has 68 queues
-  (34,223 cells expected), and its two starts were still being built when this
-  README was written: no figure, tool run, replay, floorplan check or
-  baseline of the 68-queue drop is in, and the drop's bars are open. The
-  72-queue drop's platform start was stopped unbuilt.
-- The replays of the pre-drop start's and the first release's 1% lists were
-  judged on the 72-queue drop only (`runs/fullsize2_drop_replay.md`). That
-  drop also moved its signal pins, which the floorplan check caught; the
-  68-queue drop keeps the pre-drop start's pins.
-- The owner's baseline has not been run on any start of the packet buffer's
-  second release, nor on the parser's platform start. On the parser's
-  floorplan start its first two attempts stopped in the ECO route with
-  `DRT-0206` (the clock root net left open), and the third met every bar.
-  `scripts/baseline/compare.tcl` reads the packet buffer's mode folders and
-  failed on the parser's one mode.
-- No no-edit rerun was made on the second release's starts, so their timing
-  noise is taken as the first release's measured 0. The density, extra-rule
-  and equivalence decks were not run on any layout of the second release.
+  and places 34,050 and 34,048 cells on the two grids
+  (`runs/fullsize2_starts.md`). That first drop also moved its signal pins,
+  which the floorplan check caught; the 68-queue drop keeps the pre-drop
+  start's pins.
+- The 68-queue drop's floorplan start missed setup by 0.029 ns and hold by
+  0.0047 ns in mode half after its four repair rounds, because a setup round
+  times resized cells on their old nets' parasitics before its ECO route. The
+  rounds now end with a check of every mode at both corners and up to two
+  more rounds of a set that still fails (review row RR-4). On that start the
+  second extra pass was needed; the other second-release starts met every
+  set at the check and were left as they were.
+- Neither drop start meets 0.6%. On the floorplan start the tool ends at
+  0.731% and 0.647% in mode full, below its 1% run, with VDD held back by
+  the clearance of `clk_core`, `clk_port` and `mode_half` on Metal3, and its
+  probe without timing rules reaches only 0.661% (`stack_blocked`). On the
+  platform start it ends at 0.603% on VDD in mode full, 0.003 points over,
+  because the engine read 2.9% less than signoff on that result and left one
+  spot 0.7% above its aim for the clearance of two clock nets
+  (`runs/fullsize2_drop68_tool.md`). The owner's baseline at 0.6% ends higher
+  still and breaks the current limit on a VSS rail
+  (`runs/fullsize2_drop68_baseline.md`).
+- The no-edit reruns of the drop starts read a timing noise of 0 on every
+  set. No no-edit rerun was made on the pre-drop or the parser's starts, whose
+  noise is taken as 0. signoff's frozen check reports an error on a no-edit
+  result, which is the start's database unchanged, and on a tool run whose
+  change list is empty.
 - The setup rounds after routing add no buffer (`-skip_buffering`), because
   rebuffering stopped with `RSZ-0074` on detail-routed nets, and a round that
-  crashes is run again without buffer removal, because `repair_timing`
+  fails is run again without buffer removal, because `repair_timing`
   crashed with signal 11 in its buffer removal on the 72-queue drop's platform
-  start (review rows RR-1 and RR-2). A hold round that `repair_timing` leaves
-  short is mended by one delay cell on each pin.
+  start and stopped with `RSZ-0074` in it on the 68-queue drop's (review rows
+  RR-1 to RR-3). A hold round that `repair_timing` leaves short is mended by
+  one delay cell on each pin.
 - The packet parser places about 19,800 cells, some 10% under the estimate of
   about 22,000 (`runs/parser_starts.md`). Its platform start met the 0.6%
   share at 0.586%, but the engine aims at 97% of a share and added four
@@ -233,9 +245,10 @@ in `runs/correlation_network.md`, the baseline's attempts in
   size is not a power of two (review row TB-1).
 - The tie-break of the best clean layout by the sum of every net's and mode's
   worst drop (review row RE-1) has no case that fails without it.
-- `make release` still builds the first release. No release run of the
-  second release was written or made, and `make fullsize2` has not been run
-  as a whole.
+- `make release` builds the second release's starts and runs from a clean
+  build folder, and `make release1` the first release's. Neither the second
+  release's run nor `make fullsize2` has been run as a whole, so the second
+  release's figures come from the separate runs named in the status tables.
 
 - The release run was made at 83af4e4, before the baseline's setup rounds,
   so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,
@@ -276,9 +289,11 @@ in `runs/correlation_network.md`, the baseline's attempts in
   there, which is 80 instances of mode full and 55 of mode half, all on those
   two rails, and more than the few listed cases that the drop bar allows.
   Every other instance meets the 0.5% share.
-- The engine reads 1.1 to 1.6% less drop than signoff, because the export
-  feeds each net at its block pins where signoff feeds it at the source boxes
-  of its configuration. The engine aims at 97% of the share to cover it.
+- The engine reads 1.1 to 1.6% less drop than signoff on the first
+  release's results, and up to 2.9% less on the second release's (VDD of the
+  drop's platform result at 0.6%), because the export feeds each net at its
+  block pins where signoff feeds it at the source boxes of its
+  configuration. The engine aims at 97% of the share to cover it.
 - CI's time depends on the load of the machine. At 1ec2076 a fresh clone
   passed its 12 groups in about 700 s on 8 cores beside two full-size flows
   (`runs/ci_time.md`, section 12). On a quiet machine the
