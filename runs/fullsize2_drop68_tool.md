@@ -130,7 +130,8 @@ itself`, because the rerun writes the start's database unchanged.
 
 ## Not checked
 
-The density, extra-rule and equivalence decks of these results were run
-separately and are given in `runs/fullsize2_drop68_decks.md` where they ended.
-The platform start's 1% run with its empty list was judged, and only its
-frozen check failed, for the reason above.
+The density, extra-rule and equivalence decks were run on the fresh results
+at 1% and 0.6% and on both starts (`runs/fullsize2_drop68_decks.md`): no new
+marker, and `equiv` passes. The replays' results had DRC and LVS but not
+these decks. The platform start's 1% run with its empty list was judged, and
+only its frozen check failed, for the reason above.

@@ -195,5 +195,6 @@ show both placements (Metal1) with their TopMetal1 and TopMetal2 grids.
 
 The pre-drop start was judged once, and its DRC, LVS and current density
 passed (0 violations). The reduced block with the new settings was judged for
-placement and timing only. No start of the second release had the density,
-extra-rule or equivalence decks.
+placement and timing only. The pre-drop start had no density, extra-rule or
+equivalence deck. Both 68-queue drop starts had them
+(`runs/fullsize2_drop68_decks.md`).
