@@ -396,7 +396,10 @@ table below. A row whose cover is a run names the record in runs/.
        section 6.1).
      - ``tests/scripts/test_subset_search.sh`` (the last list breaks and a
        clean prefix of 8 of 12 groups exists; 72 checks); engine case
-       ``time_limit``; reach run record ``runs/fullsize_floorplan_share06_try3.md``.
+       ``time_limit``; reach run records ``runs/fullsize_floorplan_share06_try3.md``
+       and ``runs/fullsize_floorplan_share06_try4.md``; the 0.6% run on the
+       68-queue drop (``runs/fullsize2_drop68_tool.md``), which ends below
+       its 1% run.
    * - R2-3
      - medium
      - A last repair round that ends with hold at the fast corner protects

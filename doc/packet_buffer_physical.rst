@@ -594,6 +594,10 @@ else. Its signal pins stand where the pre-drop start placed them
 the pin placer otherwise moves them with the new placement, and the 72-queue
 drop's pins had moved.
 
+The 68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
+the platform grid, 173 and 175 under the estimate, at 638.5 cells for each
+added queue on the floorplan grid.
+
 12 Open items
 =============
 
