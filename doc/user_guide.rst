@@ -1035,6 +1035,11 @@ Packet buffer, pre-drop start, 0.6%                          9cf72c1    291     
 Packet buffer, 72-queue drop (36,950 cells), 1%              2ed25d5    1,363     prefix search, 3 groups
 Packet buffer, 72-queue drop, 1%, pre-drop list replayed     2ed25d5    1,396     prefix search, 4 groups
 Packet buffer, 72-queue drop, 1%, first release's list       2ed25d5    1,157     prefix search, 24 groups
+Packet buffer, 68-queue drop (34,050 cells), 1%              4ab5b2c    162       round 1, 12 groups
+Packet buffer, 68-queue drop, 1%, pre-drop list replayed     4ab5b2c    166       round 1, 7 groups
+Packet buffer, 68-queue drop, 1%, first release's list       4ab5b2c    238       round 1, 20 groups
+Packet buffer, 68-queue drop, 0.6%                           4ab5b2c    506       round 1, 62 groups
+Packet buffer, 68-queue drop, platform (34,048 cells), 0.6%  6366566    320       round 1, 32 groups
 Packet parser, floorplan start (19,842 cells), 0.6%          ca86483    202       round 1, 75 groups
 Packet parser, platform start (19,823 cells), 0.6%           ca86483    182       round 1, 4 groups
 ===========================================================  =========  ========  ==============================
