@@ -107,7 +107,8 @@ fullsize-start/%: fullsize-flow/%
 	else \
 	  rm -rf $(FULL_DIR)/$*/start; \
 	  scripts/judge.sh --config $(FULL_CONFIG).toml $(FULL_VARS) -D start=$* \
-	    --odb $(call full_base,$*)/6_final.odb --out $(FULL_DIR)/$*/start; \
+	    --odb $(call full_base,$*)/6_final.odb --out $(FULL_DIR)/$*/start \
+	    || { echo "fullsize: the judging of the $* start is incomplete"; exit 1; }; \
 	  echo "$$stamp" > $(FULL_DIR)/$*/start/inputs.md5; \
 	fi
 	@$(call full_tables,$*) \
@@ -126,7 +127,7 @@ fullsize-pgstrap/%: $(full_start)
 	  RUN_ARGS="--drop-limit-pct $(full_limit) $(full_macros) $(if $(FULL_REPLAY),--replay $(abspath $(FULL_REPLAY)))"
 	-tclsh scripts/timing_agreement.tcl --timing $(FULL_DIR)/$*$(full_tag)/pgstrap/start/timing \
 	  --report $(FULL_DIR)/$*/start/$(firstword $(FULL_MODES))/report.json | tee $(FULL_DIR)/$*$(full_tag)/pgstrap/timing_agreement.txt
-	-scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen -D start=$* -D share=$(FULL_SHARE) \
+	scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*$(full_tag)/pgstrap/result -D tag=pgstrap$(full_tag) \
 	  --odb $(FULL_DIR)/$*$(full_tag)/pgstrap/result/6_final.odb --out $(FULL_DIR)/$*$(full_tag)/result
@@ -141,7 +142,7 @@ fullsize-noedit/%: $(full_start)
 	  MODES="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_SDC))" \
 	  POWER="$(foreach mode,$(FULL_MODES),$(mode):$(FULL_DIR)/$*/start/$(mode)/power/instances.tsv)" \
 	  RUN_ARGS="--changes $(FULL_DIR)/$*/empty.changes $(full_macros)"
-	-scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen --no-decks -D start=$* \
+	scripts/judge.sh --config $(FULL_CONFIG)_result.toml $(FULL_VARS) --frozen --no-decks -D start=$* \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(FULL_DIR)/$*/noedit/result -D tag=noedit \
 	  --odb $(FULL_DIR)/$*/noedit/result/6_final.odb --out $(FULL_DIR)/$*/noedit_judge
@@ -158,15 +159,16 @@ fullsize-baseline/%: $(full_start)
 	  BASELINE_ODB=$(call full_base,$*)/6_final.odb BASELINE_SDC=$(call full_base,$*)/6_final.sdc \
 	  BASELINE_DROP_PCT=$(FULL_SHARE) BASELINE_MODES="$(FULL_MODES)" BASELINE_MODE_SDC=$(FULL_SDC) \
 	  BASELINE_VOLTAGE="$(wildcard $(foreach mode,$(FULL_MODES),$(FULL_DIR)/$*/start/$(mode)/ir/*.voltage.csv))"
-	-scripts/judge.sh --config $(FULL_CONFIG)_baseline.toml $(FULL_VARS) -D start=$* -D share=$(FULL_SHARE) \
+	scripts/judge.sh --config $(FULL_CONFIG)_baseline.toml $(FULL_VARS) -D start=$* -D share=$(FULL_SHARE) \
 	  -D start_db=$(call full_base,$*) \
 	  -D result=$(call full_work,$*)/results/ihp-sg13g2/$(FULL_BLOCK)/baseline$(FULL_SUFFIX) \
 	  -D tag=baseline$(FULL_SUFFIX) \
 	  --odb $(call full_work,$*)/results/ihp-sg13g2/$(FULL_BLOCK)/baseline$(FULL_SUFFIX)/6_final.odb \
-	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge
-	-tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge $(firstword $(FULL_MODES)) \
+	  --out $(FULL_DIR)/$*$(full_tag)/baseline_judge; judged=$$?; \
+	tclsh scripts/baseline/compare.tcl $(FULL_DIR)/$*/start $(FULL_DIR)/$*$(full_tag)/baseline_judge $(firstword $(FULL_MODES)) \
 	  > $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
-	  status=$$?; cat $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; exit $$status
+	  status=$$?; cat $(FULL_DIR)/$*$(full_tag)/baseline_judge/slack_against_start.txt; \
+	  [ $$judged -eq 0 ] || { echo "fullsize: the judging of the baseline is incomplete"; exit 1; }; exit $$status
 
 # -----------------------------------------------------------------------------
 # Second release

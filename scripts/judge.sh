@@ -95,5 +95,10 @@ for mode in $MODES; do
   echo "pgcheck em $mode: exit $?" | tee -a "$OUT/times.txt"
 done
 
-tclsh "$ROOT/scripts/figures.tcl" "$OUT" "$MODES" | tee "$OUT/figures.txt"
+# A report that is missing, the current density's too, leaves the judging
+# incomplete, however the checks that did run came out
+if ! tclsh "$ROOT/scripts/figures.tcl" "$OUT" "$MODES" | tee "$OUT/figures.txt"; then
+  echo "judge: a report of $OUT is missing, so the judging is incomplete" | tee -a "$OUT/times.txt"
+  status=1
+fi
 exit $status

@@ -77,7 +77,11 @@ and 0.6%, the pre-drop start's 1% result and the parser's floorplan result.
 | Packet buffer, first release, floorplan grid | 1% | | | | |
 
 Stages run side by side where their inputs allow, eight at a time with four
-cores each by default (`RELEASE_JOBS`, `FULL_CORES`). `make release1` runs
+cores each by default (`RELEASE_JOBS`, `FULL_CORES`). A stage fails when its
+judging is incomplete, a missing current-density report included, and a
+judged figure that misses its bar is reported, not stopped on. The engine
+and `pgcheck` are built during the run, so it needs the Rust toolchain of
+the user's own HOME (rustup's `RUSTUP_HOME`). `make release1` runs
 the first release's stages as they were, on six cores each.
 
 ## Frozen sources
