@@ -65,6 +65,6 @@ resized by its setup rounds, and its hold slack at the fast corner fell by
 
 ## Not checked
 
-The density, extra-rule and equivalence decks of the 1% baseline are
-recorded in `runs/fullsize2_drop68_decks.md`. The 0.6% baseline had only DRC
-and LVS, since it fails the share and the current limit.
+The density, extra-rule and equivalence decks of both baselines
+(`runs/fullsize2_drop68_decks.md`) add no marker to the start's, and signoff's
+`equiv` passes on both.
