@@ -141,6 +141,8 @@ The packet parser's bars are given in the table below (`runs/parser_starts.md`,
 | 1% share | met at the start | met at the start |
 | 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes (trial release run at c1212e5, `runs/release2_trial.md`) | not run |
+| Timing noise (no-edit rerun) | 0 on every set (trial release run) | 0 on every set (trial release run) |
 | Owner's baseline | met at the third attempt: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added (`runs/parser_baseline.md`, d45717b) | the start meets the share, so the baseline adds nothing and keeps every figure of the start (d53f8bd) |
 
 The reach run on the first release's floorplan start, which ended at the
@@ -254,6 +256,10 @@ in `runs/correlation_network.md`, the baseline's attempts in
   build folder, and `make release1` the first release's. Neither the second
   release's run nor `make fullsize2` has been run as a whole, so the second
   release's figures come from the separate runs named in the status tables.
+  A trial of `make release` at c1212e5 ran the parser's stages to their end,
+  reproduced their figures and gave the parser's decks and no-edit noise, and
+  was stopped while the packet buffer's starts were in their repair rounds
+  (`runs/release2_trial.md`).
 
 - The release run was made at 83af4e4, before the baseline's setup rounds,
   so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,

@@ -41,9 +41,29 @@ black over its grid: TopMetal1 and TopMetal2 straps across the logic, most of
 them in the lower half of the core, where the header walk and the
 classification table lie.
 
+## Noise and decks from the trial release run
+
+The trial of `make release` at c1212e5 (`runs/release2_trial.md`) rebuilt
+both parser starts byte for byte (equal MD5 of `6_final.def`), reproduced the
+floorplan run's change list exactly (75 groups) and both results' figures,
+and added what this record lacked. The no-edit rerun of each start reads
+every WNS, TNS and failing-endpoint count of the start, so the noise is 0.
+The density, extra-rule and equivalence decks of the floorplan start, the
+tool's result and the baseline break the same eight global minimum-density
+rules, one marker each, and no other, and signoff's `equiv` passes on all
+three:
+
+```
+rule                          start   baseline_decks_extra    result_decks_extra
+AFil.g                            1                     1                     1
+M1.j                              1                     1                     1
+TM2.c                             1                     1                     1
+```
+
+The tool's metal raises TopMetal1 from 5.39% to 12.54% of the die and
+TopMetal2 from 5.39% to 17.39%.
+
 ## Not checked
 
-No no-edit rerun was made on the parser, so its noise is taken as 0, which
-the first release measured on the packet buffer. The density, extra-rule and
-equivalence decks were not run on these results. The owner's baseline on the
-floorplan start was started and is recorded separately when it ends.
+The decks were not run on the platform start's result. The owner's baseline
+is recorded separately (`runs/parser_baseline.md`).
