@@ -63,6 +63,10 @@ slack rose by 13 ps in mode full and 21 ps in mode half, with one cell
 resized by its setup rounds, and its hold slack at the fast corner fell by
 5.5 ps, which the bars allow while no endpoint fails.
 
+`fullsize2_drop68_baseline1.png` shows the 1% baseline: its one region of
+dense TopMetal1 and TopMetal2 straps over the middle of the logic, drawn with
+the start's grid.
+
 ## Not checked
 
 The density, extra-rule and equivalence decks of both baselines

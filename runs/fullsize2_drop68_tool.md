@@ -71,8 +71,9 @@ replays end with less margin under the share than the fresh run on VDD
 (0.965% and 0.987% against 0.878%) and more on VSS, and release 1's list
 spends 56% more metal than the fresh run.
 
-`fullsize2_drop68_share1.png` and `fullsize2_drop68_replay_r1.png` show the
-added metal in black over the start's grid.
+`fullsize2_drop68_share1.png`, `fullsize2_drop68_replay_predrop.png` and
+`fullsize2_drop68_replay_r1.png` show the added metal in black over the
+start's grid.
 
 ## Results at 0.6%
 
