@@ -445,14 +445,14 @@ test-engine 154 s, test-tcl 213 s, test-tcl-run 155 s, test-parser 25 s,
 test-scripts 6 s and test-floorplan 4 s, the last three new in this run.
 Only commits of records and documents followed it before the stop.
 
-## 13 Runs at c1212e5 and 1e8463a
+## 13 Runs at 4d28a5b and 1e8463a
 
-`.ci/run` in a fresh clone with an empty `HOME` passed 12 groups at c1212e5
+`.ci/run` in a fresh clone with an empty `HOME` passed 12 groups at 4d28a5b
 in 1,358 s, beside the 68-queue drop's tool runs, baselines and decks (load
 25 to 34), and at 1e8463a in 644 s, beside a trial of the release run and two
 deck runs (load 20 to 30). The second run's longest lane was test-block
-(644 s), with test-faults 342 s. The judge script's new failure on a missing
-report is in both.
+(644 s), with test-faults 342 s. Only the second run has the judge script's
+failure on a missing report.
 
 ## 14 Not run
 
