@@ -127,7 +127,7 @@ signal pins (`runs/fullsize2_starts.md`). A first drop of 72 queues placed
 | Drop below the share, both nets, both modes (mode full shown) | met: 0.846% / 0.894%, 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625%, met in mode half; the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups (`runs/fullsize2_drop68_tool.md`, 4ab5b2c) | not met: 0.731% / 0.647%, below the 1% run; VDD open for `timing_keepout` beside clock nets, the probe reaches 0.661%, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over; mode half met (6366566) |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | met, the same | met, the same | met, the same |
 | Density and extra rules against the start, equivalence | not run | not run | met: no new marker, `equiv` passes (`runs/fullsize2_drop68_decks.md`) | met, the same | met, the same |
-| Timing noise (no-edit rerun) | not run, taken as 0 | | 0 on every set | | 0 on every set |
+| Timing noise (no-edit rerun) | 0 on every set (trial release run, `runs/release2_trial.md`) | | 0 on every set | | 0 on every set |
 | Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
 | Tool time | 229 s | 291 s | 162 s (replays 166 s and 238 s) | 506 s | 320 s |
 | Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted (`runs/fullsize2_drop68_baseline.md`, 4ab5b2c) | not met: 0.795% / 0.731%, and 2 current-density violations | not run |
@@ -232,8 +232,8 @@ in `runs/correlation_network.md`, the baseline's attempts in
   still and breaks the current limit on a VSS rail
   (`runs/fullsize2_drop68_baseline.md`).
 - The no-edit reruns of the drop starts read a timing noise of 0 on every
-  set. No no-edit rerun was made on the pre-drop or the parser's starts, whose
-  noise is taken as 0. signoff's frozen check reports an error on a no-edit
+  set, and so do those of the pre-drop and the parser's starts, made in the
+  trial of the release run. signoff's frozen check reports an error on a no-edit
   result, which is the start's database unchanged, and on a tool run whose
   change list is empty.
 - The setup rounds after routing add no buffer (`-skip_buffering`), because

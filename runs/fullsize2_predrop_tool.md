@@ -51,6 +51,7 @@ straps, the 0.6% run 46 straps across the logic between the SRAM rows.
 
 ## Not checked
 
-The no-edit rerun of the pre-drop start was not made, so its noise is taken
-as the first release's measured 0. The density, extra-rule and equivalence
+The no-edit rerun of the pre-drop start was made only in the trial of the
+release run (`runs/release2_trial.md`), on a start rebuilt byte for byte, and
+reads a noise of 0 on every set. The density, extra-rule and equivalence
 decks were not run on these results.

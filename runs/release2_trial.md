@@ -49,14 +49,21 @@ floorplan baseline equals those of `runs/parser_tool.md` and
 0.584%). The no-edit reruns and the decks are new, and
 `runs/parser_tool.md` gives them.
 
-The packet buffer's four starts had reached their repair rounds (the first
-release's floorplan start its finishing) when the run was stopped. None of
-their stages, nor any replay, drop baseline or packet buffer deck, ran in the
-trial.
+Three of the packet buffer's starts ended before the stop, and each came out
+byte for byte as the start that the records use (equal MD5 of
+`6_final.def`): the pre-drop start (b7acc5f5…, 4,597 s, the check after the
+rounds found every set met), the 68-queue drop's platform start (b0226c51…,
+with its setup round of mode half stopped by `RSZ-0074` and run again
+without buffer removal, as in its first build) and the first release's
+floorplan start (ae334560…, 3,748 s). The tool's 1% run on the first
+release's start (1,384 s with its judging) wrote the 18-group list of
+bc2bb17 byte for byte, and the pre-drop start's no-edit rerun reads every
+WNS, TNS and failing-endpoint count of the start, so its noise is 0. The
+drop's floorplan start was in its extra repair rounds at the stop, so the
+replays, the drop's baselines and the packet buffer's decks did not run.
 
 ## Not checked
 
-The trial ran no packet buffer stage past its start's flow, so the replay,
-drop baseline, decks and comparison stages of the packet buffer, the
-pictures of its results and the summary script at the run's end were not
+The replay, drop baseline, decks and comparison stages of the packet buffer,
+the pictures of its results and the summary script at the run's end were not
 exercised.
