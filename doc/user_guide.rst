@@ -1044,6 +1044,15 @@ Packet parser, floorplan start (19,842 cells), 0.6%          ca86483    202     
 Packet parser, platform start (19,823 cells), 0.6%           ca86483    182       round 1, 4 groups
 ===========================================================  =========  ========  ==============================
 
+The release run of release 2.0 (``make release`` at commit e3a8b33, run
+record "Release 2.0: the full-size run from a clean checkout", section 2)
+made the same change lists with eight stages side by side on four cores each
+(load 6 to 50). Its tool times were 129 s and 227 s on the pre-drop start;
+248 s fresh, 244 s and 248 s replayed and 573 s at 0.6% on the 68-queue
+drop's floorplan start; 161 s on its platform start; and 287 s (the engine's
+build of 171 s included) and 76 s on the parser's starts. The whole run, with
+its six starts, baselines and decks, took 12,174 s.
+
 On a start that meets timing the first round usually meets the timing bars,
 and a run takes a few minutes. On a start with failing endpoints every round
 moves their TNS, and the run goes through its reselection and withdrawal

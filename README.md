@@ -107,47 +107,75 @@ placed more than 35,000 cells.
 
 ## Status
 
-### Second release
+### Release 2.0
 
-The second release is not named. Its work is in and its full-size figures
-are partly judged, each from the run and commit named in the tables below.
-Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC and LVS,
-and `pgcheck em`) in a fresh process. The starts of both blocks meet the 5%
-bar with a wide margin, so the tool is judged at the block shares of 1% and
-0.6% of VDD (architecture, section 11.5).
+Release 2.0 is commit e3a8b33. Its CI passed every group at its landing, and
+a fresh clone of it passed `.ci/run` with an empty HOME, 12 of 12 groups in
+679 s (`runs/ci_time.md`, section 14). Its full-size figures come from the
+release run, `make release` from a clean checkout of e3a8b33 with an empty
+build folder (`runs/release_2_0.md`). That run rebuilt the six starts byte
+for byte as the frozen ones, and every tool run, replay and baseline gave the
+change list or layout of the separate runs named in its record, so their
+figures are the release run's too. Every figure was judged by
+`scripts/judge.sh` (signoff 1.6d with DRC and LVS, and `pgcheck em`) in a
+fresh process. The starts of both blocks meet the 5% bar with a wide
+margin, so the tool is judged at the block shares of 1% and 0.6% of VDD
+(architecture, section 11.5).
 
-The packet buffer's bars are given in the tables below. The pre-drop start
+The packet buffer's bars are given in the table below. The pre-drop start
 has 64 queues, and the netlist drop 68, in the same floorplan with the same
 signal pins (`runs/fullsize2_starts.md`). A first drop of 72 queues placed
-36,950 cells, over the tool's 35,000, and was superseded.
+36,950 cells, over the tool's 35,000, and was superseded. Drops are those of
+mode full, the worse mode, as VDD / VSS.
 
 | Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | Drop, floorplan grid, 1% | Drop, floorplan grid, 0.6% | Drop, platform grid, 0.6% |
 |---|---|---|---|---|---|
-| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass (5c42a2f) | same start | 34,050 cells, 1.135% / 1.052%, every timing set met, DRC 0, LVS pass, floorplan equal to the pre-drop start's (d8b21a9) | same start | 34,048 cells, 0.859% / 0.803%, every timing set met, DRC 0, LVS pass (49e86e2, rebuilt byte for byte at d8b21a9); meets 1% at the start |
-| Drop below the share, both nets, both modes (mode full shown) | met: 0.846% / 0.894%, 7 groups (`runs/fullsize2_predrop_tool.md`, 9cf72c1) | not met: 0.643% / 0.625%, met in mode half; the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups (`runs/fullsize2_drop68_tool.md`, 4ab5b2c) | not met: 0.731% / 0.647%, below the 1% run; VDD open for `timing_keepout` beside clock nets, the probe reaches 0.661%, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over; mode half met (6366566) |
+| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass | same start | 34,050 cells, 1.135% / 1.052%, every timing set met, DRC 0, LVS pass, floorplan equal to the pre-drop start's | same start | 34,048 cells, 0.859% / 0.803%, every timing set met, DRC 0, LVS pass; meets 1% at the start |
+| Drop below the share, both nets, both modes | met: 0.846% / 0.894%, 7 groups | not met: 0.643% / 0.625% (met in mode half); the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups | not met: 0.731% / 0.647%, below the 1% run; the probe reaches 0.661% on VDD, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over (met in mode half) |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | met, the same | met, the same | met, the same |
-| Density and extra rules against the start, equivalence | not run | not run | met: no new marker, `equiv` passes (`runs/fullsize2_drop68_decks.md`) | met, the same | met, the same |
-| Timing noise (no-edit rerun) | 0 on every set (trial release run, `runs/release2_trial.md`) | | 0 on every set | | 0 on every set |
+| Density and extra rules against the start, equivalence | not run | not run | met: no new marker, `equiv` passes | not run in the release run; met in `runs/fullsize2_drop68_decks.md` | not run in the release run; met in `runs/fullsize2_drop68_decks.md` |
+| Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set |
 | Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
-| Tool time | 229 s | 291 s | 162 s (replays 166 s and 238 s) | 506 s | 320 s |
-| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted (`runs/fullsize2_drop68_baseline.md`, 4ab5b2c) | not met: 0.795% / 0.731%, and 2 current-density violations | not run |
+| Tool time, export to guarded result, at the release run's load | 129 s | 227 s | 248 s (replays 244 s and 248 s) | 573 s | 161 s |
+| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted, no new deck marker, `equiv` passes | not met: 0.795% / 0.731%, and 2 current-density violations (1.070 of the limit) | not run |
 
-The packet parser's bars are given in the table below (`runs/parser_starts.md`,
-`runs/parser_tool.md`, commits 21ed55d and ca86483).
+The packet parser's bars are given in the table below.
 
 | Bar | Floorplan start (173.88 um) | Platform start (75.6 um) |
 |---|---|---|
 | Start | 19,842 cells, 0.739% / 0.711%, timing met at every corner, DRC 0, LVS pass | 19,823 cells, 0.586% / 0.586%, timing met, DRC 0, LVS pass |
 | 1% share | met at the start | met at the start |
-| 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 202 s | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 182 s |
+| 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 287 s with the engine's build (171 s) | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 76 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes (trial release run at c1212e5, `runs/release2_trial.md`) | not run |
-| Timing noise (no-edit rerun) | 0 on every set (trial release run) | 0 on every set (trial release run) |
-| Owner's baseline | met at the third attempt: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added (`runs/parser_baseline.md`, d45717b) | the start meets the share, so the baseline adds nothing and keeps every figure of the start (d53f8bd) |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | not run |
+| Timing noise (no-edit rerun) | 0 on every set | 0 on every set |
+| Owner's baseline | met: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added, no new deck marker, `equiv` passes | the start meets the share, so the baseline adds nothing |
+
+Met and open, by block:
+
+- Packet buffer, pre-drop start: every judged bar met at 1%; its density,
+  extra-rule and equivalence decks were not run. At 0.6% the drop is open in
+  mode full, because the remaining hot spots have no legal stack site
+  (`stack_blocked`), which the probe without timing rules shows too.
+- Packet buffer, 68-queue drop, floorplan grid: every bar met at 1%, fresh
+  and with both replayed lists. At 0.6% the drop is open: VDD is held back by
+  the timing clearance (`timing_keepout`) of `clk_core`, `clk_port` and
+  `mode_half` on Metal3, VSS by `stack_blocked`, and even the probe without
+  timing rules stops at 0.661% on VDD (`stack_blocked`). Every other bar
+  holds there.
+- Packet buffer, 68-queue drop, platform grid: the start meets 1%. At 0.6%
+  VDD is open by 0.003 points, because the engine reads 2.9% less drop than
+  signoff on that layout and left one spot 0.7% above its aim for the
+  clearance of two clock nets. Every other bar holds.
+- Packet parser: every bar met on the floorplan start at 1% and 0.6%, and
+  on the platform start every judged bar; the platform start's decks were
+  not run.
+- On every start and share the tool adds no new setup or hold violation,
+  no DRC or LVS error and no current-density violation, and moves no cell.
 
 The reach run on the first release's floorplan start, which ended at the
-start twice in the first release, now ends with its best clean layout: a
-prefix search kept 37 groups, and signoff reads 0.956% on VDD and 0.942% on
+start twice in the first release and is not part of the release run, now
+ends with its best clean layout: a prefix search kept 37 groups, and signoff reads 0.956% on VDD and 0.942% on
 VSS in mode full, below the 1% run's 0.986% and 0.985%, with the start's
 timing, DRC 0 and LVS pass, in 1,792 s of tool time (fourth reach run,
 9222e60, `runs/fullsize_floorplan_share06_try4.md`). It does not meet 0.6%,
@@ -231,11 +259,12 @@ in `runs/correlation_network.md`, the baseline's attempts in
   (`runs/fullsize2_drop68_tool.md`). The owner's baseline at 0.6% ends higher
   still and breaks the current limit on a VSS rail
   (`runs/fullsize2_drop68_baseline.md`).
-- The no-edit reruns of the drop starts read a timing noise of 0 on every
-  set, and so do those of the pre-drop and the parser's starts, made in the
-  trial of the release run. signoff's frozen check reports an error on a no-edit
-  result, which is the start's database unchanged, and on a tool run whose
-  change list is empty.
+- The no-edit reruns of the five second-release starts read a timing noise
+  of 0 on every set (release run of release 2.0). signoff's frozen check
+  reports an error on a no-edit result, which is the start's database
+  unchanged ("frozen.start is the final layout itself"), and on a tool run
+  whose change list is empty; the release run of release 2.0 met it again on
+  all five reruns.
 - The setup rounds after routing add no buffer (`-skip_buffering`), because
   rebuffering stopped with `RSZ-0074` on detail-routed nets, and a round that
   fails is run again without buffer removal, because `repair_timing`
@@ -253,13 +282,14 @@ in `runs/correlation_network.md`, the baseline's attempts in
 - The tie-break of the best clean layout by the sum of every net's and mode's
   worst drop (review row RE-1) has no case that fails without it.
 - `make release` builds the second release's starts and runs from a clean
-  build folder, and `make release1` the first release's. Neither the second
-  release's run nor `make fullsize2` has been run as a whole, so the second
-  release's figures come from the separate runs named in the status tables.
-  A trial of `make release` at c1212e5 ran the parser's stages to their end,
-  reproduced their figures and gave the parser's decks and no-edit noise, and
-  was stopped while the packet buffer's starts were in their repair rounds
-  (`runs/release2_trial.md`).
+  build folder, and `make release1` the first release's. The second
+  release's run was made whole at e3a8b33 in 3.4 hours
+  (`runs/release_2_0.md`); `make fullsize2`, which makes the second
+  release's runs one after another, has not been run as a whole. The
+  release run leaves out the decks of the replays, of the drop's 0.6% runs
+  and of the platform starts' runs, which separate runs gave for the drop
+  (`runs/fullsize2_drop68_decks.md`), and the parser's platform runs have
+  no decks at all.
 
 - The release run was made at 83af4e4, before the baseline's setup rounds,
   so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,

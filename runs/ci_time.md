@@ -454,6 +454,14 @@ deck runs (load 20 to 30). The second run's longest lane was test-block
 (644 s), with test-faults 342 s. Only the second run has the judge script's
 failure on a missing report.
 
-## 14 Not run
+## 14 Run at e3a8b33, the commit of release 2.0
+
+`.ci/run` in a fresh clone of e3a8b33 with an empty `HOME` passed 12 of 12
+groups in 679 s (678.7 s wall), beside the release run of
+`runs/release_2_0.md` (load about 20 to 50). The lanes' longest group was
+test-block (679 s); test-faults took 349 s, test-tcl 217 s, test-engine
+146 s and test-tcl-run 117 s.
+
+## 15 Not run
 
 The decks were not run in CI.
