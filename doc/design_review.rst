@@ -528,3 +528,19 @@ table below. A row whose cover is a run names the record in runs/.
        reads a refill list that only the strap branch wrote.
      - An empty refill list is written on that branch too.
      - The parser's platform baseline at 0.6% (``runs/parser_baseline.md``).
+   * - JG-1
+     - high
+     - In the release run of release 2.0 the kernel killed three of
+       signoff's router-checker sessions for memory (``openroad exited with
+       -9``), while eight stages judged and routed side by side. Their routing
+       check ended as ``error`` on the drop's fresh 1% result, its pre-drop
+       replay and its no-edit rerun, and the judge still exited with 0,
+       because it failed only on a missing report.
+     - The judge's summary (``scripts/figures.tcl``) counts a check that
+       ended in an error as incomplete, so the stage fails; the frozen check
+       on a layout that is the start's itself stays allowed, since it has
+       nothing to compare.
+     - ``tests/scripts/test_figures.sh`` with the cases of
+       ``tests/cases/figures`` (five of its eight checks fail on the summary
+       of e3a8b33); the routing check run again on the three layouts
+       (``runs/release_2_0.md``).

@@ -215,3 +215,26 @@ hot spot stays open for ``iteration_limit`` (``time_limit.rs``).
 the packet parser's mode func and compares with `scripts/baseline/compare.tcl`.
 The tables and the exit status that each pair must give are described in
 `compare/README.md`. Run it with `make test-scripts`.
+
+## 9 Judged-figures case
+
+`figures` holds judged folders cut down to what `scripts/figures.tcl` reads
+(mode full's `report.json`, the decks' `report.json` and `em_full/em.rpt`),
+all written by `figures/generate.py`. `tests/scripts/test_figures.sh` runs the
+script on each and checks its exit status and one line of its summary. Run it
+with `make test-scripts`.
+
+| Folder | Expected |
+|---|---|
+| `clean` | every check passed: exit 0 |
+| `routing_killed` | the router's checker was killed (`openroad exited with -9`), so the routing check ended in an error: exit 1 |
+| `frozen_self` | the frozen check's error says the result is the start's layout itself: exit 0, with a line that nothing was compared |
+| `frozen_other` | the frozen check ended in another error: exit 1 |
+| `frozen_no_items` | the frozen check ended in an error with no item: exit 1 |
+| `lvs_error` | the decks' LVS ended in an error: exit 1 |
+| `no_em` | no current-density report: exit 1 |
+| `fail_only` | a drop that misses its bar is reported, not counted as missing: exit 0 |
+
+The summary of commit e3a8b33 passes `routing_killed`, `frozen_other`,
+`frozen_no_items` and `lvs_error` with exit 0, so these four and the test's
+own line check of `frozen_self` fail on it.
