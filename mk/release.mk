@@ -61,16 +61,28 @@ release2_noedit   := predrop-floorplan drop-floorplan drop-platform parser-floor
 release2_share1   := first-floorplan predrop-floorplan drop-floorplan
 release2_share0.6 := predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
 
+# Every start, tool result, replay and baseline gets the decks, and each
+# run folder's decks are compared with its start's, rule by rule. A run
+# folder is named START-SHARE[SUFFIX], as FULL_SHARE and FULL_SUFFIX name it.
+release2_results1   := predrop-floorplan drop-floorplan
+release2_results0.6 := predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
+release2_compare    := predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
+  drop-platform-0.6 parser-floorplan-0.6 parser-platform-0.6 drop-floorplan-1-replay-predrop \
+  drop-floorplan-1-replay-first drop-floorplan-1-share1 drop-floorplan-0.6-share0.6
+
 release2_targets := $(addprefix release2-start/,$(release2_starts)) \
   $(addprefix release2-noedit/,$(release2_noedit)) \
   $(addprefix release2-pgstrap1/,$(release2_share1)) \
   $(addprefix release2-pgstrap0.6/,$(release2_share0.6)) \
   release2-replay/predrop release2-replay/first \
   release2-baseline1/drop-floorplan release2-baseline0.6/drop-floorplan release2-baseline0.6/parser-floorplan \
-  $(addprefix release2-decks-start/,drop-floorplan parser-floorplan) \
-  $(addprefix release2-decks-result/,drop-floorplan parser-floorplan) \
-  $(addprefix release2-decks-baseline/,drop-floorplan parser-floorplan) \
-  release2-compare/drop-result release2-compare/drop-baseline release2-compare/parser \
+  $(addprefix release2-decks-start/,$(release2_noedit)) \
+  $(addprefix release2-decks-result1/,$(release2_results1)) \
+  $(addprefix release2-decks-result0.6/,$(release2_results0.6)) \
+  release2-decks-replay/predrop release2-decks-replay/first \
+  release2-decks-baseline1/drop-floorplan release2-decks-baseline0.6/drop-floorplan \
+  release2-decks-baseline0.6/parser-floorplan \
+  $(addprefix release2-compare/,$(release2_compare)) \
   $(addprefix release2-picture1/,drop-floorplan predrop-floorplan) \
   $(addprefix release2-picture0.6/,drop-floorplan parser-floorplan)
 
@@ -90,8 +102,9 @@ release:
 
 # make starts the stages that are ready in this order, so the longest chains
 # are listed first
-release2-stages: release2-compare/drop-baseline release2-replay/first release2-compare/parser \
-  release2-compare/drop-result release2-replay/predrop release2-baseline0.6/drop-floorplan \
+release2-stages: release2-compare/drop-floorplan-1-share1 release2-compare/drop-floorplan-0.6-share0.6 \
+  release2-replay/first release2-compare/parser-floorplan-0.6 \
+  $(addprefix release2-compare/,$(release2_compare)) \
   $(addprefix release2-pgstrap0.6/,$(release2_share0.6)) \
   $(filter release2-picture%,$(release2_targets)) \
   $(addprefix release2-noedit/,$(release2_noedit))
@@ -134,33 +147,58 @@ release2-baseline0.6/parser-floorplan: release2-start/parser-floorplan
 	$(call release2_stage,baseline0.6-parser-floorplan,$(release2_parser) fullsize-baseline/floorplan FULL_SHARE=0.6)
 
 # Decks
-$(addprefix release2-decks-start/,drop-floorplan parser-floorplan): release2-decks-start/%: release2-start/%
+$(addprefix release2-decks-start/,$(release2_noedit)): release2-decks-start/%: release2-start/%
 	$(call release2_stage,decks-start-$*,$(call release2_vars,$*) fullsize-decks/$(call release2_grid,$*))
 
-release2-decks-result/drop-floorplan: release2-pgstrap1/drop-floorplan
-	$(call release2_stage,decks-result-drop-floorplan,$(release2_drop) fullsize-decks-result/floorplan FULL_SHARE=1)
+$(addprefix release2-decks-result1/,$(release2_results1)): release2-decks-result1/%: release2-pgstrap1/%
+	$(call release2_stage,decks-result1-$*,$(call release2_vars,$*) fullsize-decks-result/$(call release2_grid,$*) FULL_SHARE=1)
 
-release2-decks-result/parser-floorplan: release2-pgstrap0.6/parser-floorplan
-	$(call release2_stage,decks-result-parser-floorplan,$(release2_parser) fullsize-decks-result/floorplan FULL_SHARE=0.6)
+$(addprefix release2-decks-result0.6/,$(release2_results0.6)): release2-decks-result0.6/%: release2-pgstrap0.6/%
+	$(call release2_stage,decks-result0.6-$*,$(call release2_vars,$*) fullsize-decks-result/$(call release2_grid,$*) FULL_SHARE=0.6)
 
-release2-decks-baseline/drop-floorplan: release2-baseline1/drop-floorplan
-	$(call release2_stage,decks-baseline-drop-floorplan,$(release2_drop) fullsize-decks-baseline/floorplan \
+release2-decks-replay/predrop: release2-replay/predrop
+	$(call release2_stage,decks-replay-predrop,$(release2_drop) fullsize-decks-result/floorplan \
+	  FULL_SHARE=1 FULL_SUFFIX=-replay-predrop)
+
+release2-decks-replay/first: release2-replay/first
+	$(call release2_stage,decks-replay-first,$(release2_drop) fullsize-decks-result/floorplan \
+	  FULL_SHARE=1 FULL_SUFFIX=-replay-r1)
+
+release2-decks-baseline1/drop-floorplan: release2-baseline1/drop-floorplan
+	$(call release2_stage,decks-baseline1-drop-floorplan,$(release2_drop) fullsize-decks-baseline/floorplan \
 	  FULL_SHARE=1 FULL_SUFFIX=-share1)
 
-release2-decks-baseline/parser-floorplan: release2-baseline0.6/parser-floorplan
-	$(call release2_stage,decks-baseline-parser-floorplan,$(release2_parser) fullsize-decks-baseline/floorplan FULL_SHARE=0.6)
+release2-decks-baseline0.6/drop-floorplan: release2-baseline0.6/drop-floorplan
+	$(call release2_stage,decks-baseline0.6-drop-floorplan,$(release2_drop) fullsize-decks-baseline/floorplan \
+	  FULL_SHARE=0.6 FULL_SUFFIX=-share0.6)
 
-# Decks against the start, rule by rule
-release2-compare/drop-baseline: release2-decks-baseline/drop-floorplan release2-decks-start/drop-floorplan
-	$(call release2_stage,compare-drop-baseline,$(release2_drop) fullsize-decks-compare/floorplan \
-	  FULL_SHARE=1 FULL_SUFFIX=-share1)
+release2-decks-baseline0.6/parser-floorplan: release2-baseline0.6/parser-floorplan
+	$(call release2_stage,decks-baseline0.6-parser-floorplan,$(release2_parser) fullsize-decks-baseline/floorplan FULL_SHARE=0.6)
 
-release2-compare/drop-result: release2-decks-result/drop-floorplan release2-decks-start/drop-floorplan
-	$(call release2_stage,compare-drop-result,$(release2_drop) fullsize-decks-compare/floorplan FULL_SHARE=1)
+# Decks against the start, rule by rule: one stage a run folder, named
+# START-SHARE[SUFFIX], after the start's decks and every deck of that folder
+release2_compare_start  = $(word 1,$(subst -, ,$(1)))-$(word 2,$(subst -, ,$(1)))
+release2_compare_share  = $(word 3,$(subst -, ,$(1)))
+release2_compare_suffix = $(subst $(release2_compare_start)-$(release2_compare_share),,$(1))
+release2_compare_first  = $(if $(filter -replay-first,$(1)),-replay-r1,$(1))
 
-release2-compare/parser: release2-decks-baseline/parser-floorplan release2-decks-result/parser-floorplan \
-  release2-decks-start/parser-floorplan
-	$(call release2_stage,compare-parser,$(release2_parser) fullsize-decks-compare/floorplan FULL_SHARE=0.6)
+release2-compare/predrop-floorplan-1: release2-decks-start/predrop-floorplan release2-decks-result1/predrop-floorplan
+release2-compare/predrop-floorplan-0.6: release2-decks-start/predrop-floorplan release2-decks-result0.6/predrop-floorplan
+release2-compare/drop-floorplan-1: release2-decks-start/drop-floorplan release2-decks-result1/drop-floorplan
+release2-compare/drop-floorplan-0.6: release2-decks-start/drop-floorplan release2-decks-result0.6/drop-floorplan
+release2-compare/drop-platform-0.6: release2-decks-start/drop-platform release2-decks-result0.6/drop-platform
+release2-compare/parser-floorplan-0.6: release2-decks-start/parser-floorplan release2-decks-result0.6/parser-floorplan release2-decks-baseline0.6/parser-floorplan
+release2-compare/parser-platform-0.6: release2-decks-start/parser-platform release2-decks-result0.6/parser-platform
+release2-compare/drop-floorplan-1-replay-predrop: release2-decks-start/drop-floorplan release2-decks-replay/predrop
+release2-compare/drop-floorplan-1-replay-first: release2-decks-start/drop-floorplan release2-decks-replay/first
+release2-compare/drop-floorplan-1-share1: release2-decks-start/drop-floorplan release2-decks-baseline1/drop-floorplan
+release2-compare/drop-floorplan-0.6-share0.6: release2-decks-start/drop-floorplan release2-decks-baseline0.6/drop-floorplan
+
+$(addprefix release2-compare/,$(release2_compare)): release2-compare/%:
+	$(call release2_stage,compare-$*,$(call release2_vars,$(call release2_compare_start,$*)) \
+	  fullsize-decks-compare/$(call release2_grid,$(call release2_compare_start,$*)) \
+	  FULL_SHARE=$(call release2_compare_share,$*) \
+	  FULL_SUFFIX=$(call release2_compare_first,$(call release2_compare_suffix,$*)))
 
 # Pictures
 $(addprefix release2-picture1/,drop-floorplan predrop-floorplan): release2-picture1/%: release2-pgstrap1/%

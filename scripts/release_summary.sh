@@ -125,16 +125,32 @@ baseline_items "drop floorplan baseline at 1%" "$drop/floorplan-share1-share1"
 baseline_items "drop floorplan baseline at 0.6%" "$drop/floorplan-share0.6-share0.6"
 baseline_items "parser floorplan baseline at 0.6%" "$parser/floorplan-share0.6"
 
-# Decks
-show "drop floorplan start, decks" "$drop/floorplan/decks_extra/rules.txt"
-show "drop floorplan pgstrap at 1%, decks" "$drop/floorplan-share1/result_decks_extra/rules.txt"
-show "drop floorplan baseline at 1%, decks" "$drop/floorplan-share1-share1/baseline-share1_decks_extra/rules.txt"
-show "drop floorplan pgstrap at 1%, decks against the start" "$release/compare-drop-result.log"
-show "drop floorplan baseline at 1%, decks against the start" "$release/compare-drop-baseline.log"
-show "parser floorplan start, decks" "$parser/floorplan/decks_extra/rules.txt"
-show "parser floorplan pgstrap at 0.6%, decks" "$parser/floorplan-share0.6/result_decks_extra/rules.txt"
-show "parser floorplan baseline at 0.6%, decks" "$parser/floorplan-share0.6/baseline_decks_extra/rules.txt"
-show "parser floorplan at 0.6%, decks against the start" "$release/compare-parser.log"
+# Decks of each start and of each result, replay and baseline on it, and
+# each run folder's decks against its start's
+for start in "pre-drop floorplan:$predrop/floorplan" "drop floorplan:$drop/floorplan" \
+             "drop platform:$drop/platform" "parser floorplan:$parser/floorplan" \
+             "parser platform:$parser/platform"; do
+  show "${start%%:*} start, decks" "${start#*:}/decks_extra/rules.txt"
+done
+for run in "pre-drop floorplan pgstrap at 1%:$predrop/floorplan-share1/result" \
+           "pre-drop floorplan pgstrap at 0.6%:$predrop/floorplan-share0.6/result" \
+           "drop floorplan pgstrap at 1%:$drop/floorplan-share1/result" \
+           "drop floorplan pgstrap at 0.6%:$drop/floorplan-share0.6/result" \
+           "drop platform pgstrap at 0.6%:$drop/platform-share0.6/result" \
+           "parser floorplan pgstrap at 0.6%:$parser/floorplan-share0.6/result" \
+           "parser platform pgstrap at 0.6%:$parser/platform-share0.6/result" \
+           "drop floorplan at 1%, pre-drop list replayed:$drop/floorplan-share1-replay-predrop/result" \
+           "drop floorplan at 1%, first release's list replayed:$drop/floorplan-share1-replay-r1/result" \
+           "drop floorplan baseline at 1%:$drop/floorplan-share1-share1/baseline-share1" \
+           "drop floorplan baseline at 0.6%:$drop/floorplan-share0.6-share0.6/baseline-share0.6" \
+           "parser floorplan baseline at 0.6%:$parser/floorplan-share0.6/baseline"; do
+  show "${run%%:*}, decks" "${run#*:}_decks_extra/rules.txt"
+done
+for stage in predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
+             drop-platform-0.6 parser-floorplan-0.6 parser-platform-0.6 drop-floorplan-1-replay-predrop \
+             drop-floorplan-1-replay-first drop-floorplan-1-share1 drop-floorplan-0.6-share0.6; do
+  show "$stage, decks against the start" "$release/compare-$stage.log"
+done
 
 # Pictures
 picture "drop floorplan pgstrap at 1%, picture" "$release/drop-floorplan-share1.png"

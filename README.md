@@ -37,8 +37,8 @@ make test
 unit and case tests, the Tcl tests in openroad, the early constraint check,
 the reduced packet buffer end to end (stock flow, start judged, pgstrap,
 result judged), the floorplan check on that layout, the tests of the run
-script's prefix search, the packet parser's testbench on its reduced top, and
-the planted faults. `.ci/run` installs what is missing and
+script's prefix search, the slack comparison and the judge's summary, the
+packet parser's testbench on its reduced top, and the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
@@ -63,17 +63,21 @@ make fullsize-start/floorplan FULL_BLOCK=packet_parser                 # a start
 The runs that `make release` makes on each start are given in the table
 below. Every start is judged before the runs on it, and every pgstrap result
 and baseline is judged too. The decks (density, the kit's extra rules and
-equivalence) of each result and baseline are compared with the start's rule
-by rule. The added metal is drawn for the drop's floorplan results at 1%
-and 0.6%, the pre-drop start's 1% result and the parser's floorplan result.
+equivalence) of each second-release start and of every result, replay and
+baseline on it are compared with the start's rule by rule. The added metal
+is drawn for the drop's floorplan results at 1% and 0.6%, the pre-drop
+start's 1% result and the parser's floorplan result. The release run of
+release 2.0 was made with the target of e3a8b33, which ran the decks only
+where the last column says "at e3a8b33"; the others were run after it on the
+same layouts (`runs/release_2_0.md`, section 8).
 
 | Start | pgstrap | Replayed 1% lists | No-edit rerun | Baseline | Decks |
 |---|---|---|---|---|---|
-| Packet buffer, pre-drop, floorplan grid | 1%, 0.6% | | yes | | |
-| Packet buffer drop, floorplan grid | 1%, 0.6% | pre-drop start's, first release's | yes | 1%, 0.6% | start, 1% result, 1% baseline |
-| Packet buffer drop, platform grid | 0.6% | | yes | | |
-| Packet parser, floorplan grid | 0.6% | | yes | 0.6% | start, result, baseline |
-| Packet parser, platform grid | 0.6% | | yes | | |
+| Packet buffer, pre-drop, floorplan grid | 1%, 0.6% | | yes | | start, both results |
+| Packet buffer drop, floorplan grid | 1%, 0.6% | pre-drop start's, first release's | yes | 1%, 0.6% | start, both results, both replays, both baselines (at e3a8b33: start, 1% result, 1% baseline) |
+| Packet buffer drop, platform grid | 0.6% | | yes | | start, result |
+| Packet parser, floorplan grid | 0.6% | | yes | 0.6% | start, result, baseline (all at e3a8b33) |
+| Packet parser, platform grid | 0.6% | | yes | | start, result |
 | Packet buffer, first release, floorplan grid | 1% | | | | |
 
 Stages run side by side where their inputs allow, eight at a time with four
@@ -116,7 +120,10 @@ release run, `make release` from a clean checkout of e3a8b33 with an empty
 build folder (`runs/release_2_0.md`). That run rebuilt the six starts byte
 for byte as the frozen ones, and every tool run, replay and baseline gave the
 change list or layout of the separate runs named in its record, so their
-figures are the release run's too. Every figure was judged by
+figures are the release run's too. Three routing checks that the kernel
+killed for memory in the run, and the decks of eleven layouts that its target
+left out, were made after it at the same commit on the same layouts
+(`runs/release_2_0.md`, sections 7 and 8). Every figure was judged by
 `scripts/judge.sh` (signoff 1.6d with DRC and LVS, and `pgcheck em`) in a
 fresh process. The starts of both blocks meet the 5% bar with a wide
 margin, so the tool is judged at the block shares of 1% and 0.6% of VDD
@@ -133,11 +140,11 @@ mode full, the worse mode, as VDD / VSS.
 | Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass | same start | 34,050 cells, 1.135% / 1.052%, every timing set met, DRC 0, LVS pass, floorplan equal to the pre-drop start's | same start | 34,048 cells, 0.859% / 0.803%, every timing set met, DRC 0, LVS pass; meets 1% at the start |
 | Drop below the share, both nets, both modes | met: 0.846% / 0.894%, 7 groups | not met: 0.643% / 0.625% (met in mode half); the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups | not met: 0.731% / 0.647%, below the 1% run; the probe reaches 0.661% on VDD, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over (met in mode half) |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | met, the same | met, the same | met, the same |
-| Density and extra rules against the start, equivalence | not run | not run | met: no new marker, `equiv` passes | not run in the release run; met in `runs/fullsize2_drop68_decks.md` | not run in the release run; met in `runs/fullsize2_drop68_decks.md` |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes (decks made after the run) | met, the same (after the run) | met: no new marker, `equiv` passes; both replays the same (after the run) | met, the same (after the run) | met, the same (after the run) |
 | Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set |
 | Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
 | Tool time, export to guarded result, at the release run's load | 129 s | 227 s | 248 s (replays 244 s and 248 s) | 573 s | 161 s |
-| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted, no new deck marker, `equiv` passes | not met: 0.795% / 0.731%, and 2 current-density violations (1.070 of the limit) | not run |
+| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted, no new deck marker, `equiv` passes | not met: 0.795% / 0.731%, and 2 current-density violations (1.070 of the limit); no new deck marker, `equiv` passes | not run |
 
 The packet parser's bars are given in the table below.
 
@@ -147,15 +154,14 @@ The packet parser's bars are given in the table below.
 | 1% share | met at the start | met at the start |
 | 0.6% share | met by the tool: 0.558% / 0.580%, 75 groups, 287 s with the engine's build (171 s) | met at the start; the engine's 97% aim added 4 groups: 0.574% / 0.581%, 76 s |
 | Current density, timing, DRC, LVS, frozen | met: 0 violations, setup and hold met, DRC 0, LVS pass, no change | met, the same |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | not run |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met, the same (decks made after the run) |
 | Timing noise (no-edit rerun) | 0 on every set | 0 on every set |
 | Owner's baseline | met: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added, no new deck marker, `equiv` passes | the start meets the share, so the baseline adds nothing |
 
 Met and open, by block:
 
-- Packet buffer, pre-drop start: every judged bar met at 1%; its density,
-  extra-rule and equivalence decks were not run. At 0.6% the drop is open in
-  mode full, because the remaining hot spots have no legal stack site
+- Packet buffer, pre-drop start: every bar met at 1%. At 0.6% the drop is
+  open in mode full, because the remaining hot spots have no legal stack site
   (`stack_blocked`), which the probe without timing rules shows too.
 - Packet buffer, 68-queue drop, floorplan grid: every bar met at 1%, fresh
   and with both replayed lists. At 0.6% the drop is open: VDD is held back by
@@ -167,9 +173,7 @@ Met and open, by block:
   VDD is open by 0.003 points, because the engine reads 2.9% less drop than
   signoff on that layout and left one spot 0.7% above its aim for the
   clearance of two clock nets. Every other bar holds.
-- Packet parser: every bar met on the floorplan start at 1% and 0.6%, and
-  on the platform start every judged bar; the platform start's decks were
-  not run.
+- Packet parser: every bar met on both starts at 1% and 0.6%.
 - On every start and share the tool adds no new setup or hold violation,
   no DRC or LVS error and no current-density violation, and moves no cell.
 
@@ -233,6 +237,17 @@ in `runs/correlation_network.md`, the baseline's attempts in
 
 ## Known issues
 
+- In the release run of release 2.0 the kernel killed three of signoff's
+  router-checker sessions for memory (`openroad exited with -9`) while eight
+  stages judged and routed side by side, so the routing check of the drop's
+  fresh 1% result, its pre-drop replay and its no-edit rerun ended in an
+  error and the judge still passed (review row JG-1). The routing check was
+  run again on those three layouts alone and passed (0 violations, 0 opens,
+  0 shorts). Since the fix the judge fails on a check that ended in an
+  error, so a release run at eight stages that runs out of memory stops
+  rather than passes; the release run has not been repeated with the fix or
+  with the decks that the target now adds, which raise its memory use.
+
 - The first netlist drop, of 72 queues, placed 36,950 cells, over the
   tool's 35,000. The count came from the rule of the design review (row
   R2-1), whose cells per queue (434.2) were measured between the full and the
@@ -285,11 +300,12 @@ in `runs/correlation_network.md`, the baseline's attempts in
   build folder, and `make release1` the first release's. The second
   release's run was made whole at e3a8b33 in 3.4 hours
   (`runs/release_2_0.md`); `make fullsize2`, which makes the second
-  release's runs one after another, has not been run as a whole. The
-  release run leaves out the decks of the replays, of the drop's 0.6% runs
-  and of the platform starts' runs, which separate runs gave for the drop
-  (`runs/fullsize2_drop68_decks.md`), and the parser's platform runs have
-  no decks at all.
+  release's runs one after another, has not been run as a whole. The target
+  of e3a8b33 left out the decks of eleven layouts (the pre-drop start and
+  results, the replays, the drop's 0.6% result and baseline, both platform
+  starts and their results), which were made after the run at the same
+  commit. The target now runs them and compares each run folder with its
+  start, but it has not been run as a whole since.
 
 - The release run was made at 83af4e4, before the baseline's setup rounds,
   so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,

@@ -15,7 +15,11 @@ on the drop's floorplan start and at 0.6% on the parser's floorplan start,
 the density, extra-rule and equivalence decks of the start, result and
 baseline of those two starts with their rule-by-rule comparison, and four
 pictures of the added metal. Every stage exited with 0 and the summary
-script found every item (`summary.txt`). Only a fresh `.ci/run` of the same
+script found every item (`summary.txt`), but three judgings had a routing
+check that ended in an error, which the judge of e3a8b33 let pass (section
+7). After the run, at the same commit and on the same layouts, the routing
+check was run again on those three, and the decks were run on the eleven
+layouts that the target of e3a8b33 leaves out (section 8). Only a fresh `.ci/run` of the same
 commit shared the machine for 11 minutes (section 9); the load came from the
 run's own stages (6 to 50 on 15 cores).
 
@@ -208,7 +212,68 @@ The floorplan start fails 0.6% and the tool meets it. The platform start
 meets 0.6% at its start; the engine's aim of 97% of the share added four
 groups there. Both no-edit reruns give noise 0.
 
-## 7 Decks
+## 7 Router checks killed for memory
+
+At 03:46 to 03:48 the kernel killed three `openroad` sessions of about
+3.1 to 3.3 GB for memory (`dmesg`: "Out of memory: Killed process ...
+(openroad.bin)"). Eight stages were then at work side by side: five
+judgings of the drop's floorplan results and its no-edit rerun, each with
+signoff runs of both modes and of the decks, two baseline flows in their
+repair rounds, and the drop start's decks. The three sessions were
+signoff's router checker on its second tile size, and the routing check of
+the fresh 1% result, of the pre-drop replay and of the no-edit rerun ended
+as `error`:
+
+```
+rules                              error  openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 136 STEP 6614 ;
+```
+
+Their other routing items (inside, opens, shorts) and every other check
+had passed. The judge of e3a8b33 failed a stage only on a missing report,
+so these three stages exited with 0 (review row JG-1). signoff's own memory
+guard holds back the tools of one signoff process and cannot see the
+others.
+
+The routing check was then run again on each of the three layouts alone,
+with the judge's settings (`signoff run signoff/packet_buffer2_result.toml
+... --only routing`), and passed: 0 violations, 0 of 34,246 signal nets
+open, 0 shorts, in 127 to 131 s each. The judge now counts a check that
+ended in an error as incomplete, except the frozen check on a layout that
+is the start's itself, so such a stage fails.
+
+## 8 Decks after the run
+
+The target of e3a8b33 runs the decks only on the drop's floorplan start, its
+1% result and 1% baseline, and on the parser's floorplan start, result and
+baseline. The decks of the other eleven layouts of the run were made after
+it, at the same commit and in the same clone, by `make fullsize-decks/START`,
+`make fullsize-decks-result/START` and `make fullsize-decks-baseline/START`
+with the run's settings (`DECKS_CORES=2`, eleven side by side, 960 to
+2,207 s each), and compared with their start's by `make
+fullsize-decks-compare/START`. Every layout breaks exactly its start's
+rules with its start's counts, and `equiv` passes on each: 77 of 77
+outputs and 1,040 macro inputs on every packet buffer layout, with 5,153
+registers on the pre-drop layouts and 5,405 on the drop's, and 176 of 176
+outputs and 3,196 registers on the parser's.
+
+| Layout                                   | Rules broken (as the start's) | New marker | `equiv` |
+|------------------------------------------|-------------------------------|------------|---------|
+| Pre-drop start                           | 12 (the density rules)        |            | pass    |
+| Pre-drop, pgstrap 1%                     | 12                            | none       | pass    |
+| Pre-drop, pgstrap 0.6%                   | 12                            | none       | pass    |
+| Drop floorplan, pre-drop list replayed   | 12                            | none       | pass    |
+| Drop floorplan, first release's list     | 12                            | none       | pass    |
+| Drop floorplan, pgstrap 0.6%             | 12                            | none       | pass    |
+| Drop floorplan, baseline 0.6%            | 12                            | none       | pass    |
+| Drop platform start                      | 12                            |            | pass    |
+| Drop platform, pgstrap 0.6%              | 12                            | none       | pass    |
+| Parser platform start                    | 8                             |            | pass    |
+| Parser platform, pgstrap 0.6%            | 8                             | none       | pass    |
+
+The release target now runs these decks too, with a comparison for each run
+folder (`mk/release.mk`); that target has not been run as a whole.
+
+## 9 Decks of the release run
 
 The density, extra-rule and equivalence decks gave the rule counts below,
 held rule by rule against the start by `scripts/decks_rules.tcl`.
@@ -234,7 +299,7 @@ every one: on the packet buffer, 77 of 77 outputs and 5,405 registers with
 their clocks and resets, and 1,040 macro inputs; on the parser, 176 of 176
 outputs and 3,196 registers.
 
-## 8 Pictures
+## 10 Pictures
 
 `release_2_0_predrop_share1.png`, `release_2_0_drop_share1.png`,
 `release_2_0_drop_share06.png` and `release_2_0_parser_share06.png` are the
@@ -243,23 +308,24 @@ release run's pictures, copied from its folder. They were generated by
 release-picture-of/START`) and show the cells, the start's grid and the
 added metal in black.
 
-## 9 CI of the commit
+## 11 CI of the commit
 
 `.ci/run` in a fresh clone of e3a8b33 with an empty HOME passed 12 of 12
 groups in 679 s (11 min 19 s wall), beside this run's stages (load about 20
 to 50), with test-block the longest lane (679 s).
 
-## 10 Not run or not checked
+## 12 Not run or not checked
 
-- The pre-drop start, the drop's platform start and the first release's
-  start have no decks; their DRC and LVS come from the judge. The replays'
-  results and the drop's 0.6% result and baseline had DRC and LVS but no
-  density, extra-rule or equivalence deck in this run (the separate runs of
-  `runs/fullsize2_drop68_decks.md` gave them for the 0.6% result and both
-  baselines).
+- The first release's start and its 1% result, made only to give the list
+  that the drop replays, have no decks here; release 1.0's run gave them.
+- The routing check of three judgings was killed for memory in the run and
+  made again after it (section 7); the decks of eleven layouts were made
+  after the run (section 8). Neither is part of `times.txt`.
 - The parser's platform start got no baseline, because it meets the share.
 - signoff's `frozen` check gives an error on every no-edit rerun ("frozen.start
   is the final layout itself"), because the result is the start's database
   unchanged; their frozen state was read from equal figures.
 - No layout has metal fill, so density is held rule by rule against the start.
 - The reduced block is not part of this run; CI runs it.
+- The release target with the decks of section 8 and the judge's fix of
+  section 7 has not been run as a whole.
