@@ -113,17 +113,21 @@ placed more than 35,000 cells.
 
 ### Release 2.0
 
-Release 2.0 is commit e3a8b33. Its CI passed every group at its landing, and
-a fresh clone of it passed `.ci/run` with an empty HOME, 12 of 12 groups in
-679 s (`runs/ci_time.md`, section 14). Its full-size figures come from the
-release run, `make release` from a clean checkout of e3a8b33 with an empty
-build folder (`runs/release_2_0.md`). That run rebuilt the six starts byte
-for byte as the frozen ones, and every tool run, replay and baseline gave the
+Release 2.0 is commit ef305e5, a fresh clone of which passed `.ci/run`
+with an empty HOME, 12 of 12 groups in 636 s on a quiet machine
+(`runs/ci_time.md`, section 15). Its full-size figures come from the release
+run, `make release` from a clean checkout of e3a8b33 with an empty build
+folder (`runs/release_2_0.md`), whose CI passed at its landing and in a
+fresh clone (679 s, section 14). That run rebuilt the six starts byte for
+byte as the frozen ones, and every tool run, replay and baseline gave the
 change list or layout of the separate runs named in its record, so their
 figures are the release run's too. Three routing checks that the kernel
-killed for memory in the run, and the decks of eleven layouts that its target
-left out, were made after it at the same commit on the same layouts
-(`runs/release_2_0.md`, sections 7 and 8). Every figure was judged by
+killed for memory in the run, and the decks of eleven layouts that its
+target left out, were made after it at the same commit on the same layouts
+(`runs/release_2_0.md`, sections 7 and 8). The commits from e3a8b33 to
+ef305e5 make the judge fail on a check that ended in an error (review row
+JG-1) and add those decks to the release target; neither changes an edit of
+the tool or a judged figure. Every figure was judged by
 `scripts/judge.sh` (signoff 1.6d with DRC and LVS, and `pgcheck em`) in a
 fresh process. The starts of both blocks meet the 5% bar with a wide
 margin, so the tool is judged at the block shares of 1% and 0.6% of VDD

@@ -454,7 +454,7 @@ deck runs (load 20 to 30). The second run's longest lane was test-block
 (644 s), with test-faults 342 s. Only the second run has the judge script's
 failure on a missing report.
 
-## 14 Run at e3a8b33, the commit of release 2.0
+## 14 Run at e3a8b33, the commit of the release run of release 2.0
 
 `.ci/run` in a fresh clone of e3a8b33 with an empty `HOME` passed 12 of 12
 groups in 679 s (678.7 s wall), beside the release run of
@@ -462,6 +462,14 @@ groups in 679 s (678.7 s wall), beside the release run of
 test-block (679 s); test-faults took 349 s, test-tcl 217 s, test-engine
 146 s and test-tcl-run 117 s.
 
-## 15 Not run
+## 15 Run at ef305e5, the commit of release 2.0
+
+`.ci/run` in a fresh clone of ef305e5 with an empty `HOME` passed 12 of 12
+groups in 636 s (636.96 s wall) on a quiet machine, with test-block the
+longest group (636 s), test-faults 338 s, test-tcl 192 s, test-engine 134 s
+and test-tcl-run 121 s. test-scripts, with the new test of the judge's
+summary, took 8 s.
+
+## 16 Not run
 
 The decks were not run in CI.
