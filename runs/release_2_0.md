@@ -20,7 +20,7 @@ check that ended in an error, which the judge of e3a8b33 let pass (section
 7). After the run, at the same commit and on the same layouts, the routing
 check was run again on those three, and the decks were run on the eleven
 layouts that the target of e3a8b33 leaves out (section 8). Only a fresh `.ci/run` of the same
-commit shared the machine for 11 minutes (section 9); the load came from the
+commit shared the machine for 11 minutes (section 11); the load came from the
 run's own stages (6 to 50 on 15 cores).
 
 | Start                                   | Block, netlist                       | Grid                 | Used for                                   |
