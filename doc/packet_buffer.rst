@@ -130,10 +130,12 @@ no free cell when a new cell is needed         the packet is dropped, and the re
 =============================================  =========================================================  ===================
 
 The words of a packet that was discarded or dropped, up to its last word, are
-not counted as stray words. A new cell is needed at the first word and at every
-fourth word after it. The ingress engine waits when the free list is refilling,
-and drops the packet only when no cell is free at all, so a packet is dropped
-for lack of space only when the buffer is full.
+not counted as stray words. A word with ``in_sop`` ends such a discard and
+starts a new packet, and the discarded packet is not counted again. A new cell
+is needed at the first word and at every fourth word after it. The ingress
+engine waits when the free list is refilling, and drops the packet only when no
+cell is free at all, so a packet is dropped for lack of space only when the
+buffer is full.
 
 ``in_ready`` is low while the ingress FIFO is full. The ingress engine takes at
 most one word per ``clk_core`` cycle. It waits for the data memory when the
@@ -224,11 +226,13 @@ deficit below the head length.
 The order of service equals the model whenever the queue contents do not change
 while the scheduler runs. A packet that joins a queue becomes visible to the
 scheduler at its next decision, so with traffic arriving the order also depends
-on timing. A testbench can check the order exactly by clearing the scheduler
-enable (register 0 of section 7.2), loading the queues, and setting it again.
-With the enable cleared, no visit starts and no packet is taken. A visit in
-progress stops before its next packet and resumes there, with its deficit kept,
-once the enable is set again.
+on timing. A packet joins its queue in the cycle in which the packets register
+of the queue counts it, and the delay from its last word is free. A testbench
+can check the order exactly by clearing the scheduler enable (register 0 of
+section 7.2), loading the queues, and setting it again. With the enable cleared,
+no visit starts and no packet is taken. A visit whose queue is empty still ends,
+and its deficit returns to 0. A visit in progress stops before its next packet
+and resumes there, with its deficit kept, once the enable is set again.
 
 5.2 Back-pressure
 -----------------
@@ -318,10 +322,11 @@ core side never acts on them when phase is low.
 6.3 Clock crossings
 -------------------
 
-The crossings between ``clk_port`` and ``clk_core`` are listed in the table
-below. Each FIFO passes Gray-coded pointers through two-flop synchronizers, and
-its storage is written on the write clock and read through a mux on the read
-clock once the synchronized pointer shows the entry.
+``clk_port`` and ``clk_core`` are asynchronous and may stand in any ratio. The
+crossings between ``clk_port`` and ``clk_core`` are listed in the table below.
+Each FIFO passes Gray-coded pointers through two-flop synchronizers, and its
+storage is written on the write clock and read through a mux on the read clock
+once the synchronized pointer shows the entry.
 
 ==============================  ===============  =====================  =======================
 Instance                        Direction        Content                Depth (full, reduced)
@@ -342,12 +347,13 @@ Instance                        Direction        Content                Depth (f
 ----------
 
 A request moves on a rising edge of ``clk_port`` at which ``cfg_valid`` and
-``cfg_ready`` are both high. Writes are posted and take effect in the core in
-the order in which they were accepted. A read returns its data with a one-cycle
-pulse of ``cfg_rvalid``, which has no ready. Only one read is outstanding at a
-time, and ``cfg_ready`` stays low from the accepted read until the cycle after
-``cfg_rvalid``. Bits of ``cfg_wdata`` beyond a register's width are ignored.
-Reserved registers read as 0 and ignore writes.
+``cfg_ready`` are both high. Requests take effect in the core in the order in
+which they were accepted, so a read is answered only after every earlier write
+has taken effect, a quantum write in the scheduler included. A read returns its
+data with a one-cycle pulse of ``cfg_rvalid``, which has no ready. Only one read
+is outstanding at a time, and ``cfg_ready`` stays low from the accepted read
+until the cycle after ``cfg_rvalid``. Bits of ``cfg_wdata`` beyond a register's
+width are ignored. Reserved registers read as 0 and ignore writes.
 
 ``cfg_addr[11]`` selects the global registers (1) or the per-queue registers
 (0). For a per-queue register ``cfg_addr[10:4]`` is the queue and
@@ -386,10 +392,11 @@ Register  Name                 Access  Reset   Content
                                                ``MAX_PACKET_WORDS``
 ========  ===================  ======  ======  =========================================================
 
-A quantum write reaches the scheduler a few cycles after it is accepted and
-applies from the queue's next visit. Without resets, the counters of a quiet
-block balance. Every packet sent in was sent out, dropped, discarded or counted
-as invalid, and the free cells return to the number of cells.
+A quantum write reaches the scheduler before any later read is answered
+(section 7.1), and applies from the queue's next visit. Without resets, the
+counters of a quiet block balance. Every packet sent in was sent out, dropped,
+discarded or counted as invalid, and the free cells return to the number of
+cells.
 
 8 Resets
 ========
@@ -430,6 +437,11 @@ packets already chosen             kept, and sent whole after the reset
 configuration read in flight       lost, with no ``cfg_rvalid``
 configuration request in the FIFO  lost
 =================================  ===========================================================================
+
+After a port reset every word without ``in_sop`` is a stray word until the next
+packet, whatever the ingress engine was doing. A packet counts as being read out
+until the read of its last word has been issued. After that its words not yet
+sent are lost with the egress FIFO, and the packet is not counted.
 
 While the port domain is in reset the egress engine takes no new packet, so the
 scheduler stops once two packets wait. After the reset the first word on the
