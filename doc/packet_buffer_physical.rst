@@ -589,10 +589,12 @@ platform start could pass the limit. The drop therefore adds the four queues
 that the rule gives as its least, and has 68 queues. Queue identifiers stay 7
 bits wide, so the ports do not change. The wrapper top ``packet_buffer_drop``
 (``blocks/packet_buffer/drop``) sets ``NUM_QUEUES = 68`` and changes nothing
-else. Its signal pins stand where the pre-drop start placed them
-(``blocks/packet_buffer/drop/pins.tcl``, generated from that start), because
-the pin placer otherwise moves them with the new placement, and the 72-queue
-drop's pins had moved.
+else. The signal pins of the drop and of the pre-drop start stand where the
+pre-drop start's build at commit 5c42a2f placed them
+(``blocks/packet_buffer/drop/pins.tcl``, generated from that build), because
+the pin placer otherwise moves them with each new placement, and the 72-queue
+drop's pins had moved. Both starts therefore keep one pin plan when the
+netlist changes.
 
 The 68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
 the platform grid, 173 and 175 under the estimate, at 638.5 cells for each

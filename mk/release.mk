@@ -10,6 +10,10 @@
 
 RELEASE_JOBS ?= 8
 
+# RELEASE_BLOCKS=packet_buffer leaves the parser's stages out of make release,
+# for a change that only the packet buffer takes
+RELEASE_BLOCKS ?= packet_buffer packet_parser
+
 # Each stage is a make of its own without the jobserver, because the stock
 # flow's steps do not run side by side
 release_stage = scripts/stage_time.sh $(1) $(2) \
@@ -96,18 +100,22 @@ release:
 	mkdir -p $(RELEASE2_DIR)
 	git -C $(ROOT) rev-parse HEAD > $(RELEASE2_DIR)/commit.txt
 	$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) release2-stages || touch $(RELEASE2_DIR)/stages.failed
+	echo "$(RELEASE_BLOCKS)" > $(RELEASE2_DIR)/blocks.txt
 	set -o pipefail; scripts/release_summary.sh $(RELEASE2_DIR) 2 \
-	  $(foreach block,first predrop drop parser,$(call release2_folder,$(block))) | tee $(RELEASE2_DIR)/summary.txt
+	  $(foreach block,first predrop drop,$(call release2_folder,$(block))) \
+	  $(if $(filter packet_parser,$(RELEASE_BLOCKS)),$(call release2_folder,parser),-) | tee $(RELEASE2_DIR)/summary.txt
 	@[ ! -e $(RELEASE2_DIR)/stages.failed ] || { echo "$@: a stage failed, see $(RELEASE2_DIR)/times.txt"; exit 1; }
 
 # make starts the stages that are ready in this order, so the longest chains
 # are listed first
-release2-stages: release2-compare/drop-floorplan-1-share1 release2-compare/drop-floorplan-0.6-share0.6 \
+release2_stages := release2-compare/drop-floorplan-1-share1 release2-compare/drop-floorplan-0.6-share0.6 \
   release2-replay/first release2-compare/parser-floorplan-0.6 \
   $(addprefix release2-compare/,$(release2_compare)) \
   $(addprefix release2-pgstrap0.6/,$(release2_share0.6)) \
   $(filter release2-picture%,$(release2_targets)) \
   $(addprefix release2-noedit/,$(release2_noedit))
+
+release2-stages: $(if $(filter packet_parser,$(RELEASE_BLOCKS)),$(release2_stages),$(foreach stage,$(release2_stages),$(if $(findstring parser,$(stage)),,$(stage))))
 
 # Starts
 $(addprefix release2-start/,$(release2_starts)): release2-start/%: release-source

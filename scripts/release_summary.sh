@@ -4,6 +4,7 @@
 # =============================================================================
 # release_summary.sh RELEASE_DIR                               first release
 # release_summary.sh RELEASE_DIR 2 FIRST PREDROP DROP PARSER   second release, with each block's run folder
+#                                                              (PARSER - for a run without the parser)
 
 set -uo pipefail
 [ $# -eq 1 ] || { [ $# -eq 6 ] && [ "$2" = 2 ]; } \
@@ -15,7 +16,9 @@ status=0
 show() {
   local title=$1 path=$2
   echo "== $title ($path)"
-  if [ -s "$path" ]; then
+  if [ "${path#-/}" != "$path" ] || [ "${path#*compare-parser}" != "$path" -a "${parser:-}" = - ]; then
+    echo "left out of this run"
+  elif [ -s "$path" ]; then
     cat "$path"
   else
     echo "missing"
@@ -82,7 +85,9 @@ baseline_items() {
 picture() {
   local title=$1 path=$2
   echo "== $title ($path)"
-  if [ -s "$path" ]; then
+  if [ "${path#*/parser-}" != "$path" ] && [ "$parser" = - ]; then
+    echo "left out of this run"
+  elif [ -s "$path" ]; then
     echo "$(stat -c %s "$path") bytes"
   else
     echo "missing"

@@ -1,5 +1,5 @@
 # =============================================================================
-# keep_pins.tcl — the drop's signal pins at the pre-drop start's places
+# keep_pins.tcl — second-release signal pins from the pin plan
 # =============================================================================
 
 # place_pins stops with an assertion when every pin is placed beforehand, so

@@ -31,8 +31,11 @@ case "$size" in full|small|drop) ;; *) usage ;; esac
 rtl=(--rtl rtl)
 [ "$size" = drop ] && rtl+=(--rtl drop)
 
-# The drop keeps the pre-drop start's signal pins, which the pin placer
-# would otherwise move with the new placement
-[ "$size" = drop ] && rtl+=(--make-var "POST_IO_PLACEMENT_TCL=$source_root/blocks/packet_buffer/drop/keep_pins.tcl")
+# The second release's starts take their signal pins from one pin plan, which
+# the pin placer would otherwise move with each placement, so the pre-drop
+# start and the drop keep equal floorplans
+if [ "$size" = drop ] || { [ "$size" = full ] && [ "$settings" = 2 ]; }; then
+  rtl+=(--make-var "POST_IO_PLACEMENT_TCL=$source_root/blocks/packet_buffer/drop/keep_pins.tcl")
+fi
 
 exec "$source_root/scripts/run_flow.sh" --block blocks/packet_buffer "${rtl[@]}" "${arguments[@]}"
