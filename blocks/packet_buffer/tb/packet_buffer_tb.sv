@@ -382,6 +382,7 @@ module packet_buffer_tb;
   int egress_id = 0;
   int egress_index = 0;
   bit egress_held = 1'b0;
+  bit packet_delivered [int];
   logic [41:0] egress_word;
 
   always @(posedge clk_port) begin
@@ -416,6 +417,7 @@ module packet_buffer_tb;
       if (out_eop) begin
         if (egress_id > 0) begin
           cells_outstanding -= cells_of(packet_length[egress_id]);
+          packet_delivered[egress_id] = 1'b1;
           delivered++;
           last_delivered_queue = packet_queue[egress_id];
         end
@@ -1067,6 +1069,273 @@ module packet_buffer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Configuration write at the release of a reset
+  // ---------------------------------------------------------------------------
+
+  // A quantum write and a control write are offered through each reset, so
+  // that they are taken at the first edges that allow them. The port clock
+  // is changed inside the core resets, because the ratio of the two clocks
+  // sets where the write meets the start of the scheduler. The last ratio is
+  // the usual one, so the run ends on it.
+  task automatic run_reset_quantum();
+    real ratios [6] = '{1.0 / 3.0, 0.5, 1.0, 1.5, 3.0, 1.0073};
+    int resets = 0, lost = 0;
+
+    foreach (ratios[r]) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        bit port_side = trial == 7;
+        int queue = pick(0, NUM_QUEUES - 1);
+        int value = pick(1, MAX_WORDS - 1);
+        logic [31:0] seen;
+
+        @(posedge clk_port);
+        #(port_period * pick(10, 90) / 100.0);
+        if (port_side) begin
+          rst_port_n = 1'b0;
+        end else begin
+          rst_core_n = 1'b0;
+          reset_model();
+          port_period = core_period * ratios[r];
+        end
+        cfg_post_write(queue_register(queue, QUANTUM), 32'(value));
+        cfg_post_write(GLOBAL | CONTROL, 32'd1);
+        quantum_model[queue] = value;
+        enable_model = 1'b1;
+
+        repeat (pick(3, 8)) @(posedge clk_core);
+        #(core_period * pick(5, 95) / 100.0);
+        if (port_side) rst_port_n = 1'b1;
+        else           rst_core_n = 1'b1;
+        resets++;
+
+        cfg_read_register(queue_register(queue, QUANTUM), seen);
+        if (seen !== 32'(value)) begin
+          lost++;
+          $display("quantum of queue %0d is %0d after a %s reset with clk_port at %0.3f ns, expected the %0d written at the release",
+                   queue, seen, port_side ? "port" : "core", port_period, value);
+        end
+        check_register(GLOBAL | CONTROL, {30'd0, mode_half, 1'b1}, "control after the reset");
+      end
+    end
+    if (lost != 0) fail($sformatf("quantum write lost after %0d of %0d resets", lost, resets));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packet right behind a dropped one
+  // ---------------------------------------------------------------------------
+
+  // A filler queue with a quantum of 0 holds every cell but those of one
+  // longest packet, and a top-up packet then leaves exactly the free cells
+  // that the dropped packet takes. The next packet starts in the cycle after
+  // the dropped one ends and must wait for those cells to return.
+  task automatic run_drop_next();
+    int spare = MAX_WORDS / 4;
+    int filler = 0;
+    int trials = 0, failures = 0;
+    int sizes [$];
+
+    ingress_gap_pct  = 0;
+    egress_stall_pct = 0;
+
+    // Filler
+    set_enable(1'b0);
+    set_quantum(filler, 0);
+    budget_off = 1'b1;
+    repeat ((NUM_CELLS - spare) / spare) void'(add_packet(filler, MAX_WORDS));
+    wait_sent();
+    wait_committed(filler);
+    check_counters();
+
+    for (int free = 1; free <= spare; free += free < 8 ? 1 : spare / 16) sizes.push_back(free);
+
+    for (int shape = 0; shape < 2; shape++) begin
+      foreach (sizes[i]) begin
+        int free = sizes[i];
+        int queue = pick(1, NUM_QUEUES - 1);
+        int length = i % 3 == 0 ? 4 * free : i % 3 == 1 ? 1 : pick(1, 4 * free);
+        string how = shape == 0 ? "last word beyond the free cells" : "cut short by the next in_sop";
+        int dropped_id, next_packet, tries = 0;
+        logic [31:0] held, drops;
+
+        if (shape == 0 && 4 * free + 1 > MAX_WORDS) continue;
+
+        // Top-up
+        if (free < spare) void'(add_packet(queue, 4 * (spare - free) - pick(0, 3)));
+        wait_sent();
+        wait_committed(queue);
+        check_register(GLOBAL | FREE, free, "free cells before the dropped packet");
+
+        // Dropped packet and the next one, with no gap
+        if (shape == 0) dropped_id = add_packet(pick(0, NUM_QUEUES - 1), 4 * free + 1, LONG);
+        else            dropped_id = add_packet(pick(0, NUM_QUEUES - 1), 4 * free - pick(0, 3), CUT);
+        next_packet = add_packet(queue, length);
+        wait_sent();
+
+        do begin
+          cfg_read_register(queue_register(queue, PACKETS), held);
+          tries++;
+        end while (held != expected[queue].size() && tries < 50);
+        cfg_read_register(GLOBAL | DROPS, drops);
+        trials++;
+
+        // A packet dropped with room for it is logged and taken out of the
+        // model, so that the sweep goes on and the run names every case.
+        if (held == expected[queue].size() - 1 && drops == dropped_model + 1) begin
+          $display("packet %0d of %0d words right behind dropped packet %0d (%s, %0d cells free) was dropped too",
+                   next_packet, length, dropped_id, how, free);
+          void'(expected[queue].pop_back());
+          dropped_model++;
+          failures++;
+        end else if (held != expected[queue].size() || drops != dropped_model) begin
+          fail($sformatf("queue %0d holds %0d packets, expected %0d, with %0d dropped packets, expected %0d",
+                         queue, held, expected[queue].size(), drops, dropped_model));
+          return;
+        end
+        check_counters();
+
+        // Drain all but the filler
+        predict_order();
+        set_enable(1'b1);
+        wait_batch();
+        set_enable(1'b0);
+        check_counters();
+      end
+    end
+
+    set_quantum(filler, MAX_WORDS);
+    release_batch();
+    wait_drained();
+    check_counters();
+    if (failures != 0) fail($sformatf("%0d of %0d packets right behind a dropped one were dropped with room for them",
+                                      failures, trials));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Port reset just after a packet has left
+  // ---------------------------------------------------------------------------
+
+  // A short packet leaves with three more arriving right behind it, and the
+  // port reset falls 0 to 2 cycles after its last word. Where each word of
+  // the packets behind it was at that moment does not show at the ports, so
+  // the counters may rise only as far as the packets that never left allow.
+  // Every tenth trial resets in the middle of a long packet instead, which
+  // must count exactly one discarded packet.
+  localparam int AFTER_EOP_TRIALS = 300;
+
+  task automatic run_reset_after_eop();
+    int clean = 0, cut_trials = 0;
+
+    ingress_gap_pct  = 0;
+    egress_stall_pct = 0;
+    budget_off       = 1'b1;
+
+    for (int trial = 0; trial < AFTER_EOP_TRIALS; trial++) begin
+      bit cut = trial % 10 == 9;
+      int delay = pick(0, 2);
+      int queues [$];
+      int ids [$];
+      int first, broken = 0, lost = 0, cycles = 0, tries = 0, words_left = 0;
+      int discard_rise, drop_rise;
+      real offset;
+      logic [31:0] free, discards, drops, strays;
+
+      // First packet and three behind it
+      pick_queues(queues, 4);
+      first = add_packet(queues[0], cut ? pick(RESET_MARGIN + 8, MAX_WORDS) : 4);
+      ids.push_back(first);
+      for (int i = 1; i < 4; i++) ids.push_back(add_packet(queues[i], pick(1, 8)));
+
+      // Reset point
+      if (cut) begin
+        int index = pick(1, packet_length[first] - RESET_MARGIN - 1);
+        do begin
+          @(posedge clk_port);
+          #0.1;
+          if (++cycles > 5000) break;
+        end while (!(egress_id == first && egress_index >= index));
+        words_left = packet_length[first] - egress_index;
+      end else begin
+        do begin
+          @(posedge clk_port);
+          #0.1;
+          if (++cycles > 5000) break;
+        end while (!packet_delivered.exists(first));
+        repeat (delay) @(posedge clk_port);
+      end
+      if (cycles > 5000) begin
+        fail($sformatf("packet %0d did not leave", first));
+        return;
+      end
+      offset = port_period * pick(10, 80) / 100.0;
+      #(offset);
+
+      rst_port_n   = 1'b0;
+      ingress_hold = 1'b1;
+      in_valid     = 1'b0;
+      if (ingress_id != 0 && ingress_index > 0) begin
+        broken = ingress_id;
+        packet_kind[broken] = BROKEN;
+        stray_model += packet_length[broken] - ingress_index;
+      end
+      egress_id = 0;
+
+      port_cycles(pick(2, 8));
+      #(offset);
+      rst_port_n   = 1'b1;
+      ingress_hold = 1'b0;
+
+      // Drain, then settle the fates
+      wait_sent();
+      do begin
+        cfg_read_register(GLOBAL | FREE, free);
+        if (++tries > 100) begin
+          fail($sformatf("free cells stay at %0d after a port reset, expected %0d", free, NUM_CELLS));
+          return;
+        end
+      end while (free != NUM_CELLS);
+      port_cycles(4 * FIFO_DEPTH + 10);
+      if (egress_id != 0) fail($sformatf("packet %0d still leaving after the drain", egress_id));
+
+      foreach (ids[i]) begin
+        int queue = packet_queue[ids[i]];
+        int places [$];
+        if (ids[i] == broken || packet_delivered.exists(ids[i])) continue;
+        lost++;
+        places = expected[queue].find_first_index(id) with (id == ids[i]);
+        if (places.size() != 0) expected[queue].delete(places[0]);
+      end
+      if (backlog() != 0) fail($sformatf("%0d packets still queued after the drain", backlog()));
+
+      cfg_read_register(GLOBAL | DISCARDS, discards);
+      cfg_read_register(GLOBAL | DROPS, drops);
+      cfg_read_register(GLOBAL | STRAYS, strays);
+      discard_rise = int'(discards) - discarded_model;
+      drop_rise    = int'(drops) - dropped_model;
+      expect_value("stray words", strays, stray_model);
+
+      if (cut && discard_rise != 1)
+        fail($sformatf("port reset with %0d words of packet %0d still to leave raised the discarded packets by %0d, expected 1",
+                       words_left, first, discard_rise));
+      else if (!cut && discard_rise > lost)
+        fail($sformatf("port reset %0d cycles after packet %0d left whole raised the discarded packets by %0d, with %0d packets lost",
+                       delay, first, discard_rise, lost));
+      else if (discard_rise < 0 || discard_rise > 1 || drop_rise < 0 || drop_rise > 1
+          || discard_rise + drop_rise > lost + (broken != 0))
+        fail($sformatf("port reset raised the discarded packets by %0d and the dropped packets by %0d, with %0d packets lost and %0d cut on the ingress port",
+                       discard_rise, drop_rise, lost, broken != 0));
+      discarded_model += discard_rise;
+      dropped_model   += drop_rise;
+
+      if (cut) cut_trials++;
+      else if (lost == 0 && broken == 0) clean++;
+    end
+
+    $display("%0d port resets after a last word, %0d of them with every packet delivered, %0d in mid-packet",
+             AFTER_EOP_TRIALS - cut_trials, clean, cut_trials);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Workload
   // ---------------------------------------------------------------------------
 
@@ -1108,6 +1377,9 @@ module packet_buffer_tb;
       "reset_port":                     run_reset(1'b1);
       "reset_core":                     run_reset(1'b0);
       "workload_full", "workload_half": run_workload();
+      "reset_quantum":                  run_reset_quantum();
+      "drop_next":                      run_drop_next();
+      "reset_after_eop":                run_reset_after_eop();
       default: fail($sformatf("unknown test %s", test));
     endcase
     port_cycles(20);
