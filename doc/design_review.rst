@@ -14,7 +14,9 @@ worked through the change to solving openroad's own network, on the full
 block's networks and layouts, before that change was built. Rows TA, RP, SR,
 GB, SP, PR, NW and WR come from the full-size runs and the tests that followed them.
 Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
-RR, RL, TB and RE from the work on it.
+RR, RL, TB and RE from the work on it. Rows PB-1 to PB-5 come from concrete
+cases worked through the packet buffer's RTL against its functional datasheet
+after the second release.
 
 2 Findings
 ==========
@@ -544,3 +546,62 @@ table below. A row whose cover is a run names the record in runs/.
        ``tests/cases/figures`` (five of its eight checks fail on the summary
        of e3a8b33); the routing check run again on the three layouts
        (``runs/release_2_0.md``).
+   * - PB-1
+     - high
+     - A quantum write accepted just after a core reset in mode half is lost.
+       The configuration registers took requests as soon as the core left
+       reset, two scheduler edges before the scheduler did, and phase followed
+       the synchronized mode while the clock mux was still passing
+       ``clk_core``, so a quantum write was cleared in a cycle that ended on
+       no scheduler edge.
+     - Phase is taken from the request register of the mux side that passes
+       the next edge, and the configuration registers take no request until
+       the scheduler has left its own reset.
+     - Testbench run ``+test=reset_quantum +mode=half`` on every top (fails
+       on the RTL of release 2.0).
+   * - PB-2
+     - medium
+     - A packet that follows a dropped one at once is dropped too, although
+       the dropped packet's cells are being returned. ``out_of_cells`` took no
+       account of a chain offered or being pushed to the free list.
+     - ``out_of_cells`` holds only while no chain is offered or pushed, so
+       the ingress engine waits.
+     - Testbench run ``+test=drop_next`` on every top (fails on the RTL of
+       release 2.0).
+   * - PB-3
+     - medium
+     - A port reset just after a packet has left counts a discarded packet,
+       because the egress engine counted any active packet, also one whose
+       last read had been issued and whose chain waited for the allocator.
+     - A discard is counted only while a read of the packet is still to be
+       issued.
+     - Testbench run ``+test=reset_after_eop`` on every top (fails on the RTL
+       of release 2.0).
+   * - PB-4
+     - high
+     - A port reset alone reached running core registers asynchronously,
+       through the core side of the crossing FIFOs and ``port_in_reset``. A
+       reset edge inside a cycle in which the egress engine issues a read can
+       leave ``in_flight`` and the data memory's read state disagreeing, and
+       the error lasts until a core reset.
+     - The core takes ``rst_port_n`` as data into ``u_port_at_core``, a
+       two-flop synchronizer cleared by the core reset, which clears the core
+       side of the FIFOs and raises ``port_in_reset`` on one ``clk_core``
+       edge. The FIFO storage has no reset.
+     - ``make test-reset`` (``tests/rtl/port_reset.tcl``) on the reduced top
+       in CI and on the full and drop tops outside it; it lists 61 registers
+       of the reduced top and 66 of the full top on the RTL of release 2.0.
+   * - PB-5
+     - medium
+     - With PB-4's mend alone, the storage of the ingress and configuration
+       FIFOs, written on ``clk_port`` and without reset, took its write
+       enable and address from pointers that ``rst_port_n`` clears at once.
+       A reset edge at a ``clk_port`` edge can write part of a word to an
+       entry that the core still reads before its own reset arrives.
+     - The port logic also takes ``rst_port_n`` as data, through
+       ``u_port_clear``, and only the four port pins follow it at once. The
+       write pointers of those two FIFOs reach the core through three and
+       four flops, so an entry written once the reset input has fallen is
+       never read before the core side's reset.
+     - ``make test-reset``, which lists that storage on the RTL with PB-4's
+       mend alone; the testbench's reset runs on every top.

@@ -70,7 +70,7 @@ on the rising edge of ``clk_port``.
 Port              Width  Direction    Function
 ================  =====  ===========  ==========================================================
 ``clk_port``      1      in           clock of the ingress, egress and configuration ports
-``rst_port_n``    1      in           reset of the port domain, active low, asynchronous assert
+``rst_port_n``    1      in           reset of the port domain, active low, synchronized (section 8.1)
 ``clk_core``      1      in           clock of the buffer, queues and scheduler
 ``rst_core_n``    1      in           reset of the core domain, active low, asynchronous assert
 ``mode_half``     1      in           scheduler clock select, 0 mode full, 1 mode half (static)
@@ -133,8 +133,8 @@ The words of a packet that was discarded or dropped, up to its last word, are
 not counted as stray words. A word with ``in_sop`` ends such a discard and
 starts a new packet, and the discarded packet is not counted again. A new cell
 is needed at the first word and at every fourth word after it. The ingress
-engine waits when the free list is refilling, and drops the packet only when no
-cell is free at all, so a packet is dropped for lack of space only when the
+engine waits while the free list is refilling or a returned chain is being added
+to it, and drops the packet only when no cell is free at all, so a packet is dropped for lack of space only when the
 buffer is full.
 
 ``in_ready`` is low while the ingress FIFO is full. The ingress engine takes at
@@ -296,8 +296,10 @@ configuration registers and everything else in the core stay on ``clk_core``,
 and every signal between the two sides obeys the phase rule below.
 
 A phase signal on ``clk_core`` marks the cycle that ends on a rising edge of the
-scheduler clock. It is always high in mode full. In mode half it is high in
-every second cycle, namely whenever the divider register is high.
+scheduler clock. It is taken from the request register of the mux side that
+passes the next edge, so it is always high in mode full and high whenever the
+divider register is high in mode half. While the mux changes sides after a core
+reset, it follows the side that is about to pass an edge.
 
 * The core side acts on a request from the scheduler (a dequeue, or the answer
   to a configuration read) only in a cycle with phase high. A request that the
@@ -307,6 +309,8 @@ every second cycle, namely whenever the divider register is high.
   write) is held from the ``clk_core`` edge that raises it to the end of the
   next cycle with phase high. The scheduler therefore sees it on exactly one of
   its edges and never misses it.
+* The configuration registers take no request until the scheduler has left its
+  own reset, so no quantum write or read meets a scheduler in reset.
 * Levels from the core side (queue non-empty flags, head lengths, egress room,
   scheduler enable, and a configuration read request, held until answered) are
   sampled on every scheduler edge.
@@ -324,9 +328,11 @@ core side never acts on them when phase is low.
 
 ``clk_port`` and ``clk_core`` are asynchronous and may stand in any ratio. The
 crossings between ``clk_port`` and ``clk_core`` are listed in the table below.
-Each FIFO passes Gray-coded pointers through two-flop synchronizers, and its
-storage is written on the write clock and read through a mux on the read clock
-once the synchronized pointer shows the entry.
+Each FIFO passes Gray-coded pointers through two-flop synchronizers, apart from
+the write pointers of ``u_ingress_fifo`` and ``u_config_fifo``, which reach the
+core through three and four flops (section 8.2). The storage has no reset. It is
+written on the write clock and read through a mux on the read clock once the
+synchronized pointer shows the entry.
 
 ==============================  ===============  =====================  =======================
 Instance                        Direction        Content                Depth (full, reduced)
@@ -335,7 +341,9 @@ Instance                        Direction        Content                Depth (f
 ``u_egress_fifo``               core to port     word, sop, eop, queue  8, 2
 ``u_config_fifo``               port to core     configuration request  2, 2
 ``u_response_fifo``             core to port     read data              2, 2
-``u_port_at_core``              port to core     ``rst_port_n``         reset synchronizer
+``u_port_at_core``              pin to core      ``rst_port_n``         two-flop synchronizer
+``u_port_clear``                pin to port      ``rst_port_n``         two-flop synchronizer
+``u_port_reset``                pin to port      ``rst_port_n``         reset synchronizer
 ``u_core_at_port``              core to port     ``rst_core_n``         reset synchronizer
 ``u_mode_sync``                 pin to core      ``mode_half``          two-flop synchronizer
 ==============================  ===============  =====================  =======================
@@ -404,9 +412,16 @@ cells.
 8.1 Synchronization
 -------------------
 
-Each reset input is synchronized into both clocks. It is asserted at once and
-released on the second rising edge of the clock after the input goes high.
-Either reset clears both sides of all four crossing FIFOs. ``in_ready``,
+Each reset input is synchronized into both clocks and released on the second
+rising edge of each clock after the input goes high. ``rst_core_n`` is asserted
+at once. ``rst_port_n`` is taken as data by a two-flop synchronizer on each
+clock (``u_port_clear`` and ``u_port_at_core``), so the port logic and the core
+enter a port reset on the second rising edge of their own clock after the input
+falls, and no register that the reset does not clear changes between clock
+edges. Only the port pins follow ``rst_port_n`` at once, through
+``u_port_reset``. ``rst_port_n`` must therefore be held low for at least three
+cycles of the slower clock. Either reset clears both sides of all four crossing
+FIFOs. ``in_ready``,
 ``out_valid``, ``cfg_ready`` and ``cfg_rvalid`` are low while either reset input
 is low, and rise at the earliest just after the second rising edge of
 ``clk_port`` that follows the later of the two releases. No port accepts or
@@ -414,7 +429,8 @@ offers a transfer while the logic behind it is in reset.
 
 The core logic outside the FIFOs is reset by ``rst_core_n`` alone. The scheduler
 has its own synchronizer on the scheduler clock, and leaves reset two scheduler
-edges after the core does. The port logic is reset by either input.
+edges after the core does. The configuration registers take no request before
+then. The port logic is reset by either input.
 
 8.2 Port reset alone
 --------------------
@@ -426,7 +442,8 @@ counters and the scheduler state.
 =================================  ===========================================================================
 Traffic in flight                  Fate
 =================================  ===========================================================================
-ingress words in the FIFO          lost
+ingress words in the FIFO          lost, apart from words accepted more than about one ``clk_core`` period
+                                   before the reset, which can reach the core before it
 packet partly received by the      dropped whole, counted as dropped, its cells freed
 core
 rest of that packet after the      words without ``in_sop`` are discarded as stray words until the next packet
@@ -435,7 +452,8 @@ packet being read out              read to its end without sending, counted as d
 egress words in the FIFO           lost
 packets already chosen             kept, and sent whole after the reset
 configuration read in flight       lost, with no ``cfg_rvalid``
-configuration request in the FIFO  lost
+configuration request in the FIFO  lost if accepted less than two ``clk_core`` periods before the reset,
+                                   and can take effect if accepted earlier
 =================================  ===========================================================================
 
 After a port reset every word without ``in_sop`` is a stray word until the next

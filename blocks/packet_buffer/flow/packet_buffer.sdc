@@ -120,9 +120,10 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # =============================================================================
 # Asynchronous inputs
 # =============================================================================
-# Each reset reaches only its reset synchronizers, and mode_half only its
-# synchronizer. The bound of half a port period keeps those wires short, and
-# an asynchronous input has no hold relation to any clock.
+# Each reset reaches only its synchronizers, and mode_half only its own.
+# rst_port_n is also data into u_port_clear and u_port_at_core, so those
+# paths end on a D pin rather than a clear pin. The bound of half a port period keeps those
+# wires short, and an asynchronous input has no hold relation to any clock.
 set async_bound [expr {$port_period / 2}]
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_port_n rst_core_n}]
 set_false_path -hold -from [get_ports {rst_port_n rst_core_n}]

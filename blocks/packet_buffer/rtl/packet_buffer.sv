@@ -9,7 +9,10 @@ module packet_buffer #(
   parameter int QUEUE_ID_WIDTH   = 7
 ) (
   input  logic                      clk_port,
+  // Also data into the synchronizers u_port_clear and u_port_at_core
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                      rst_port_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                      clk_core,
   input  logic                      rst_core_n,
   input  logic                      mode_half,
@@ -70,17 +73,28 @@ module packet_buffer #(
   // Resets
   // ---------------------------------------------------------------------------
 
-  logic port_rst_n, core_at_port_rst_n, port_live_n;
+  logic port_rst_n, port_clear_n, core_at_port_rst_n, port_live_n, pins_live_n;
   logic core_rst_n, port_at_core_rst_n, core_live_n;
 
   pb_reset_sync u_port_reset      (.clk(clk_port), .async_rst_n(rst_port_n), .sync_rst_n(port_rst_n));
   pb_reset_sync u_core_at_port    (.clk(clk_port), .async_rst_n(rst_core_n), .sync_rst_n(core_at_port_rst_n));
   pb_reset_sync u_core_reset      (.clk(clk_core), .async_rst_n(rst_core_n), .sync_rst_n(core_rst_n));
-  pb_reset_sync u_port_at_core    (.clk(clk_core), .async_rst_n(rst_port_n), .sync_rst_n(port_at_core_rst_n));
+
+  // The port logic also takes rst_port_n as data, so that the FIFO storage,
+  // which has no reset, never sees a pointer or enable change between edges.
+  // Only the port pins follow rst_port_n at once, through u_port_reset.
+  pb_sync u_port_clear (.clk(clk_port), .rst_n(core_at_port_rst_n), .d(rst_port_n), .q(port_clear_n));
+
+  // The core runs through a port reset, so it takes rst_port_n as data and
+  // sees it assert and release on clk_core edges alone. Cleared by the core
+  // reset, the synchronizer also holds the core side of the FIFOs in reset
+  // with the rest of the core.
+  pb_sync u_port_at_core (.clk(clk_core), .rst_n(core_rst_n), .d(rst_port_n), .q(port_at_core_rst_n));
 
   // Either reset clears both sides of every crossing FIFO.
-  assign port_live_n = port_rst_n && core_at_port_rst_n;
-  assign core_live_n = core_rst_n && port_at_core_rst_n;
+  assign port_live_n = port_clear_n && core_at_port_rst_n;
+  assign pins_live_n = port_rst_n && core_at_port_rst_n;
+  assign core_live_n = port_at_core_rst_n;
 
   logic port_in_reset;
   assign port_in_reset = !port_at_core_rst_n;
@@ -92,12 +106,16 @@ module packet_buffer #(
   // Crossing FIFOs
   // ---------------------------------------------------------------------------
 
-  logic              ingress_valid, ingress_ready;
+  logic              ingress_valid, ingress_ready, ingress_room;
   logic [32+2+QW-1:0] ingress_word;
 
-  pb_async_fifo #(.WIDTH(32 + 2 + QW), .DEPTH_LOG2(FIFO_LOG2)) u_ingress_fifo (
+  // Words that the FIFO takes once the pins are held low are never read
+  // before the core side's reset (pb_async_fifo), so the FIFO runs ungated.
+  assign in_ready = ingress_room && pins_live_n;
+
+  pb_async_fifo #(.WIDTH(32 + 2 + QW), .DEPTH_LOG2(FIFO_LOG2), .READ_SYNC_STAGES(3)) u_ingress_fifo (
     .wr_clk(clk_port), .wr_rst_n(port_live_n),
-    .wr_valid(in_valid), .wr_ready(in_ready), .wr_data({in_queue, in_sop, in_eop, in_data}),
+    .wr_valid(in_valid), .wr_ready(ingress_room), .wr_data({in_queue, in_sop, in_eop, in_data}),
     .wr_used(),
     .rd_clk(clk_core), .rd_rst_n(core_live_n),
     .rd_valid(ingress_valid), .rd_ready(ingress_ready), .rd_data(ingress_word)
@@ -107,6 +125,9 @@ module packet_buffer #(
   logic [31:0]          egress_data;
   logic [QI-1:0]        egress_queue;
   logic [FIFO_LOG2:0]   egress_used;
+  logic                 egress_offered;
+
+  assign out_valid = egress_offered && pins_live_n;
 
   pb_async_fifo #(.WIDTH(32 + 2 + QW), .DEPTH_LOG2(FIFO_LOG2)) u_egress_fifo (
     .wr_clk(clk_core), .wr_rst_n(core_live_n),
@@ -114,25 +135,28 @@ module packet_buffer #(
     .wr_data({QW'(egress_queue), egress_sop, egress_eop, egress_data}),
     .wr_used(egress_used),
     .rd_clk(clk_port), .rd_rst_n(port_live_n),
-    .rd_valid(out_valid), .rd_ready(out_ready), .rd_data({out_queue, out_sop, out_eop, out_data})
+    .rd_valid(egress_offered), .rd_ready(out_ready), .rd_data({out_queue, out_sop, out_eop, out_data})
   );
 
   // Only one configuration read is outstanding at a time.
-  logic cfg_request_ready, cfg_read_waiting;
+  logic cfg_request_ready, cfg_read_waiting, cfg_answer;
 
-  assign cfg_ready = cfg_request_ready && !cfg_read_waiting;
+  assign cfg_ready  = cfg_request_ready && !cfg_read_waiting && pins_live_n;
+  assign cfg_rvalid = cfg_answer && pins_live_n;
 
   always_ff @(posedge clk_port or negedge port_live_n) begin
-    if (!port_live_n)                       cfg_read_waiting <= 1'b0;
-    else if (cfg_valid && cfg_ready && !cfg_write) cfg_read_waiting <= 1'b1;
-    else if (cfg_rvalid)                    cfg_read_waiting <= 1'b0;
+    if (!port_live_n)                                                  cfg_read_waiting <= 1'b0;
+    else if (cfg_valid && cfg_request_ready && !cfg_read_waiting && !cfg_write) cfg_read_waiting <= 1'b1;
+    else if (cfg_answer)                                               cfg_read_waiting <= 1'b0;
   end
 
   logic        config_valid, config_ready, config_write;
   logic [11:0] config_address;
   logic [31:0] config_data;
 
-  pb_async_fifo #(.WIDTH(1 + 12 + 32), .DEPTH_LOG2(1)) u_config_fifo (
+  // Four stages at the core, so that a request accepted less than two
+  // clk_core periods before a port reset is lost with it.
+  pb_async_fifo #(.WIDTH(1 + 12 + 32), .DEPTH_LOG2(1), .READ_SYNC_STAGES(4)) u_config_fifo (
     .wr_clk(clk_port), .wr_rst_n(port_live_n),
     .wr_valid(cfg_valid && !cfg_read_waiting), .wr_ready(cfg_request_ready),
     .wr_data({cfg_write, cfg_addr, cfg_wdata}), .wr_used(),
@@ -148,7 +172,7 @@ module packet_buffer #(
     .wr_clk(clk_core), .wr_rst_n(core_live_n),
     .wr_valid(response_valid), .wr_ready(response_ready), .wr_data(response_data), .wr_used(),
     .rd_clk(clk_port), .rd_rst_n(port_live_n),
-    .rd_valid(cfg_rvalid), .rd_ready(1'b1), .rd_data(cfg_rdata)
+    .rd_valid(cfg_answer), .rd_ready(1'b1), .rd_data(cfg_rdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -193,7 +217,7 @@ module packet_buffer #(
   logic              command_room;
 
   // Scheduler boundary
-  logic                  phase, scheduler_enable;
+  logic                  phase, scheduler_running, scheduler_enable;
   logic                  dequeue_request, dequeue_done;
   logic [QI-1:0]         dequeue_queue;
   logic [NUM_QUEUES-1:0] queue_nonempty;
@@ -271,7 +295,8 @@ module packet_buffer #(
     .DEFICIT_W(DEFICIT_W), .QUANTUM_RESET(MAX_PACKET_WORDS)
   ) u_scheduler (
     .clk_core(clk_core), .rst_core_n(core_rst_n), .mode_half(mode_half_core),
-    .phase(phase), .queue_nonempty(queue_nonempty), .head_length(head_length),
+    .phase(phase), .running(scheduler_running),
+    .queue_nonempty(queue_nonempty), .head_length(head_length),
     .egress_room(command_room), .enable(scheduler_enable),
     .dequeue_request(dequeue_request), .dequeue_queue(dequeue_queue), .dequeue_done(dequeue_done),
     .quantum_write(quantum_write), .quantum_queue(quantum_queue), .quantum_value(quantum_value),
@@ -313,7 +338,7 @@ module packet_buffer #(
     .request_address(config_address), .request_data(config_data),
     .response_valid(response_valid), .response_ready(response_ready),
     .response_data(response_data),
-    .phase(phase), .scheduler_enable(scheduler_enable),
+    .phase(phase), .scheduler_running(scheduler_running), .scheduler_enable(scheduler_enable),
     .quantum_write(quantum_write), .quantum_queue(quantum_queue), .quantum_value(quantum_value),
     .read_queue(read_queue),
     .scheduler_read_request(scheduler_read_request), .scheduler_read_deficit(scheduler_read_deficit),

@@ -4,7 +4,10 @@
 
 module packet_buffer_small (
   input  logic        clk_port,
+  // Also data into the synchronizers u_port_clear and u_port_at_core
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_port_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        mode_half,

@@ -46,7 +46,10 @@ module pb_allocator #(
   logic          refill_from_list, refill_from_watermark;
   logic          start_push;
 
-  assign out_of_cells = !spare_valid && list_count == '0 && watermark == (CELL_W+1)'(NUM_CELLS);
+  // A chain offered or being pushed refills the list, so the ingress engine
+  // waits for it rather than dropping.
+  assign out_of_cells = !spare_valid && list_count == '0 && watermark == (CELL_W+1)'(NUM_CELLS)
+                        && release_valid == 2'b00 && state != PUSH_REQUEST;
   assign free_cells   = list_count + ((CELL_W+1)'(NUM_CELLS) - watermark) + (CELL_W+1)'(spare_valid);
 
   assign refill_from_list      = state == IDLE && !spare_valid && list_count != '0;

@@ -7,11 +7,12 @@ module pb_clock_mux (
   input  logic clk_half,
   input  logic rst_n,
   input  logic select_half,
-  output logic clk_out
+  output logic clk_out,
+  output logic full_request,
+  output logic half_request
 );
 
-  logic full_request, full_enable;
-  logic half_request, half_enable;
+  logic full_enable, half_enable;
   logic full_gated, half_gated;
 
   // Full side

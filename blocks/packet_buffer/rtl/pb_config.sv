@@ -30,6 +30,7 @@ module pb_config #(
 
   // Scheduler boundary
   input  logic                 phase,
+  input  logic                 scheduler_running,
   output logic                 scheduler_enable,
   output logic                 quantum_write,
   output logic [QI-1:0]        quantum_queue,
@@ -65,9 +66,10 @@ module pb_config #(
   assign queue_in_range = 32'(request_address[10:4]) < NUM_QUEUES;
 
   // A quantum write is held until the scheduler has sampled it, and no other
-  // request is taken meanwhile.
+  // request is taken meanwhile. No request is taken before the scheduler has
+  // left its reset, which ends a few cycles after the core's.
   logic read_waiting;
-  assign request_ready = !quantum_write && !read_waiting;
+  assign request_ready = scheduler_running && !quantum_write && !read_waiting;
 
   logic [3:0] read_register;
   logic       read_global, read_in_range;

@@ -155,8 +155,9 @@ module pb_egress #(
         sop_pending <= 1'b1;
       end
 
+      // A packet is cut short only while a read of it is still to be issued.
       if (active && port_in_reset) discard <= 1'b1;
-      if (active && port_in_reset && !discard) discarded_packets <= discarded_packets + 1'b1;
+      if (active && !finishing && port_in_reset && !discard) discarded_packets <= discarded_packets + 1'b1;
 
       if (link_request && link_grant) link_issued <= 1'b1;
       if (link_read_valid) begin

@@ -81,6 +81,15 @@ module pb_ingress #(
   assign idle = (!data_request || data_grant) && (!link_request || link_grant)
                 && (!commit_pending || commit_ready) && (!release_pending || release_ready);
 
+  // A port reset can be shorter than a wait for a grant, so it is kept until
+  // the engine is idle and has dropped the packet in progress.
+  logic reset_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_pending <= 1'b0;
+    else        reset_pending <= (reset_pending || port_in_reset) && !idle;
+  end
+
   // ---------------------------------------------------------------------------
   // Word decisions
   // ---------------------------------------------------------------------------
@@ -101,7 +110,7 @@ module pb_ingress #(
     abort_packet   = 1'b0;
     take_word      = 1'b0;
 
-    if (port_in_reset) begin
+    if (port_in_reset || reset_pending) begin
       abort_packet = in_packet;
     end else if (fifo_valid) begin
       if (in_packet && fifo_sop) begin
@@ -186,7 +195,7 @@ module pb_ingress #(
 
         if (word_stray) stray_words <= stray_words + 1'b1;
         if (take_word && !in_packet && !fifo_sop && fifo_eop) dropping <= 1'b0;
-        if (port_in_reset) dropping <= 1'b0;
+        if (port_in_reset || reset_pending) dropping <= 1'b0;
 
         if (word_invalid) begin
           invalid_packets <= invalid_packets + 1'b1;

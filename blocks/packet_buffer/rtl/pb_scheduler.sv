@@ -16,6 +16,7 @@ module pb_scheduler #(
 
   // Boundary with the queue side, all on clk_core
   output logic                  phase,
+  output logic                  running,
   input  logic [NUM_QUEUES-1:0] queue_nonempty,
   input  logic [LEN_W-1:0]      head_length [NUM_QUEUES],
   input  logic                  egress_room,
@@ -40,6 +41,7 @@ module pb_scheduler #(
   // ---------------------------------------------------------------------------
 
   logic clk_half, divided_level, clk_sched, rst_sched_n;
+  logic full_request, half_request;
 
   pb_clock_divider u_clock_divider (
     .clk_in(clk_core), .rst_n(rst_core_n), .clk_out(clk_half), .divided_level(divided_level)
@@ -47,14 +49,21 @@ module pb_scheduler #(
 
   pb_clock_mux u_clock_mux (
     .clk_full(clk_core), .clk_half(clk_half), .rst_n(rst_core_n),
-    .select_half(mode_half), .clk_out(clk_sched)
+    .select_half(mode_half), .clk_out(clk_sched),
+    .full_request(full_request), .half_request(half_request)
   );
 
   pb_reset_sync u_reset_sync (.clk(clk_sched), .async_rst_n(rst_core_n), .sync_rst_n(rst_sched_n));
 
-  // Marks the clk_core cycle that ends on a rising edge of clk_sched. In mode
-  // half that is every cycle in which divided_level is high.
-  assign phase = !mode_half || divided_level;
+  // Marks the clk_core cycle that ends on a rising edge of clk_sched. A mux
+  // side's request reaches its enable on the falling edge inside the cycle,
+  // so it names the side that passes the edge, also while the mux changes
+  // sides after a core reset.
+  assign phase = full_request || (half_request && divided_level);
+
+  // The core side holds its requests back until the scheduler has left its
+  // own reset, two scheduler edges after the core.
+  assign running = rst_sched_n;
 
   // ---------------------------------------------------------------------------
   // Per-queue state

@@ -41,7 +41,7 @@ FAULTS=(
   "order ~~ pb_scheduler.sv ~~ (QI'(q) > current) ~~ (QI'(q) >= current)"
   "deficit ~~ pb_scheduler.sv ~~ deficit_next  = '0; ~~ deficit_next  = current_deficit;"
   "quantum_reset ~~ pb_scheduler.sv ~~ QUANTUM_W'(QUANTUM_RESET); ~~ QUANTUM_W'(QUANTUM_RESET - 1);"
-  "phase ~~ pb_scheduler.sv ~~ assign phase = !mode_half || divided_level; ~~ assign phase = !mode_half || !divided_level;"
+  "phase ~~ pb_scheduler.sv ~~ assign phase = full_request || (half_request && divided_level); ~~ assign phase = full_request || (half_request && !divided_level);"
   "data ~~ pb_egress.sv ~~ assign fifo_data  = data_read; ~~ assign fifo_data  = data_read ^ 32'(fifo_eop && fifo_queue == '0);"
   "eop ~~ pb_egress.sv ~~ words_left == LEN_W'(1), discard ~~ words_left == LEN_W'(1) || words_left == LEN_W'(37), discard"
   "room ~~ pb_egress.sv ~~ assign room = command_count != 2'd2; ~~ assign room = command_count == 2'd0;"
@@ -49,12 +49,12 @@ FAULTS=(
   "discarded ~~ pb_egress.sv ~~ discarded_packets <= discarded_packets + 1'b1; ~~ discarded_packets <= discarded_packets;"
   "stray ~~ pb_ingress.sv ~~ if (word_stray) stray_words ~~ if (word_stray && !fifo_eop) stray_words"
   "invalid_queue ~~ pb_ingress.sv ~~ 32'(fifo_queue) < NUM_QUEUES; ~~ 32'(fifo_queue) <= NUM_QUEUES;"
-  "ready_in_reset ~~ pb_async_fifo.sv ~~ assign wr_ready = wr_rst_n && !full; ~~ assign wr_ready = !full;"
+  "ready_in_reset ~~ packet_buffer.sv ~~ assign in_ready = ingress_room && pins_live_n; ~~ assign in_ready = ingress_room;"
   "held_word ~~ pb_async_fifo.sv ~~ = storage[rd_bin[DEPTH_LOG2-1:0]]; ~~ = storage[rd_bin[DEPTH_LOG2-1:0]] ^ WIDTH'(!rd_ready && rd_bin[0]);"
   "reset_release ~~ pb_reset_sync.sv ~~ assign sync_rst_n = stages[1]; ~~ assign sync_rst_n = stages[0];"
   "read_across_reset ~~ pb_config.sv ~~ if (port_in_reset) read_waiting <= 1'b0; ~~ if (1'b0) read_waiting <= 1'b0;"
   "register_decode ~~ pb_config.sv ~~ assign register       = request_address[3:0]; ~~ assign register       = {1'b0, request_address[2:0]};"
-  "cfg_ready ~~ packet_buffer.sv ~~ assign cfg_ready = cfg_request_ready && !cfg_read_waiting; ~~ assign cfg_ready = cfg_request_ready;"
+  "cfg_ready ~~ packet_buffer.sv ~~ assign cfg_ready  = cfg_request_ready && !cfg_read_waiting && pins_live_n; ~~ assign cfg_ready  = cfg_request_ready && pins_live_n;"
 )
 
 # -----------------------------------------------------------------------------
