@@ -381,26 +381,30 @@ and the variables ``GRID_ESTIMATE_LIMIT_PCT = 2.5`` and
 
 The reduced block with the floorplan start was judged by signoff on the layout
 of the committed settings (layout, timing, crossings, structure, size, equiv,
-rtl, drc and lvs, both modes). The bench-based checks other than power were
-not run here. The figures are given in the table below.
+rtl, drc and lvs, both modes) with the RTL of release 2.0. The bench-based
+checks other than power were not run here. The figures are given in the table
+below, beside those of CI's start with the RTL that takes the port reset
+through synchronizers (section 8.1 of the functional datasheet), whose judging
+left out drc and lvs.
 
-=================================  ==============================================
-Figure                             Value
-=================================  ==============================================
-Placed cells                       8,184 (5,895 at the floorplan)
-Utilization (signoff, with SRAMs)  77.1%
-Power, workload of mode full       14.6 mW
-Static drop, worst net             8.9 mV (0.74% of VDD)
-Setup slack, slow corner           −0.015 ns, 7 endpoints, both modes
-Hold slack, fast corner            0.135 ns
-Clock skew, latency                0.31 ns, 3.13 ns
-Router violations                  0
-=================================  ==============================================
+=================================  ===================================  ======================
+Figure                             Release 2.0 RTL                      Current RTL (CI)
+=================================  ===================================  ======================
+Placed cells                       8,184 (5,895 at the floorplan)       8,221
+Utilization (signoff, with SRAMs)  77.1%                                not read
+Power, workload of mode full       14.6 mW                              14.3 mW
+Static drop, worst net             8.9 mV (0.74% of VDD)                6.7 mV (0.56% of VDD)
+Setup slack, slow corner           −0.015 ns, 7 endpoints, both modes   +0.125 ns, both modes
+Hold slack, fast corner            0.135 ns                             0.120 ns
+Clock skew, latency                0.31 ns, 3.13 ns                     0.26 ns, 2.83 ns
+Router violations                  0                                    0
+=================================  ===================================  ======================
 
-Every check named above passes but slack. The seven endpoints that miss setup
-all lie behind the mode synchronizer's output (``u_mode_sync.q``), a
-single-drive register that carries 107 fF and two hold delay gates, whose
-path lost 0.2 ns between the flow's estimate at global route and extraction.
+With the RTL of release 2.0 every check named above passed but slack. The
+seven endpoints that missed setup all lay behind the mode synchronizer's
+output (``u_mode_sync.q``), a single-drive register that carried 107 fF and
+two hold delay gates, whose path lost 0.2 ns between the flow's estimate at
+global route and extraction. The current RTL's start meets setup.
 
 Note that this start drops 0.74% of VDD, well within the 5% limit, although the
 floorplan estimate put 21.5 mV on its grid at about the same power (14.2 mW).
@@ -483,7 +487,7 @@ block draws 50.5 mW, and its grid has other pitches (section 5.2), so at 1% it
 would meet the share at its start and give the tool nothing to do in CI.
 
 11 Second-release starts
-=======================
+========================
 
 11.1 Settings
 -------------
@@ -608,8 +612,6 @@ The open items are given in the table below.
 ==================================  ========================================================
 Item                                State
 ==================================  ========================================================
-Setup of the reduced block          0.015 ns short at the slow corner after extraction, on
-                                    the mode synchronizer's fan-out (section 8)
 Antenna diodes beside SRAM inputs   not placed; the kit's SRAM LEFs carry antenna areas,
                                     so the flow's own antenna repair sees their pins
 Mode half in the flow               the flow repairs mode full alone; mode half is met by

@@ -19,7 +19,8 @@ OUT=$(realpath "build/bench/faults/$SIZE")
 
 RUNS=("+test=smoke" "+test=stalls" "+test=reset_port" "+test=reset_core"
       "+test=reset_port +mode=half" "+test=reset_core +mode=half"
-      "+test=workload_full" "+test=workload_half +mode=half")
+      "+test=workload_full" "+test=workload_half +mode=half"
+      "+test=reset_quantum +mode=half" "+test=drop_next" "+test=reset_after_eop")
 
 # -----------------------------------------------------------------------------
 # Reference build

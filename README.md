@@ -21,7 +21,7 @@ that adds queues in the second) and the packet parser (second release).
 | `blocks/packet_parser` | RTL, testbench and flow of the packet parser |
 | `designs/`, `signoff/` | design descriptions and judge configurations |
 | `doc/` | user guide, specification, datasheets of both blocks, review record |
-| `tests/` | engine cases, Tcl tests, script tests, constraint tests, planted faults |
+| `tests/` | engine cases, Tcl tests, script tests, constraint tests, the port reset check of the packet buffer's netlist, planted faults |
 | `runs/` | records of the runs that decided something |
 
 The user guide (`doc/user_guide.rst`) tells a block owner how to prepare the
@@ -38,7 +38,10 @@ unit and case tests, the Tcl tests in openroad, the early constraint check,
 the reduced packet buffer end to end (stock flow, start judged, pgstrap,
 result judged), the floorplan check on that layout, the tests of the run
 script's prefix search, the slack comparison and the judge's summary, the
-packet parser's testbench on its reduced top, and the planted faults. `.ci/run` installs what is missing and
+packet parser's testbench on its reduced top, the port reset check of the
+packet buffer's synthesized reduced top (`make test-reset`, with
+`RESET_TOP=packet_buffer` or `packet_buffer_drop` for the full and drop tops),
+and the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
