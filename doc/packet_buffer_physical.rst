@@ -499,18 +499,17 @@ second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
 other setting of section 7 and changes those in the table below. The first
 release's settings stay the default, and CI's reduced block keeps them.
 
-==================  ===========================  =============================================
-Setting             Release 1                    Second release
-==================  ===========================  =============================================
-``CORNERS``         slow fast                    slow, up to routing
-``HOLD_SLACK_       0.15 ns                      0.02 ns
-MARGIN``
-``PLACE_DENSITY``   0.70                         0.76
-Repair rounds       none                         after routing, a hold round of each mode at
-                                                 the fast corner, then a setup round of each
-                                                 mode at the slow corner, then up to two more
-                                                 rounds of a set that still fails
-==================  ===========================  =============================================
+======================  ===========================  =============================================
+Setting                 Release 1                    Second release
+======================  ===========================  =============================================
+``CORNERS``             slow fast                    slow, up to routing
+``HOLD_SLACK_MARGIN``   0.15 ns                      0.02 ns
+``PLACE_DENSITY``       0.70                         0.76
+Repair rounds           none                         after routing, a hold round of each mode at
+                                                     the fast corner, then a setup round of each
+                                                     mode at the slow corner, then up to two more
+                                                     rounds of a set that still fails
+======================  ===========================  =============================================
 
 Each repair round is a session of its own with one corner loaded. The routed
 block is extracted with the kit's rules in a session that writes no database,
