@@ -37,8 +37,16 @@ proc legalize_changed {block cells_before} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    log_cmd detailed_placement
+    set failed [catch { log_cmd detailed_placement } message]
     foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Resized cells in a full row can find no room between locked neighbours
+    # (DPL-0036 on the drop's floorplan start), so the neighbours may then
+    # move too, and changed_nets routes their nets again.
+    if {$failed} {
+        puts "legalize: $message, so every cell is legalized"
+        log_cmd detailed_placement
+    }
     check_placement -verbose
 }
 

@@ -129,16 +129,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_ANTENNA_REPAIR  = 0
-
-# The antenna repair after global routing stopped these two starts of the
-# mended netlist (GRT-0232 on the drop's platform start after 24 diodes,
-# DPL-0036 on four cells of the first release's floorplan start), so they
-# repair antennas only after detailed routing, which every start does too.
-ifeq ($(PACKET_BUFFER_SIZE)-$(PACKET_BUFFER_START)-$(PACKET_BUFFER_SETTINGS),drop-platform-2)
-export SKIP_ANTENNA_REPAIR  = 1
-else ifeq ($(PACKET_BUFFER_SIZE)-$(PACKET_BUFFER_START)-$(PACKET_BUFFER_SETTINGS),full-floorplan-1)
-export SKIP_ANTENNA_REPAIR  = 1
-endif
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # -----------------------------------------------------------------------------

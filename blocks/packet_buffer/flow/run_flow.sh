@@ -13,6 +13,7 @@ usage() {
 
 source_root="$(cd "$(dirname "$0")/../../.." && pwd)"
 size=""
+start=""
 settings=1
 arguments=("$@")
 while [ $# -gt 0 ]; do
@@ -20,7 +21,8 @@ while [ $# -gt 0 ]; do
     --size)     size="$2"; shift 2 ;;
     --settings) settings="$2"; shift 2 ;;
     --source)   source_root="$(cd "$2" && pwd)"; shift 2 ;;
-    --start|--work|--cores|--to) shift 2 ;;
+    --start)    start="$2"; shift 2 ;;
+    --work|--cores|--to) shift 2 ;;
     *)          usage ;;
   esac
 done
@@ -37,5 +39,13 @@ rtl=(--rtl rtl)
 if [ "$size" = drop ] || { [ "$size" = full ] && [ "$settings" = 2 ]; }; then
   rtl+=(--make-var "POST_IO_PLACEMENT_TCL=$source_root/blocks/packet_buffer/drop/keep_pins.tcl")
 fi
+
+# The antenna repair after global routing stopped these two starts of the
+# mended netlist (GRT-0232 on the drop's platform start after 24 diodes,
+# DPL-0036 on four cells of the first release's floorplan start), so they
+# repair antennas only after detailed routing, which every start does too
+case "$size-$start-$settings" in
+  drop-platform-2|full-floorplan-1) rtl+=(--make-var "SKIP_ANTENNA_REPAIR=1") ;;
+esac
 
 exec "$source_root/scripts/run_flow.sh" --block blocks/packet_buffer "${rtl[@]}" "${arguments[@]}"
