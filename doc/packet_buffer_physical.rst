@@ -601,7 +601,10 @@ netlist changes.
 
 The 68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
 the platform grid, 173 and 175 under the estimate, at 638.5 cells for each
-added queue on the floorplan grid.
+added queue on the floorplan grid. These figures are of the RTL of release
+2.0. With the RTL that takes the port reset through synchronizers the
+pre-drop start places 31,865 cells, and the drop has no finished start on
+either grid.
 
 12 Open items
 =============

@@ -52,6 +52,7 @@ for `make release` and `build/fullsize/release` for `make release1`:
 
 ```
 make release                      # second release: six starts, pgstrap, replays, no-edit reruns, baselines, decks
+make release RELEASE_BLOCKS=packet_buffer   # the same without the parser's stages
 make release1                     # first release: both starts, pgstrap at 1% and 0.6%, no-edit reruns, baseline, decks
 make fullsize                     # both starts, pgstrap, no-edit rerun, baseline
 make fullsize FULL_SHARE=1        # the same with a drop share of 1% of VDD
@@ -112,7 +113,59 @@ which leave the platform start byte for byte as it was).
 The first drop, of 72 queues, was built at 5c42a2f and superseded because it
 placed more than 35,000 cells.
 
+Commit 619ba87 mends the packet buffer's RTL, so none of those starts is
+built any more. The starts of the mended RTL keep every setting above, with
+three changes made after their first builds stopped: the pre-drop start takes
+its signal pins from the drop's pin plan (a2d5736), the drop's platform start
+and the first release's floorplan start repair antennas after detailed
+routing only (a5f2288, first as 06b2721), and a repair round legalizes every
+cell when its resized cells find no room (a5f2288). The starts built from
+them are frozen for the tool's runs (`runs/fullsize2_mend.md`).
+
 ## Status
+
+### Packet buffer with the mended RTL
+
+Commit 619ba87 mends four faults of the packet buffer's RTL (review rows PB-1
+to PB-5), so every packet buffer start was built again from it
+(`runs/fullsize2_mend.md`). The runs were made by `make release
+RELEASE_BLOCKS=packet_buffer` from a fresh clone of 619ba87 with an empty
+build folder. Three starts stopped there, and after their faults were
+mended (06b2721, a5f2288) the first release's floorplan start was built
+again, while neither start of the drop finished, as the record gives stage
+by stage. Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC
+and LVS, and `pgcheck em`) in a fresh process. Drops are those of mode full,
+the worse mode, as VDD / VSS.
+
+| Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | First release's floorplan start, 1% | 68-queue drop, both grids |
+|---|---|---|---|---|
+| Start | 31,865 cells, 1.060% / 1.065%, every timing set met, DRC 0, LVS pass, 0 current-density violations | same start | 35,476 cells, over the tool's 35,000; 1.016% / 0.982%; setup −1.06 ns at the slow corner (1,553 endpoints); 5 current-density violations on a VSS Metal1 rail (1.061 of the limit); DRC 0, LVS pass | no start: the repair rounds end in `DPL-0036` (platform grid) and, after setup fell to −2.09 ns, in a congested ECO route (floorplan grid) |
+| Drop below the share, both nets, both modes | met: 0.965% / 0.920%, 7 groups | not met: 0.784% / 0.891% (`withdraw_only`); the probe reaches 0.587% / 0.601% (`stack_blocked`) | met: 0.986% / 0.982%, 9 groups | not run |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | not met: the start's 5 violations stay, left open for `timing_keepout`; no new setup or hold violation, DRC 0, LVS pass, no change | not run |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met, the same | not run | not run |
+| Timing noise (no-edit rerun) | 0 on every set | | not run | not run |
+| Guard timing against signoff's | all 8 sets agree | all 8 sets agree | all 8 sets agree | |
+| Tool time, export to guarded result | 297 s | 1,830 s | 379 s | |
+| Replays of a 1% list, owner's baseline | | | | not run |
+
+Met and open:
+
+- Pre-drop start: every bar met at 1%. At 0.6% the drop is open, because the
+  start's hold slack in mode half at the slow corner is +0.026 ps, which the
+  repair rounds leave (they repair hold at the fast corner), and every layout
+  whose metal reached that path read it at −0.0000 ns and was withdrawn.
+- 68-queue drop: open on both grids, since neither start could be built with
+  the mended netlist. The second release's replays and baselines of the drop
+  are therefore open too.
+- First release's floorplan start: with the first release's settings the
+  mended netlist places 35,476 cells, over the 35,000 that the tool is built
+  for, and the start breaks the current limit. The tool meets the 1% drop
+  share with no new violation and leaves the current violations for the
+  clearance of nearby signal nets.
+- The packet parser is not touched by the mend, and its figures stay those of
+  release 2.0 below.
+
+![Pre-drop start at 1%, with the added straps](runs/fullsize2_mend_predrop_share1.png)
 
 ### Release 2.0
 
@@ -136,22 +189,9 @@ fresh process. The starts of both blocks meet the 5% bar with a wide
 margin, so the tool is judged at the block shares of 1% and 0.6% of VDD
 (architecture, section 11.5).
 
-The packet buffer's bars are given in the table below. The pre-drop start
-has 64 queues, and the netlist drop 68, in the same floorplan with the same
-signal pins (`runs/fullsize2_starts.md`). A first drop of 72 queues placed
-36,950 cells, over the tool's 35,000, and was superseded. Drops are those of
-mode full, the worse mode, as VDD / VSS.
-
-| Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | Drop, floorplan grid, 1% | Drop, floorplan grid, 0.6% | Drop, platform grid, 0.6% |
-|---|---|---|---|---|---|
-| Start | 31,496 cells, 1.039% / 1.040%, every timing set met, DRC 0, LVS pass | same start | 34,050 cells, 1.135% / 1.052%, every timing set met, DRC 0, LVS pass, floorplan equal to the pre-drop start's | same start | 34,048 cells, 0.859% / 0.803%, every timing set met, DRC 0, LVS pass; meets 1% at the start |
-| Drop below the share, both nets, both modes | met: 0.846% / 0.894%, 7 groups | not met: 0.643% / 0.625% (met in mode half); the probe reaches 0.617% on VDD, `stack_blocked` | met: 0.878% / 0.976%, 12 groups | not met: 0.731% / 0.647%, below the 1% run; the probe reaches 0.661% on VDD, `stack_blocked` | not met: 0.603% / 0.576%, VDD 0.003 points over (met in mode half) |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | met, the same | met, the same | met, the same |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes (decks made after the run) | met, the same (after the run) | met: no new marker, `equiv` passes; both replays the same (after the run) | met, the same (after the run) | met, the same (after the run) |
-| Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set |
-| Replay of a 1% list | | | pre-drop list: 7 of 7 kept, no new group, 0.965% / 0.903%; first release's list: 14 of 18 kept (one beside a clock leaf, three for spacing), 6 new, 0.987% / 0.927%; every bar met, no replay fault | | |
-| Tool time, export to guarded result, at the release run's load | 129 s | 227 s | 248 s (replays 244 s and 248 s) | 573 s | 161 s |
-| Owner's baseline | not run | not run | met: 0.987% / 0.946%, every other bar met, 2,002 nets rerouted, no new deck marker, `equiv` passes | not met: 0.795% / 0.731%, and 2 current-density violations (1.070 of the limit); no new deck marker, `equiv` passes | not run |
+Its packet buffer figures (`runs/release_2_0.md`, sections 3 to 5) were made
+with the RTL before the mend of section "Packet buffer with the mended RTL"
+above, which replaces them.
 
 The packet parser's bars are given in the table below.
 
@@ -165,85 +205,84 @@ The packet parser's bars are given in the table below.
 | Timing noise (no-edit rerun) | 0 on every set | 0 on every set |
 | Owner's baseline | met: 0.592% / 0.584%, timing met, DRC 0, LVS pass, one cell added, no new deck marker, `equiv` passes | the start meets the share, so the baseline adds nothing |
 
-Met and open, by block:
-
-- Packet buffer, pre-drop start: every bar met at 1%. At 0.6% the drop is
-  open in mode full, because the remaining hot spots have no legal stack site
-  (`stack_blocked`), which the probe without timing rules shows too.
-- Packet buffer, 68-queue drop, floorplan grid: every bar met at 1%, fresh
-  and with both replayed lists. At 0.6% the drop is open: VDD is held back by
-  the timing clearance (`timing_keepout`) of `clk_core`, `clk_port` and
-  `mode_half` on Metal3, VSS by `stack_blocked`, and even the probe without
-  timing rules stops at 0.661% on VDD (`stack_blocked`). Every other bar
-  holds there.
-- Packet buffer, 68-queue drop, platform grid: the start meets 1%. At 0.6%
-  VDD is open by 0.003 points, because the engine reads 2.9% less drop than
-  signoff on that layout and left one spot 0.7% above its aim for the
-  clearance of two clock nets. Every other bar holds.
-- Packet parser: every bar met on both starts at 1% and 0.6%.
-- On every start and share the tool adds no new setup or hold violation,
-  no DRC or LVS error and no current-density violation, and moves no cell.
-
-The reach run on the first release's floorplan start, which ended at the
-start twice in the first release and is not part of the release run, now
-ends with its best clean layout: a prefix search kept 37 groups, and signoff reads 0.956% on VDD and 0.942% on
-VSS in mode full, below the 1% run's 0.986% and 0.985%, with the start's
-timing, DRC 0 and LVS pass, in 1,792 s of tool time (fourth reach run,
-9222e60, `runs/fullsize_floorplan_share06_try4.md`). It does not meet 0.6%,
-and its probe leaves every hot spot open for `stack_blocked`.
+The packet parser meets every bar on both starts at 1% and 0.6%, and on
+every start and share the tool adds no new setup or hold violation, no DRC
+or LVS error and no current-density violation, and moves no cell.
 
 ### Release 1.0
 
 Release 1.0 is commit 2ef0962, whose CI passed every group (run 9 of
 `runs/ci_time.md`). Its full-size figures come from the release run, `make
-release` from a clean checkout of commit 83af4e4 (`runs/release_1_0.md`). The
-commits between the two change the baseline's default to the setup rounds
-of attempt 3, whose figures come from a run of its own on the same start, the
-order of CI's `test-block`, two refusals of `pgstrap::write_network`, and the
-reason given to hot spots that a withdraw-only round leaves open. None of
-them changes an edit of the tool at the 1% share, where no round only
-withdraws. After release 1.0, commit b81eb5f narrows the record of hot spots
-without a site in reselection rounds, commit 54d0f2f keeps new wires off
-the block's supply pins, and commit be85ee7 keeps the vias of one group at
-the cut spacing. The tool's change list on the floorplan start at the 1%
-share is byte for byte the release run's at 4eb22b8 and at 54d0f2f, and at
-both every judged figure equals the release run's, DRC and LVS included.
-At be85ee7 the change list is again the release run's byte for byte, with
-every judged figure equal and DRC and LVS passing. The second
-reach run is recorded in `runs/fullsize_floorplan_share06_try2.md`.
+release` from a clean checkout of commit 83af4e4 (`runs/release_1_0.md`),
+with the RTL before the mend. Of its full-size layouts only the floorplan
+start and its 1% run were built again with the mended RTL (section "Packet
+buffer with the mended RTL"). The platform start, the owner's baseline and
+the reach runs at 0.6% (`runs/fullsize_floorplan_share06_try4.md`) were not
+made again, so their figures are not given here.
 
-The bars and their state are given in the table below, with the record and
-commit that gave each figure. The drop and current bars are the
-specification's (5% of VDD and the kit's current limits). All three starts
-meet the 5% bar at their start with a wide margin. The share rows therefore
-judge the block as a lower level of a hierarchy, with a part of the drop
-budget that each start fails (packet buffer physical datasheet, section 10).
+The reduced block, which CI builds and judges end to end at a share of 0.5%,
+is given in the table below, from the CI run of a5f2288 in a fresh clone with
+an empty HOME.
 
-| Bar | Reduced block (CI), 0.5% share | Full block, platform start, 1% share | Full block, floorplan start, 1% share |
-|---|---|---|---|
-| Drop below 5% of VDD, both nets, both modes | met at the start: 0.74% | met at the start: 0.82% (release run) | met at the start: 1.07% (release run) |
-| No current-density violation on grid straps and vias | met: 0 at the start and after the tool | met: 0, worst 0.76 of the limit (release run) | met: 0 at the start and after the tool, worst 0.79 of the limit after it (release run) |
-| Drop below the share | met outside two rails that the probe shows unfixable: VDD 8.87 to 8.58 mV in mode full, VSS 5.63 mV (CI run 9 at 2ef0962) | met at the start (0.820%), empty change list (release run) | met: VDD 0.986%, VSS 0.985% in mode full, 0.875% and 0.875% in mode half, from 1.068% and 1.013% (release run) |
-| No new setup or hold violation, WNS and TNS within noise | met: the start's 7 endpoints short by 15 ps, unchanged | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) | met: WNS, TNS and failing endpoints the start's, no-edit noise 0 (release run) |
-| No new DRC or LVS error | not judged in CI (decks left out for time); met on the 0.5% run of `runs/reduced_block_share.md` | met: DRC 0, LVS pass (release run) | met: DRC 0 with the kit's main and extra rules, LVS pass, no new density or extra-rule marker (release run) |
-| Frozen netlist, placement, pins and outline; logic equivalence | met | no change | met: 0 changes, signoff's `equiv` passes (release run) |
-| Engine drop against signoff's | within 1.6% on both nets and modes (`runs/correlation_network.md`) | VDD 1.9 to 2.0% below signoff, VSS equal to signoff (`runs/correlation_network.md`) | within 1.6% on both nets and modes, worst node within 7.2 um of signoff's worst instance (`runs/correlation_network.md`) |
-| Guard timing against signoff's | checked in every CI run (`scripts/timing_agreement.tcl`) | all 8 mode, corner and check sets agree (release run) | all 8 sets agree (release run) |
-| Tool run time, export to guarded result | 149 s on 15 cores (CI run 9) | 254 s, empty change list (release run) | 1,053 s on 6 cores at a load of 25 to 29 (release run) |
-| CI within twenty minutes | met: 984 s on a quiet machine (landing check of 4465362, `runs/ci_time.md`) | | |
-| Owner's baseline, judged as the tool | | not run: no failing region | attempt 3 (e944adb) meets every bar, adding 437 cells (`runs/fullsize_baseline.md`) |
-| Reach run at a 0.6% share | | | not met, as expected: ends at the start after seven rounds, because the last metal (136 groups, engine 10.72 mV on VDD) still moved setup TNS by 0.1 and 2.3 ps; without timing rules the probe reaches 0.69% on VDD; 6,932 s (second reach run, b81eb5f) |
-
-The release run reproduced the eighth try's change list on the floorplan
-start exactly, and every start figure. The tries on the floorplan start are
-recorded in `runs/fullsize_floorplan_share1_network.md`, the reach runs in
-`runs/fullsize_floorplan_share06.md` and `runs/fullsize_floorplan_share06_try2.md`,
-the engine's correlation with signoff
-in `runs/correlation_network.md`, the baseline's attempts in
-`runs/fullsize_baseline.md`, and CI's time in `runs/ci_time.md`.
+| Bar | Reduced block (CI), 0.5% share |
+|---|---|
+| Start | 8,221 placed cells, 0.557% / 0.506% in mode full, setup +0.125 ns and hold +0.120 ns, no pending item |
+| Drop below the share | met outside the hot spot at (57.7, 377.3) to (140.9, 431.7) um, whose rail the probe shows without a legal stack site (`stack_blocked`): VDD 0.544% with 60 instances over the share in mode full, VSS 0.488%; 7 groups |
+| Current density, timing | met: 0 violations, the start's slacks |
+| No new DRC or LVS error | not judged in CI (decks left out for time) |
+| Guard timing against signoff's | all 8 mode, corner and check sets agree |
+| Tool run time, export to guarded result | 47 s on 6 cores |
+| CI within twenty minutes | met: 13 of 13 groups in 719 s on 6 cores beside two full-size flows |
 
 ## Known issues
 
+- The packet buffer's RTL was mended after release 2.0 (review rows PB-1 to
+  PB-5), so its starts were built again (`runs/fullsize2_mend.md`). The
+  68-queue drop could not be built on either grid. On the platform grid its
+  repair rounds resize cells that no legalization places (`DPL-0036`, 39
+  cells with every cell free to move). On the floorplan grid setup missed by
+  1.01 ns before the setup rounds, the rounds took it to −2.09 ns, and the
+  last round's ECO route ended congested (`GRT-0116`). The drop therefore has
+  no start, tool run, replay or baseline. The first release's floorplan
+  start now places 35,476 cells, over the tool's 35,000, misses setup by
+  1.06 ns at the slow corner and breaks the current limit on five Metal1
+  pieces of a VSS rail at its start, which the tool's 1% run leaves open for
+  the clearance of nearby signal nets. The first release's platform start,
+  its owner's baseline and its reach runs at 0.6% were not built again.
+- The mended RTL takes phase from the clock mux's request registers, one of
+  which is clocked by the divided clock. That path into the core's dequeue
+  logic is the worst setup path of the first release's floorplan start
+  (`half_request` to `desc_address`, −1.06 ns). The pre-drop start meets it
+  after its repair rounds; the drop's worst paths were not reported. A phase
+  made on `clk_core` alone would remove the path, and has not been tried.
+- The pre-drop start misses 0.6%. Its hold slack in mode half at the slow
+  corner is +0.026 ps, because the repair rounds repair hold at the fast
+  corner only, and every layout whose metal reached that path read it at
+  −0.0000 ns and was withdrawn, so the run ends at 0.784% and 0.891% with its
+  best clean layout of 36 groups. The probe without timing rules reaches
+  0.587% and 0.601% (`stack_blocked`).
+- The starts and runs of the mended RTL were not made by one `make release`
+  from a clean checkout. The release run at 619ba87 stopped on three starts
+  (antenna repair after global routing on two, `DPL-0036` in the repair
+  rounds of the drop's floorplan start). The antenna fault was mended in
+  06b2721 and a5f2288, after which the first release's start was built at
+  06b2721. The rounds' fallback of a5f2288 was tried on both drop starts,
+  resumed at their repair rounds (the platform start in a clone of 06b2721
+  with the rounds' script of a5f2288 copied into its source export), and
+  neither finished.
+  `make release RELEASE_BLOCKS=packet_buffer` at the final commit has not
+  been run whole.
+- `rst_port_n` must be held low for at least three cycles of the slower
+  clock, because both domains take it through two-flop synchronizers
+  (functional datasheet, section 8.1). The bench's planted fault
+  `reset_release` is no longer caught, because the port side now leaves a
+  reset through `u_port_clear` (`blocks/packet_buffer/tb/README.rst`,
+  section 7).
+- The reduced block's VDD rail between (57.7, 377.3) and (140.9, 431.7) um
+  has no legal stack site (`stack_blocked`), so CI accepts signoff's VDD
+  drop of up to 0.544% of VDD there in mode full (60 instances, 51 in mode
+  half), more than the few listed cases that the drop bar allows. Every
+  other instance meets the 0.5% share.
 - In the release run of release 2.0 the kernel killed three of signoff's
   router-checker sessions for memory (`openroad exited with -9`) while eight
   stages judged and routed side by side, so the routing check of the drop's
@@ -271,16 +310,6 @@ in `runs/correlation_network.md`, the baseline's attempts in
   more rounds of a set that still fails (review row RR-4). On that start the
   second extra pass was needed; the other second-release starts met every
   set at the check and were left as they were.
-- Neither drop start meets 0.6%. On the floorplan start the tool ends at
-  0.731% and 0.647% in mode full, below its 1% run, with VDD held back by
-  the clearance of `clk_core`, `clk_port` and `mode_half` on Metal3, and its
-  probe without timing rules reaches only 0.661% (`stack_blocked`). On the
-  platform start it ends at 0.603% on VDD in mode full, 0.003 points over,
-  because the engine read 2.9% less than signoff on that result and left one
-  spot 0.7% above its aim for the clearance of two clock nets
-  (`runs/fullsize2_drop68_tool.md`). The owner's baseline at 0.6% ends higher
-  still and breaks the current limit on a VSS rail
-  (`runs/fullsize2_drop68_baseline.md`).
 - The no-edit reruns of the five second-release starts read a timing noise
   of 0 on every set (release run of release 2.0). signoff's frozen check
   reports an error on a no-edit result, which is the start's database
@@ -314,45 +343,10 @@ in `runs/correlation_network.md`, the baseline's attempts in
   commit. The target now runs them and compares each run folder with its
   start, but it has not been run as a whole since.
 
-- The release run was made at 83af4e4, before the baseline's setup rounds,
-  so its baseline stage reproduced attempt 2 (111 and 387 new setup misses,
-  DRC 0, LVS pass). The baseline figure of the status table is attempt 3's,
-  from a run of its own on a start with an equal `6_final.def`.
 - The starts meet the 5% drop bar and the current limits with a wide margin,
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
   hierarchy (0.5% or 1% of VDD), where the starts fail.
-- With the timing noise at 0, the floorplan start at a 1% share needs four
-  selection rounds: the first three rounds' metal met the engine's aim but
-  slowed endpoints by fractions of a picosecond to 3 ps, and the fifth to
-  seventh tries, with fewer reselection rounds, ended at 1.01% on both nets
-  (`runs/fullsize_floorplan_share1_network.md`). The margin of the eighth try
-  under the share is 1.4% of it.
-- The reach run at 0.6% on the first release's floorplan start does not meet
-  the share. Its fourth run (9222e60) ends at its best clean layout, 0.956%
-  and 0.942% in mode full, below the 1% run, and the probe without timing
-  rules leaves every hot spot open for `stack_blocked` at 0.67% and 0.60%.
-  The first two reach runs and the third (0eeef1b, which spent the search's
-  time in its later rounds) ended at the start
-  (`runs/fullsize_floorplan_share06_try3.md`). The engine checks its time
-  limit only between passes of its re-search, so a capped round can overrun
-  its cap by about a pass (38 s in the third run).
-- Signoff judged the second reach run's round 6, the last layout with new
-  metal, at 12.9 mV on VSS, worse than the start's 12.2 mV, because one
-  strap lay over the block's VSS pin, where signoff feeds the net. Without
-  that strap signoff reads 10.7 mV. The same layout failed DRC on 23
-  TopVia2 spacing markers between two via arrays of one group. Commits
-  54d0f2f and be85ee7 keep new wires off the supply pins and the vias of a
-  group apart, and the reach run was not repeated with them. The 1% runs
-  had neither fault.
-- The reduced block's rail above its SRAM at y = 461.16 um is fed only from
-  the ring at its two ends, and no legal stack site reaches it. The probe
-  without timing rules leaves it open for stack_blocked (signal wires on
-  Metal2 and Metal4), and a short stretch of rail at y = 408.24 um, x = 72 to
-  141 um, likewise. CI accepts signoff's VDD drop of up to 8.58 mV (0.72%)
-  there, which is 80 instances of mode full and 55 of mode half, all on those
-  two rails, and more than the few listed cases that the drop bar allows.
-  Every other instance meets the 0.5% share.
 - The engine reads 1.1 to 1.6% less drop than signoff on the first
   release's results, and up to 2.9% less on the second release's (VDD of the
   drop's platform result at 0.6%), because the export feeds each net at its
@@ -367,20 +361,6 @@ in `runs/correlation_network.md`, the baseline's attempts in
   quiet machine are on record (1,241 s at 06682a3, before the start's
   judging moved beside the tool, and 984 s), and neither kept its group
   times.
-- The owner's baseline needed three attempts. The old baseline (cc08be0)
-  met the share but left 34,349 DRC and 9,705 router violations, all
-  minimum-area patches that its extraction had dropped from the signal
-  wires. Attempts 1 and 2 (scripts of 4c4bdf8) route clean and meet the share
-  but add 50 and 341, or 111 and 387, failing setup endpoints in modes full
-  and half, because the flow's two-corner timing hides them from its repair
-  round. Attempt 3 (e944adb) adds a setup round of each mode after the ECO
-  route, timed as signoff times it, and meets every bar: 0.982% and 0.946%
-  in mode full, no failing setup endpoint in either mode (173 and 237 at the
-  start), DRC 0, LVS pass, current density 0. It adds 437 cells and resizes
-  28, where the tool changes none, and it reads the start's clock pin over
-  the typical-corner slew limit at 200.9 ps against 188.2 ps
-  (`runs/fullsize_baseline.md`). Its density and extra-rule deck adds no
-  marker to the start's, and signoff's `equiv` passes on it.
 - No layout has metal fill, so every start and result breaks the kit's
   twelve minimum-density rules. The density bar is held rule by rule against
   the start, and the tool's result adds no marker there, but the block's
@@ -408,9 +388,6 @@ in `runs/correlation_network.md`, the baseline's attempts in
   them.
 - The reduced block has 5,744 synthesized cells against an aim of about
   5,000, because the FIFOs and engines that both sizes share take about 3,500.
-- Placed cells of the full block came to 34,756 and 34,872 against a planned
-  30,000, because hold repair added about 3,000 buffers, which leaves little
-  room under 35,000 for a netlist drop that adds queues.
 - The flow repairs mode full only. With both corners in one session the
   divided clock takes the slow corner's latency at the fast corner, and hold
   repair of mode half chased misses that no single corner shows. Mode half is
@@ -424,6 +401,3 @@ in `runs/correlation_network.md`, the baseline's attempts in
   platform start's result ("frozen.start is the final layout itself"),
   because their databases hold the start's layout unchanged. Their timing and
   drop were read from the other checks.
-- Both full starts miss setup at the slow corner (WNS -0.75 and -0.18 ns in
-  mode full), which belongs to the stock flow's result. The tool is held to
-  no new violation against it.

@@ -112,12 +112,44 @@ probe: SPOT VDD.full.1 ... 12.545 7.044 6.984 open stack_blocked _00090_@Metal2 
 ```
 
 The no-edit rerun reads every drop and slack of the start, so the timing
-noise is 0; its frozen check ends in the error that section 5 of the release
-record of release 2.0 describes. The decks of the start and of the 1% result
+noise is 0; its frozen check ends in the error that the README's known issues
+describe. The decks of the start and of both results
 break only the twelve minimum-density rules of the start, with the start's
-counts, and `equiv` passes on both.
+counts, and `equiv` passes on all three.
 
-## 4 Drop, platform grid
+## 4 Drop, floorplan grid
+
+The drop's floorplan start has no layout. It routed at 619ba87 and its hold
+rounds met both modes, but setup missed by 1.01 ns in mode full before its
+first setup round, where the drop of release 2.0 had missed by tens of
+picoseconds. The setup rounds size cells only, and after the first round set
+the check read:
+
+```
+== check 0: setup of mode full at the slow corner, worst -1.307489 ns, 2172 failing
+== check 0: setup of mode half at the slow corner, worst -1.307489 ns, 1438 failing
+```
+
+The first setup round of mode half had stopped the build at 619ba87
+(`DPL-0036`, 18 cells), and in the resumed build at a5f2288 it legalized every
+cell (323 cells had no room between locked neighbours) and routed 2,206 nets
+again. The extra passes then made setup worse, and the last round stopped in
+its ECO route:
+
+```
+== check 1: setup of mode full at the slow corner, worst -2.092313 ns, 2230 failing
+5_4_round7_setup_full: repair added 0 cells, resized 930 and removed 0; 5207 nets to route
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
+
+The worst paths of this start were not reported, since no timing report was
+written between the rounds. On the first release's start the worst path
+begins at the clock mux's half-side request register, which the mended phase
+reads (section 6), and the pre-drop start, whose queue logic is smaller, met
+every set. With no drop start, the drop's tool runs at 1% and 0.6%, both
+replays, the no-edit rerun, both baselines and the decks were not made.
+
+## 5 Drop, platform grid
 
 The drop's platform start has no layout. After the antenna setting of 06b2721
 it routed, and its repair rounds stopped in the first extra setup pass. With
@@ -136,7 +168,7 @@ made. The platform grid's straps and rails leave less room in the rows than
 the floorplan grid's, and the setup rounds of mode full size cells up in the
 densest rows. The rounds were not changed further in this run.
 
-## 5 First release's floorplan start
+## 6 First release's floorplan start
 
 The first release's floorplan start was built at 06b2721 with the first
 release's settings and the antenna setting of section 2. The figures are
@@ -174,3 +206,22 @@ SPOT VSS.full.1 VSS full current 1552410 495180 1569770 495180 0.459 0.459 0.440
 ```
 
 Its guard timing agreed with signoff's on all 8 sets.
+
+## 7 Failed or not checked
+
+- The drop has no start on either grid, so none of its runs was made. The
+  repair rounds' fallback of a5f2288, which legalizes every cell, let the
+  floorplan start's rounds go on, but the rounds after it made setup worse
+  and ended in a congested ECO route.
+- The mended phase path from the half-side request register of the clock mux
+  is about a nanosecond longer at the slow corner than the old phase from the
+  divider register. A phase made on `clk_core` alone would remove it; that
+  change was not made or run.
+- The runs were not one `make release` from a clean checkout, and the drop's
+  platform start was resumed with a rounds script copied into a clone of an
+  earlier commit (section 2).
+- The first release's platform start, its owner's baseline and its reach
+  runs were not built again, and the parser was not built again, since the
+  mend does not touch it.
+- The pre-drop start has no owner's baseline, as in the release run of
+  release 2.0.
