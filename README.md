@@ -127,7 +127,7 @@ them are frozen for the tool's runs (`runs/fullsize2_mend.md`).
 ### Packet buffer with the mended RTL
 
 Commit 619ba87 mends four faults of the packet buffer's RTL (review rows PB-1
-to PB-5), so every packet buffer start was built again from it
+to PB-5), so the packet buffer's starts were built again from it
 (`runs/fullsize2_mend.md`). The runs were made by `make release
 RELEASE_BLOCKS=packet_buffer` from a fresh clone of 619ba87 with an empty
 build folder. Three starts stopped there, and after their faults were
