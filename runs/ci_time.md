@@ -470,6 +470,19 @@ longest group (636 s), test-faults 338 s, test-tcl 192 s, test-engine 134 s
 and test-tcl-run 121 s. test-scripts, with the new test of the judge's
 summary, took 8 s.
 
-## 16 Not run
+## 16 Runs with the mended packet buffer RTL
+
+`.ci/run` in a fresh clone of 619ba87, the commit of the RTL mend, with an
+empty `HOME` and `CI_CORES=6`, failed test-block (554 s): the reduced start
+now meets setup (+0.125 ns), so signoff's two pending rows of the old miss
+were reported as ones to remove. With the rows removed, test-block passed
+again on the same layout. A fresh clone of a5f2288 passed 13 of 13 groups in
+719 s on 6 cores beside three full-size flows, and a fresh clone of 63de5b0
+passed 13 of 13 in 566 s on all 15 cores of a quiet machine, with test-block
+566 s, test-faults 313 s, test-tcl 185 s, test-engine 126 s, test-tcl-run
+104 s and the new test-reset 5 s. Only a README sentence changed after
+63de5b0.
+
+## 17 Not run
 
 The decks were not run in CI.
