@@ -298,20 +298,22 @@ an empty HOME.
   tool's 35,000. The count came from the rule of the design review (row
   R2-1), whose cells per queue (434.2) were measured between the full and the
   reduced block, both at or below 64 queues. A queue beyond 64 widens every
-  queue index to 7 bits and cost 681.75 cells. The drop now has 68 queues
-  and places 34,050 and 34,048 cells on the two grids
-  (`runs/fullsize2_starts.md`). That first drop also moved its signal pins,
+  queue index to 7 bits and cost 681.75 cells. The drop now has 68 queues,
+  and with the RTL of release 2.0 placed 34,050 and 34,048 cells on the two
+  grids (`runs/fullsize2_starts.md`). That first drop also moved its signal pins,
   which the floorplan check caught; the 68-queue drop keeps the pre-drop
   start's pins.
-- The 68-queue drop's floorplan start missed setup by 0.029 ns and hold by
-  0.0047 ns in mode half after its four repair rounds, because a setup round
+- With the RTL of release 2.0 the 68-queue drop's floorplan start missed
+  setup by 0.029 ns and hold by 0.0047 ns in mode half after its four repair
+  rounds, because a setup round
   times resized cells on their old nets' parasitics before its ECO route. The
   rounds now end with a check of every mode at both corners and up to two
   more rounds of a set that still fails (review row RR-4). On that start the
   second extra pass was needed; the other second-release starts met every
   set at the check and were left as they were.
 - The no-edit reruns of the five second-release starts read a timing noise
-  of 0 on every set (release run of release 2.0). signoff's frozen check
+  of 0 on every set (release run of release 2.0), and so does that of the
+  mended pre-drop start. signoff's frozen check
   reports an error on a no-edit result, which is the start's database
   unchanged ("frozen.start is the final layout itself"), and on a tool run
   whose change list is empty; the release run of release 2.0 met it again on
