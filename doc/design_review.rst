@@ -554,9 +554,9 @@ table below. A row whose cover is a run names the record in runs/.
        the synchronized mode while the clock mux was still passing
        ``clk_core``, so a quantum write was cleared in a cycle that ended on
        no scheduler edge.
-     - Phase is taken from the request register of the mux side that passes
-       the next edge, and the configuration registers take no request until
-       the scheduler has left its own reset.
+     - Phase follows the request register of the mux side that passes the
+       next edge, as a ``clk_core`` register of its own, and the configuration
+       registers take no request until the scheduler has left its own reset.
      - Testbench run ``+test=reset_quantum +mode=half`` on every top (fails
        on the RTL of release 2.0).
    * - PB-2

@@ -296,10 +296,13 @@ configuration registers and everything else in the core stay on ``clk_core``,
 and every signal between the two sides obeys the phase rule below.
 
 A phase signal on ``clk_core`` marks the cycle that ends on a rising edge of the
-scheduler clock. It is taken from the request register of the mux side that
-passes the next edge, so it is always high in mode full and high whenever the
-divider register is high in mode half. While the mux changes sides after a core
-reset, it follows the side that is about to pass an edge.
+scheduler clock. It follows the request register of the mux side that passes
+the next edge, so it is always high in mode full and high whenever the divider
+register is high in mode half. While the mux changes sides after a core reset,
+it follows the side that is about to pass an edge. Phase is itself a
+``clk_core`` register, which takes at each edge the value that the mux's
+requests and the divider give the next cycle, so no path from it starts on the
+divided clock.
 
 * The core side acts on a request from the scheduler (a dequeue, or the answer
   to a configuration read) only in a cycle with phase high. A request that the

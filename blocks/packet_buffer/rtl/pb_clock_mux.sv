@@ -8,11 +8,11 @@ module pb_clock_mux (
   input  logic rst_n,
   input  logic select_half,
   output logic clk_out,
-  output logic full_request,
-  output logic half_request
+  output logic half_request,
+  output logic half_enable
 );
 
-  logic full_enable, half_enable;
+  logic full_request, full_enable;
   logic full_gated, half_gated;
 
   // Full side

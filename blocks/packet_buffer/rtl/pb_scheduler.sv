@@ -41,7 +41,7 @@ module pb_scheduler #(
   // ---------------------------------------------------------------------------
 
   logic clk_half, divided_level, clk_sched, rst_sched_n;
-  logic full_request, half_request;
+  logic half_request, half_enable;
 
   pb_clock_divider u_clock_divider (
     .clk_in(clk_core), .rst_n(rst_core_n), .clk_out(clk_half), .divided_level(divided_level)
@@ -50,16 +50,26 @@ module pb_scheduler #(
   pb_clock_mux u_clock_mux (
     .clk_full(clk_core), .clk_half(clk_half), .rst_n(rst_core_n),
     .select_half(mode_half), .clk_out(clk_sched),
-    .full_request(full_request), .half_request(half_request)
+    .half_request(half_request), .half_enable(half_enable)
   );
 
   pb_reset_sync u_reset_sync (.clk(clk_sched), .async_rst_n(rst_core_n), .sync_rst_n(rst_sched_n));
 
   // Marks the clk_core cycle that ends on a rising edge of clk_sched. A mux
   // side's request reaches its enable on the falling edge inside the cycle,
-  // so it names the side that passes the edge, also while the mux changes
-  // sides after a core reset.
-  assign phase = full_request || (half_request && divided_level);
+  // so the full side passes the edge that ends a cycle with its request high,
+  // and the half side one that ends a cycle with its request and
+  // divided_level high, also while the mux changes sides after a core reset.
+  // Phase is the clk_core register that holds this for the cycle after each
+  // edge: the full request's next value is the one its own register takes
+  // from half_enable, and the half request keeps its value at an edge that
+  // begins a cycle with divided_level high, since the divided clock does not
+  // rise there. Its fan-out into the queue side is thus timed from clk_core
+  // rather than from the divided clock's tree.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) phase <= 1'b0;
+    else             phase <= (!mode_half && !half_enable) || (half_request && !divided_level);
+  end
 
   // The core side holds its requests back until the scheduler has left its
   // own reset, two scheduler edges after the core.

@@ -42,7 +42,7 @@ FAULTS=(
   "order ~~ pb_scheduler.sv ~~ (QI'(q) > current) ~~ (QI'(q) >= current)"
   "deficit ~~ pb_scheduler.sv ~~ deficit_next  = '0; ~~ deficit_next  = current_deficit;"
   "quantum_reset ~~ pb_scheduler.sv ~~ QUANTUM_W'(QUANTUM_RESET); ~~ QUANTUM_W'(QUANTUM_RESET - 1);"
-  "phase ~~ pb_scheduler.sv ~~ assign phase = full_request || (half_request && divided_level); ~~ assign phase = full_request || (half_request && !divided_level);"
+  "phase ~~ pb_scheduler.sv ~~ || (half_request && !divided_level); ~~ || (half_request && divided_level);"
   "data ~~ pb_egress.sv ~~ assign fifo_data  = data_read; ~~ assign fifo_data  = data_read ^ 32'(fifo_eop && fifo_queue == '0);"
   "eop ~~ pb_egress.sv ~~ words_left == LEN_W'(1), discard ~~ words_left == LEN_W'(1) || words_left == LEN_W'(37), discard"
   "room ~~ pb_egress.sv ~~ assign room = command_count != 2'd2; ~~ assign room = command_count == 2'd0;"
