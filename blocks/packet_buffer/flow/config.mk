@@ -51,8 +51,15 @@ ifeq ($(PACKET_BUFFER_SETTINGS),2)
 export CORNERS            = slow
 export HOLD_SLACK_MARGIN  = 0.02
 else
+# First-release starts and the reduced block repair hold after the clock tree
+# at both corners. The scheduler's registers are clocked up to 1.1 ns after
+# the core's at the fast corner, so hundreds of paths into them need delay
+# cells. With a hold margin of 0.15 ns some of those paths cannot reach the
+# margin, and the repair then went on adding delay cells elsewhere until its
+# limit (759 on the reduced block, where 0.12 ns takes 158), which the rows
+# could not hold. 0.12 ns still covers the 0.09 ns above.
 export CORNERS            = slow fast
-export HOLD_SLACK_MARGIN  = 0.15
+export HOLD_SLACK_MARGIN  = 0.12
 endif
 
 # Constraints
