@@ -317,7 +317,7 @@ the table below.
 Stage        Settings
 ===========  =====================================================================
 All          ``CORNERS = slow fast``, slow and fast Liberty of the cells and the
-             SRAMs; ``SETUP_SLACK_MARGIN = 0.2``, ``HOLD_SLACK_MARGIN = 0.12``,
+             SRAMs; ``SETUP_SLACK_MARGIN = 0.2``, ``HOLD_SLACK_MARGIN = 0.10``,
              ``CAP_MARGIN = 35``, ``SLEW_MARGIN = 35``
 Synthesis    slang front end; ``ABC_AREA = 1``
 Floorplan    ``REMOVE_ABC_BUFFERS = 1``; die and core of section 2; tracks at
@@ -346,7 +346,7 @@ extraction added to the flow's own estimate as given in the table below.
 Item                               Flow target       Sign-off        Margin now
 =================================  ================  ==============  ===========
 Setup, shared core paths           0 ns              −0.11 ns        0.2 ns
-Hold, SRAM address pin             0.05 ns           −0.04 ns        0.12 ns
+Hold, SRAM address pin             0.05 ns           −0.04 ns        0.10 ns
 Capacitance, SRAM output           48 fF (25%)       69 fF of 64     35%
 Slew, SRAM address input           0.476 ns (20%)    0.641 ns        35%
 =================================  ================  ==============  ===========
@@ -356,8 +356,8 @@ reduced block's hold repair after the clock tree then added 759 delay cells,
 since some paths into the scheduler, whose registers the tree clocks up to
 1.1 ns after the core's at the fast corner, could not reach that margin and
 the repair went on adding cells elsewhere. The legalizer moved cells up to
-416 um to fit them, and global routing ended congested. At 0.12 ns the same
-repair adds 158 cells.
+416 um to fit them, and global routing ended congested. At 0.10 ns the same
+repair adds 153 cells.
 
 Every stage's database is kept in the results folder
 (``results/ihp-sg13g2/packet_buffer/base``), from ``1_synth.odb`` to
@@ -511,7 +511,7 @@ release's settings stay the default, and CI's reduced block keeps them.
 Setting                 Release 1                    Second release
 ======================  ===========================  =============================================
 ``CORNERS``             slow fast                    slow, up to routing
-``HOLD_SLACK_MARGIN``   0.12 ns (0.15 ns up to 2.0)  0.02 ns
+``HOLD_SLACK_MARGIN``   0.10 ns (0.15 ns up to 2.0)  0.02 ns
 ``PLACE_DENSITY``       0.70                         0.76
 Repair rounds           none                         after routing, a hold round of each mode at
                                                      the fast corner, then a setup round of each

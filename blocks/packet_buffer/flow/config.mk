@@ -56,10 +56,10 @@ else
 # the core's at the fast corner, so hundreds of paths into them need delay
 # cells. With a hold margin of 0.15 ns some of those paths cannot reach the
 # margin, and the repair then went on adding delay cells elsewhere until its
-# limit (759 on the reduced block, where 0.12 ns takes 158), which the rows
-# could not hold. 0.12 ns still covers the 0.09 ns above.
+# limit (759 on the reduced block, where 0.10 ns takes 153), which the rows
+# could not hold. 0.10 ns still covers the 0.09 ns above.
 export CORNERS            = slow fast
-export HOLD_SLACK_MARGIN  = 0.12
+export HOLD_SLACK_MARGIN  = 0.10
 endif
 
 # Constraints
