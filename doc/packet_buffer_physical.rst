@@ -486,13 +486,15 @@ Full           1% (12 mV)   0.82% platform,       between the two starts, so the
                                                   shows a start that meets it
 Full, reach    0.6%         as above              a share that the tool may not fully meet,
                                                   to show where it stops and why
-Reduced        0.5% (6 mV)  0.74%                 below the reduced start, which meets 1%
+Reduced        0.45%        0.49%                 below the reduced start, which meets 0.5%
+               (5.4 mV)
 =============  ===========  ====================  ==========================================
 
 The reduced block has its own share, because it is a test configuration and
 not a level of the full block's hierarchy. It draws 14.6 mW where the full
-block draws 50.5 mW, and its grid has other pitches (section 5.2), so at 1% it
-would meet the share at its start and give the tool nothing to do in CI.
+block draws 50.5 mW, and its grid has other pitches (section 5.2), so at 1%,
+and with the mended RTL at 0.5%, it would meet the share at its start and give
+the tool nothing to do in CI.
 
 11 Second-release starts
 ========================

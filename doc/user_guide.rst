@@ -219,7 +219,7 @@ The engine's network is fed a little differently from signoff's (section 2.5),
 and new metal is placed into it by the engine's own rules, so the engine is
 given a limit somewhat below the share that signoff will judge. The packet
 buffer's runs give the engine 97% of the share (``--drop-limit-pct 0.97`` for
-a share of 1%, and 0.485 for the reduced block's 0.5%), which covers the
+a share of 1%, and 0.4365 for the reduced block's 0.45%), which covers the
 residuals of the pgstrap specification, section 2.8, with about 1% to spare.
 Runs before the network was read gave the engine 80% of the share.
 
@@ -794,7 +794,7 @@ reduced block.
 
 ::
 
-   signoff run signoff/packet_buffer_small_result.toml -D share=0.5 \
+   signoff run signoff/packet_buffer_small_result.toml -D share=0.45 \
        -D start_db=START_DB -D result=DIR/result \
        -D power_mode=half -D workload=test=workload_half,mode=half \
        --only power,ir --out JUDGE/half

@@ -348,7 +348,7 @@ an empty HOME.
 - The starts meet the 5% drop bar and the current limits with a wide margin,
   because a grid fed from two pad pairs through its ring carries a block of
   this power easily. The tool is therefore exercised at a drop share of a
-  hierarchy (0.5% or 1% of VDD), where the starts fail.
+  hierarchy (0.45%, 0.6% or 1% of VDD), where the starts fail.
 - The engine reads 1.1 to 1.6% less drop than signoff on the first
   release's results, and up to 2.9% less on the second release's (VDD of the
   drop's platform result at 0.6%), because the export feeds each net at its
