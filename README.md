@@ -220,19 +220,19 @@ buffer with the mended RTL"). The platform start, the owner's baseline and
 the reach runs at 0.6% (`runs/fullsize_floorplan_share06_try4.md`) were not
 made again, so their figures are not given here.
 
-The reduced block, which CI builds and judges end to end at a share of 0.5%,
-is given in the table below, from the CI run of a5f2288 in a fresh clone with
-an empty HOME.
+The reduced block, which CI builds and judges end to end at a share of 0.45%,
+is given in the table below, from the CI run of 7b68917 in a fresh clone with
+an empty HOME (`runs/ci_time.md`, section 17).
 
-| Bar | Reduced block (CI), 0.5% share |
+| Bar | Reduced block (CI), 0.45% share |
 |---|---|
-| Start | 8,221 placed cells, 0.557% / 0.506% in mode full, setup +0.125 ns and hold +0.120 ns, no pending item |
-| Drop below the share | met outside the hot spot at (57.7, 377.3) to (140.9, 431.7) um, whose rail the probe shows without a legal stack site (`stack_blocked`): VDD 0.544% with 60 instances over the share in mode full, VSS 0.488%; 7 groups |
-| Current density, timing | met: 0 violations, the start's slacks |
+| Start | 7,556 placed cells, 0.486% / 0.389% in mode full, setup +0.743 ns and hold +0.080 ns, no pending item |
+| Drop below the share | met: 0.440% / 0.389% in mode full, 0.437% / 0.375% in mode half, 10 groups |
+| Current density, timing | met: 0 violations, setup +0.740 ns, hold +0.080 ns |
 | No new DRC or LVS error | not judged in CI (decks left out for time) |
 | Guard timing against signoff's | all 8 mode, corner and check sets agree |
-| Tool run time, export to guarded result | 47 s on 6 cores |
-| CI within twenty minutes | met: 13 of 13 groups in 719 s on 6 cores beside two full-size flows |
+| Tool run time, export to guarded result | 72 s on 6 cores |
+| CI within twenty minutes | met: 13 of 13 groups in 899 s on 6 cores beside full-size flows |
 
 ## Known issues
 
@@ -278,11 +278,6 @@ an empty HOME.
   `reset_release` is no longer caught, because the port side now leaves a
   reset through `u_port_clear` (`blocks/packet_buffer/tb/README.rst`,
   section 7).
-- The reduced block's VDD rail between (57.7, 377.3) and (140.9, 431.7) um
-  has no legal stack site (`stack_blocked`), so CI accepts signoff's VDD
-  drop of up to 0.544% of VDD there in mode full (60 instances, 51 in mode
-  half), more than the few listed cases that the drop bar allows. Every
-  other instance meets the 0.5% share.
 - In the release run of release 2.0 the kernel killed three of signoff's
   router-checker sessions for memory (`openroad exited with -9`) while eight
   stages judged and routed side by side, so the routing check of the drop's

@@ -483,6 +483,27 @@ passed 13 of 13 in 566 s on all 15 cores of a quiet machine, with test-block
 104 s and the new test-reset 5 s. Only a README sentence changed after
 63de5b0.
 
-## 17 Not run
+## 17 Runs with phase on clk_core
+
+Each run was `.ci/run` in a fresh clone with an empty `HOME` and
+`CI_CORES=6`, confined to six cores with `taskset` while full-size flows took
+the others.
+
+- 8d66ffd (phase on `clk_core`): test-block failed in 348 s. The reduced
+  block's global route ended congested (`GRT-0116`), after its hold repair at
+  the clock tree added 759 delay cells that its rows could not hold
+  (`runs/fullsize2_phase.md`, section 2). test-floorplan failed for want of
+  the layout. The other 11 groups passed; 481 s in all.
+- 899dd03 (hold margin 0.12 ns): test-block failed in 831 s. The start was
+  built and judged, but one SRAM output was over its capacitance limit, and
+  the start met the drop share of 0.5%, so the tool had nothing to do. The
+  other 12 groups passed.
+- 7b68917 (hold margin 0.10 ns, share 0.45%): 13 of 13 groups passed in
+  899 s, with test-block 899 s, test-faults 635 s, test-tcl 304 s,
+  test-engine 226 s, test-tcl-run 174 s, test-parser 39 s, test-early 30 s,
+  test-tcl-planted 23 s, test-scripts 9 s, test-reset 5 s, test-sdc 5 s,
+  test-floorplan 4 s and pgcheck-test 6 s.
+
+## 18 Not run
 
 The decks were not run in CI.
