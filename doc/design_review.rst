@@ -16,7 +16,8 @@ GB, SP, PR, NW and WR come from the full-size runs and the tests that followed t
 Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
 RR, RL, TB and RE from the work on it. Rows PB-1 to PB-5 come from concrete
 cases worked through the packet buffer's RTL against its functional datasheet
-after the second release.
+after the second release, and rows PB-6 and HM-1 from the full-size runs of
+the mended RTL.
 
 2 Findings
 ==========
@@ -605,3 +606,29 @@ table below. A row whose cover is a run names the record in runs/.
        never read before the core side's reset.
      - ``make test-reset``, which lists that storage on the RTL with PB-4's
        mend alone; the testbench's reset runs on every top.
+   * - PB-6
+     - high
+     - PB-1's phase, ``full_request || (half_request && divided_level)``,
+       started its paths into the queue side on the divided clock's
+       ``half_request`` register, which the tree builder clocks up to 2.2 ns
+       after the core's registers. It was the worst setup path of the first
+       release's floorplan start (−1.06 ns) and kept the drop's starts from
+       closing.
+     - Phase is a ``clk_core`` register that takes at each edge the value
+       the former expression has in the next cycle.
+     - A probe that compared the two at every core cycle of all 11 testbench
+       runs (no difference); the testbench on every top; the starts of the
+       phase register (``runs/fullsize2_phase.md``).
+   * - HM-1
+     - high
+     - With the mended RTL the first release's hold repair after the clock
+       tree, at a margin of 0.15 ns, could not bring some paths into the
+       late-clocked scheduler to the margin and went on adding delay cells
+       that mended nothing: 759 on the reduced block, whose global route
+       then ended congested, and a repair of 4,110 iterations on the first
+       release's floorplan start, whose legalization then failed.
+     - The first release's settings take a hold margin of 0.10 ns, which
+       still covers the 0.09 ns of hold that signoff's extraction adds at an
+       SRAM address pin.
+     - CI's reduced block (153 delay cells, every check passes); the first
+       release's floorplan start of 80a442b (``runs/fullsize2_phase.md``).
