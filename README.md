@@ -113,59 +113,77 @@ which leave the platform start byte for byte as it was).
 The first drop, of 72 queues, was built at 5c42a2f and superseded because it
 placed more than 35,000 cells.
 
-Commit 619ba87 mends the packet buffer's RTL, so none of those starts is
-built any more. The starts of the mended RTL keep every setting above, with
-three changes made after their first builds stopped: the pre-drop start takes
-its signal pins from the drop's pin plan (a2d5736), the drop's platform start
-and the first release's floorplan start repair antennas after detailed
-routing only (a5f2288, first as 06b2721), and a repair round legalizes every
-cell when its resized cells find no room (a5f2288). The starts built from
-them are frozen for the tool's runs (`runs/fullsize2_mend.md`).
+Commit 619ba87 mends the packet buffer's RTL, and 8d66ffd makes its phase a
+`clk_core` register, so none of those starts is built any more. The starts of
+the RTL of 8d66ffd keep every setting above, with four changes made after
+builds of the mended RTL stopped: the pre-drop start takes its signal pins
+from the drop's pin plan (a2d5736), the drop's platform start and the first
+release's floorplan start repair antennas after detailed routing only
+(a5f2288), a repair round legalizes every cell when its resized cells find no
+room (a5f2288), and the first release's settings repair hold after the clock
+tree at a margin of 0.10 ns instead of 0.15 ns (80a442b). The second
+release's starts were built and frozen at 8d66ffd, the first release's
+floorplan start at 80a442b (`runs/fullsize2_phase.md`).
 
 ## Status
 
 ### Packet buffer with the mended RTL
 
 Commit 619ba87 mends four faults of the packet buffer's RTL (review rows PB-1
-to PB-5), so the packet buffer's starts were built again from it
-(`runs/fullsize2_mend.md`). The runs were made by `make release
-RELEASE_BLOCKS=packet_buffer` from a fresh clone of 619ba87 with an empty
-build folder. Three starts stopped there, and after their faults were
-mended (06b2721, a5f2288) the first release's floorplan start was built
-again, while neither start of the drop finished, as the record gives stage
-by stage. Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC
-and LVS, and `pgcheck em`) in a fresh process. Drops are those of mode full,
-the worse mode, as VDD / VSS.
+to PB-5), and 8d66ffd makes its phase a `clk_core` register, which removed a
+setup path of about 1 ns from the divided clock into the queue side. The
+packet buffer's starts were built again from the RTL of 8d66ffd
+(`runs/fullsize2_phase.md`). The second release's starts and runs were made
+by `make release RELEASE_BLOCKS=packet_buffer` from a fresh clone of 8d66ffd
+with an empty build folder. The first release's floorplan start stopped there
+in its clock-tree stage, so it and its 1% run were made in a fresh clone of
+80a442b, which lowers the first release's hold margin, and the replay of its
+change list onto the drop by that stage's commands in the release clone.
+Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC and LVS,
+and `pgcheck em`) in a fresh process. Drops are those of mode full, the worse
+mode, as VDD / VSS; setup slacks are at the slow corner, as mode full / mode
+half.
 
-| Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | First release's floorplan start, 1% | 68-queue drop, both grids |
-|---|---|---|---|---|
-| Start | 31,865 cells, 1.060% / 1.065%, every timing set met, DRC 0, LVS pass, 0 current-density violations | same start | 35,476 cells, over the tool's 35,000; 1.016% / 0.982%; setup −1.06 ns at the slow corner (1,553 endpoints); 5 current-density violations on a VSS Metal1 rail (1.061 of the limit); DRC 0, LVS pass | no start: the repair rounds end in `DPL-0036` (platform grid) and, after setup fell to −2.09 ns, in a congested ECO route (floorplan grid) |
-| Drop below the share, both nets, both modes | met: 0.965% / 0.920%, 7 groups | not met: 0.784% / 0.891% (`withdraw_only`); the probe reaches 0.587% / 0.601% (`stack_blocked`) | met: 0.986% / 0.982%, 9 groups | not run |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, every timing set met, DRC 0, LVS pass, no change | met, the same | not met: the start's 5 violations stay, left open for `timing_keepout`; no new setup or hold violation, DRC 0, LVS pass, no change | not run |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met, the same | not run | not run |
-| Timing noise (no-edit rerun) | 0 on every set | | not run | not run |
-| Guard timing against signoff's | all 8 sets agree | all 8 sets agree | all 8 sets agree | |
-| Tool time, export to guarded result | 297 s | 1,830 s | 379 s | |
-| Replays of a 1% list, owner's baseline | | | | not run |
+| Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | 68-queue drop, floorplan grid, 1% | 68-queue drop, floorplan grid, 0.6% | 68-queue drop, platform grid, 0.6% | First release's floorplan start, 1% |
+|---|---|---|---|---|---|---|
+| Start | 32,912 cells, 1.072% / 1.058%, setup +0.216 / +0.058 ns, hold +0.021 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,612 cells, 1.148% / 1.096%, setup −0.083 / −0.011 ns (43 and 2 endpoints), hold +0.022 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,552 cells, 0.921% / 0.891%, setup −0.0015 / −0.095 ns (1 and 8 endpoints), hold +0.009 ns, DRC 0, LVS pass, 0 current-density violations | 33,603 cells, 1.049% / 1.048%, setup −0.249 / −0.806 ns (164 and 1,207 endpoints), hold +0.096 ns, DRC 0, LVS pass, 0 current-density violations |
+| Drop below the share, both nets, both modes | met: 0.884% / 0.885%, 8 groups | not met: 0.666% / 0.623%, 48 groups (`timing_keepout` on VDD, `stack_blocked` on VSS); the probe reaches 0.625% on VDD (`stack_blocked`) | not met: 1.083% / 1.046%, 8 groups (`withdraw_only`) | not met: 1.035% / 1.019%, 29 groups (`timing_keepout` on VDD, `withdraw_only` on VSS) | not met: 0.854% / 0.836%, 30 groups (`timing_keepout`, `withdraw_only`) | met: 0.993% / 0.983%, 14 groups |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup +0.203 / +0.056 ns, hold +0.021 ns, DRC 0, LVS pass, no change | met: the same, setup +0.202 / +0.051 ns | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change | met against the start: the same | met against the start: the same | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met, the same | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | not run |
+| Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set | not run |
+| Guard timing against signoff's | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree |
+| Tool time, export to guarded result | 345 s, 130 s of it the engine's build | 480 s, 129 s of it the build | 890 s | 1,758 s | 2,522 s | 1,326 s, 151 s of it the build |
+
+Replays of a 1% list onto the drop's floorplan start, and the owner's
+baselines there:
+
+| Run | Drop | Timing | Checks |
+|---|---|---|---|
+| Pre-drop start's 1% list, replayed | 1.110% / 1.065%, 3 of its groups kept | the start's slacks | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
+| First release's 1% list, replayed | 1.060% / 1.027%, 15 of its groups kept, 1 dropped | the start's slacks | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
+| Owner's baseline, 1% | 1.043% / 0.965%, no cell added | setup −0.015 / −0.0000 ns, one endpoint newly failing | DRC 0, LVS pass |
+| Owner's baseline, 0.6% | 0.843% / 0.780%, 7 cells added | setup −0.051 / −0.087 ns, three endpoints newly failing | DRC 0, LVS pass |
 
 Met and open:
 
-- Pre-drop start: every bar met at 1%. At 0.6% the drop is open, because the
-  start's hold slack in mode half at the slow corner is +0.026 ps, which the
-  repair rounds leave (they repair hold at the fast corner), and every layout
-  whose metal reached that path read it at −0.0000 ns and was withdrawn.
-- 68-queue drop: open on both grids, since neither start could be built with
-  the mended netlist. The second release's replays and baselines of the drop
-  are therefore open too.
-- First release's floorplan start: with the first release's settings the
-  mended netlist places 35,476 cells, over the 35,000 that the tool is built
-  for, and the start breaks the current limit. The tool meets the 1% drop
-  share with no new violation and leaves the current violations for the
-  clearance of nearby signal nets.
+- Pre-drop start: every bar met at 1%. At 0.6% the drop is open, with
+  0.666% / 0.623% left where new metal would cross timing-critical nets or
+  find no legal stack site.
+- 68-queue drop: both starts now exist, below the tool's 35,000 cells, but
+  their repair rounds leave small setup misses on paths across the scheduler
+  boundary (`answered` into the scheduler's deficits, and `dequeue_request`
+  into the queue side in mode half). The tool keeps those slacks and adds no
+  violation, and the layouts whose metal reached those paths were withdrawn,
+  so the drop shares are open on both grids.
+- First release's floorplan start: 33,603 cells and no current-density
+  violation with the 0.10 ns hold margin; it misses setup, as the first
+  release's starts did, because that flow repairs mode full alone.
 - The packet parser is not touched by the mend, and its figures stay those of
   release 2.0 below.
 
-![Pre-drop start at 1%, with the added straps](runs/fullsize2_mend_predrop_share1.png)
+![Pre-drop start at 1%, with the added straps](runs/fullsize2_phase_predrop_share1.png)
+
+![68-queue drop, floorplan grid, at 0.6%, with the added straps](runs/fullsize2_phase_drop_floorplan_share06.png)
 
 ### Release 2.0
 
@@ -236,42 +254,45 @@ an empty HOME (`runs/ci_time.md`, section 17).
 
 ## Known issues
 
-- The packet buffer's RTL was mended after release 2.0 (review rows PB-1 to
-  PB-5), so its starts were built again (`runs/fullsize2_mend.md`). The
-  68-queue drop could not be built on either grid. On the platform grid its
-  repair rounds resize cells that no legalization places (`DPL-0036`, 39
-  cells with every cell free to move). On the floorplan grid setup missed by
-  1.01 ns before the setup rounds, the rounds took it to −2.09 ns, and the
-  last round's ECO route ended congested (`GRT-0116`). The drop therefore has
-  no start, tool run, replay or baseline. The first release's floorplan
-  start now places 35,476 cells, over the tool's 35,000, misses setup by
-  1.06 ns at the slow corner and breaks the current limit on five Metal1
-  pieces of a VSS rail at its start, which the tool's 1% run leaves open for
-  the clearance of nearby signal nets. The first release's platform start,
-  its owner's baseline and its reach runs at 0.6% were not built again.
-- The mended RTL takes phase from the clock mux's request registers, one of
-  which is clocked by the divided clock. That path into the core's dequeue
-  logic is the worst setup path of the first release's floorplan start
-  (`half_request` to `desc_address`, −1.06 ns). The pre-drop start meets it
-  after its repair rounds; the drop's worst paths were not reported. A phase
-  made on `clk_core` alone would remove the path, and has not been tried.
-- The pre-drop start misses 0.6%. Its hold slack in mode half at the slow
-  corner is +0.026 ps, because the repair rounds repair hold at the fast
-  corner only, and every layout whose metal reached that path read it at
-  −0.0000 ns and was withdrawn, so the run ends at 0.784% and 0.891% with its
-  best clean layout of 36 groups. The probe without timing rules reaches
-  0.587% and 0.601% (`stack_blocked`).
-- The starts and runs of the mended RTL were not made by one `make release`
-  from a clean checkout. The release run at 619ba87 stopped on three starts
-  (antenna repair after global routing on two, `DPL-0036` in the repair
-  rounds of the drop's floorplan start). The antenna fault was mended in
-  06b2721 and a5f2288, after which the first release's start was built at
-  06b2721. The rounds' fallback of a5f2288 was tried on both drop starts,
-  resumed at their repair rounds (the platform start in a clone of 06b2721
-  with the rounds' script of a5f2288 copied into its source export), and
-  neither finished.
-  `make release RELEASE_BLOCKS=packet_buffer` at the final commit has not
-  been run whole.
+- The 68-queue drop's starts keep small setup misses after their repair
+  rounds: −0.083 ns in mode full on the floorplan grid (43 endpoints, from
+  the configuration read's `answered` flag into the scheduler's deficits)
+  and −0.095 ns in mode half on the platform grid (8 endpoints, from the
+  scheduler's `dequeue_request` into the queue side). The rounds size cells
+  only. The tool holds a result to the start's slacks, so its layouts whose
+  metal reached those paths were withdrawn, and no drop share is met on the
+  drop (`runs/fullsize2_phase.md`, section 5). The owner's baseline at 1% on
+  the floorplan start met neither the share (1.043%) nor the start's slacks
+  (one new endpoint at −0.0000 ns in mode half).
+- In mode half a path from the scheduler to the queue side has two
+  `clk_core` periods by the phase rule (functional datasheet, section 6.2),
+  but the constraints time it in one, because a multicycle path needs a
+  testbench assertion that the core never acts on it with phase low, which
+  has not been written. These paths are the worst of the first release's
+  floorplan start (−0.806 ns in mode half, 1,207 endpoints; −0.249 ns in mode
+  full, whose setup that flow alone repairs) and of the drop's platform start.
+- The first release's settings now repair hold after the clock tree at a
+  margin of 0.10 ns. At 0.15 ns, with the mended RTL, that repair added delay
+  cells that mended nothing once some paths into the late-clocked scheduler
+  could not reach the margin, until the rows could not hold them (the
+  reduced block's global route ended congested, and the first release's
+  floorplan start stopped in legalization). The scheduler's registers are
+  clocked up to 1.1 ns after the core's at the fast corner on the reduced
+  block, and the tree builder's balancing of the divided clock was not
+  changed. The first release's platform start, its owner's baseline and its
+  reach runs at 0.6% were not built again.
+- The pre-drop start misses 0.6%: 0.666% / 0.623% in mode full, where new
+  metal would cross timing-critical nets on VDD (`timing_keepout`) or finds
+  no legal stack site on VSS (`stack_blocked`); the probe reaches 0.625% on
+  VDD.
+- The second release's starts and runs were made by one `make release
+  RELEASE_BLOCKS=packet_buffer` from a clean checkout of 8d66ffd, but the
+  first release's floorplan start stopped there, so it and its 1% run were
+  made at 80a442b in a clean checkout of their own, and the replay of its
+  change list onto the drop by that stage's commands in the release clone.
+  The later commits change only the first release's hold margin, CI's
+  share and documents. `make release RELEASE_BLOCKS=packet_buffer` at the
+  final commit has not been run whole.
 - `rst_port_n` must be held low for at least three cycles of the slower
   clock, because both domains take it through two-flop synchronizers
   (functional datasheet, section 8.1). The bench's planted fault
