@@ -391,20 +391,20 @@ The reduced block with the floorplan start was judged by signoff on the layout
 of the committed settings (layout, timing, crossings, structure, size, equiv,
 rtl, drc and lvs, both modes) with the RTL of release 2.0. The bench-based
 checks other than power were not run here. The figures are given in the table
-below, beside those of CI's start with the RTL that takes the port reset
-through synchronizers (section 8.1 of the functional datasheet), whose judging
-left out drc and lvs.
+below, beside those of CI's start at 7b68917, with the mended RTL, phase on
+``clk_core`` and the hold margin of 0.10 ns, whose judging left out drc and
+lvs.
 
 =================================  ===================================  ======================
 Figure                             Release 2.0 RTL                      Current RTL (CI)
 =================================  ===================================  ======================
-Placed cells                       8,184 (5,895 at the floorplan)       8,221
+Placed cells                       8,184 (5,895 at the floorplan)       7,556
 Utilization (signoff, with SRAMs)  77.1%                                not read
-Power, workload of mode full       14.6 mW                              14.3 mW
-Static drop, worst net             8.9 mV (0.74% of VDD)                6.7 mV (0.56% of VDD)
-Setup slack, slow corner           −0.015 ns, 7 endpoints, both modes   +0.125 ns, both modes
-Hold slack, fast corner            0.135 ns                             0.120 ns
-Clock skew, latency                0.31 ns, 3.13 ns                     0.26 ns, 2.83 ns
+Power, workload of mode full       14.6 mW                              14.4 mW
+Static drop, worst net             8.9 mV (0.74% of VDD)                5.8 mV (0.49% of VDD)
+Setup slack, slow corner           −0.015 ns, 7 endpoints, both modes   +0.743 ns full, +1.174 ns half
+Hold slack, fast corner            0.135 ns                             0.080 ns
+Clock skew, latency                0.31 ns, 3.13 ns                     0.25 ns, 2.79 ns
 Router violations                  0                                    0
 =================================  ===================================  ======================
 
@@ -613,8 +613,9 @@ The 68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
 the platform grid, 173 and 175 under the estimate, at 638.5 cells for each
 added queue on the floorplan grid. These figures are of the RTL of release
 2.0. With the RTL that takes the port reset through synchronizers the
-pre-drop start places 31,865 cells, and the drop has no finished start on
-either grid.
+pre-drop start places 31,865 cells, and the drop had no finished start. With
+phase on ``clk_core`` (8d66ffd) the pre-drop start places 32,912 cells and
+the drop 34,612 on the floorplan grid and 34,552 on the platform grid.
 
 12 Open items
 =============
