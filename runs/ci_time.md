@@ -503,6 +503,10 @@ the others.
   test-engine 226 s, test-tcl-run 174 s, test-parser 39 s, test-early 30 s,
   test-tcl-planted 23 s, test-scripts 9 s, test-reset 5 s, test-sdc 5 s,
   test-floorplan 4 s and pgcheck-test 6 s.
+- d972554 (records and documents after the full-size runs), on all 15
+  cores of a quiet machine: 13 of 13 groups passed in 647 s, with test-block
+  647 s, test-faults 391 s, test-tcl 227 s, test-engine 161 s and
+  test-tcl-run 144 s.
 
 ## 18 Not run
 
