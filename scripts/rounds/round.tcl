@@ -42,6 +42,10 @@ set terms_before [terms_of $block]
 log_cmd global_route -start_incremental
 if {$check eq "hold"} {
     set ::env(HOLD_SLACK_MARGIN) $::env(ROUND_HOLD_MARGIN)
+    # A hold round sees the fast corner alone, so the design may keep the
+    # delay cells whose delay at the slow corner its setup cannot pay for.
+    set hold_dont_use [setting ROUND_HOLD_DONT_USE ""]
+    if {$hold_dont_use ne ""} { set_dont_use $hold_dont_use }
     repair_timing_helper -hold
     mend_hold $stem $::env(ROUND_HOLD_MARGIN) [setting ROUND_HOLD_CELL sg13g2_dlygate4sd3_1]
 } elseif {$check eq "setup"} {

@@ -150,6 +150,14 @@ export ROUND_MODES        = full half
 export ROUND_SETUP_MARGIN = 0.02
 export ROUND_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUND_EXTRA_PASSES = 2
+# The hold rounds add the shortest delay cell. The scheduler's clock reaches
+# its registers about 0.3 ns after clk_core's at the fast corner in mode half,
+# so paths from the core side into the scheduler need hold delay there, while
+# the same paths have one clk_core period in mode full. A dlygate4sd3 adds
+# 0.24 ns at the fast corner and 0.54 to 0.68 ns at the slow one, more than
+# such a path can spare in mode full; a dlygate4sd1 adds 0.08 and 0.18 ns.
+export ROUND_HOLD_CELL     = sg13g2_dlygate4sd1_1
+export ROUND_HOLD_DONT_USE = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -103,6 +103,28 @@ if {$mode eq "full"} {
 }
 
 # =============================================================================
+# Scheduler boundary, mode half
+# =============================================================================
+# In mode half the core side acts on the scheduler's dequeue request and read
+# answer only at the end of a cycle with phase high, which ends on the
+# scheduler edge after the one that launched them (packet buffer datasheet,
+# section 6.2), so these paths have two clk_core periods. The hold check stays
+# on the launching edge. The bench's phase check fails a run in which the core
+# side takes any of these signals at the end of a cycle with phase low.
+if {$mode eq "half"} {
+  set boundary {}
+  foreach signal {dequeue_request dequeue_queue read_done read_value} {
+    set found [get_cells -quiet ${hier}u_scheduler.${signal}*]
+    if {[llength $found] == 0} {
+      error "packet_buffer.sdc: no register ${hier}u_scheduler.$signal"
+    }
+    lappend boundary {*}$found
+  }
+  set_multicycle_path -setup 2 -end -from $boundary -to [get_clocks clk_core]
+  set_multicycle_path -hold  1 -end -from $boundary -to [get_clocks clk_core]
+}
+
+# =============================================================================
 # Port interface (clk_port)
 # =============================================================================
 set inputs  [get_ports -filter "direction == input"  {in_* out_* cfg_*}]

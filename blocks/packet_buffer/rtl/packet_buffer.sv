@@ -9,7 +9,7 @@ module packet_buffer #(
   parameter int QUEUE_ID_WIDTH   = 7
 ) (
   input  logic                      clk_port,
-  // Also data into the synchronizers u_port_clear and u_port_at_core
+  // Also data into the synchronizer u_port_at_core
   /* verilator lint_off SYNCASYNCNET */
   input  logic                      rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -80,10 +80,13 @@ module packet_buffer #(
   pb_reset_sync u_core_at_port    (.clk(clk_port), .async_rst_n(rst_core_n), .sync_rst_n(core_at_port_rst_n));
   pb_reset_sync u_core_reset      (.clk(clk_core), .async_rst_n(rst_core_n), .sync_rst_n(core_rst_n));
 
-  // The port logic also takes rst_port_n as data, so that the FIFO storage,
-  // which has no reset, never sees a pointer or enable change between edges.
-  // Only the port pins follow rst_port_n at once, through u_port_reset.
-  pb_sync u_port_clear (.clk(clk_port), .rst_n(core_at_port_rst_n), .d(rst_port_n), .q(port_clear_n));
+  // The port logic leaves a port reset through u_port_clear, which takes the
+  // pins' reset port_rst_n as data. The logic therefore never runs while the
+  // pins are held, whatever the time at which the rise of rst_port_n reaches
+  // u_port_reset, and its FIFO storage, which has no reset, never sees a
+  // pointer or enable change between edges. Only the port pins follow
+  // rst_port_n at once, through u_port_reset.
+  pb_sync u_port_clear (.clk(clk_port), .rst_n(core_at_port_rst_n), .d(port_rst_n), .q(port_clear_n));
 
   // The core runs through a port reset, so it takes rst_port_n as data and
   // sees it assert and release on clk_core edges alone. Cleared by the core

@@ -4,7 +4,7 @@
 
 module packet_buffer_small (
   input  logic        clk_port,
-  // Also data into the synchronizers u_port_clear and u_port_at_core
+  // Also data into the synchronizer u_port_at_core
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
