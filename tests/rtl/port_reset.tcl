@@ -151,7 +151,9 @@ proc pin_roles {type} {
 # -----------------------------------------------------------------------------
 
 array set kind {}
+array set type_of {}
 array set role {}
+array set connection {}
 array set outputs {}
 array set sinks {}
 array set driver {}
@@ -163,6 +165,7 @@ dict for {cell body} [dict get $module cells] {
     if {$known eq ""} { fail "cell $cell has type $type, which is neither combinational nor a known register" }
     lassign $known cell_kind roles
     set kind($cell) $cell_kind
+    set type_of($cell) $type
     set outputs($cell) {}
     set source_of($cell) [expr {[dict exists $body attributes src] ? [dict get $body attributes src] : ""}]
     dict for {pin bits} [dict get $body connections] {
@@ -174,6 +177,7 @@ dict for {cell body} [dict get $module cells] {
             fail "cell $cell of type $type has pin $pin of no known role"
         }
         set role($cell,$pin) $pin_role
+        set connection($cell,$pin) $bits
         foreach bit $bits {
             if {![string is integer -strict $bit]} continue
             if {$pin_role eq "out"} {
@@ -324,6 +328,63 @@ dict for {group cells} $source_groups {
 }
 
 # -----------------------------------------------------------------------------
+# Synchronizers
+# -----------------------------------------------------------------------------
+
+# The first stage of a synchronizer is reported apart. It must be a flop with
+# no enable or synchronous reset, reached only at D by a wire from a register
+# cleared at once, and drive only the D pin of a second such flop on the same
+# clock edge that is not listed itself. Neither stage may take a reset from
+# rst_port_n. Anything more keeps it listed, because logic that sees the first
+# stage can act on a value that has not yet resolved.
+set plain_flop {^\$_DFF_([NP])(?:[NP][01])?_$}
+
+set output_bits {}
+dict for {port body} [dict get $module ports] {
+    if {[dict get $body direction] ne "input"} { lappend output_bits {*}[dict get $body bits] }
+}
+
+proc second_stage {cell} {
+    global plain_flop type_of connection driver outputs sinks kind output_bits
+    global exposed cleared cleared_at_once
+
+    if {![regexp $plain_flop $type_of($cell) -> edge]} { return "" }
+    if {[dict keys [dict get $exposed $cell pins]] ne "D"} { return "" }
+    if {[dict exists $cleared $cell]} { return "" }
+    set data [lindex $connection($cell,D) 0]
+    if {![info exists driver($data)] || ![dict exists $cleared_at_once $driver($data)]} { return "" }
+
+    set bit [lindex $outputs($cell) 0]
+    if {$bit in $output_bits || ![info exists sinks($bit)] || [llength $sinks($bit)] != 1} { return "" }
+    lassign [lindex $sinks($bit) 0] next pin
+    if {$pin ne "D" || $kind($next) ne "register" || $next eq $cell} { return "" }
+    if {![regexp $plain_flop $type_of($next) -> next_edge] || $next_edge ne $edge} { return "" }
+    if {$connection($next,C) ne $connection($cell,C)} { return "" }
+    if {[dict exists $exposed $next] || [dict exists $cleared $next]} { return "" }
+    return $next
+}
+
+set synchronizers {}
+set sampled_bits {}
+dict for {cell body} $exposed {
+    set next [second_stage $cell]
+    if {$next eq ""} continue
+    set sources [dict keys [dict get $body sources]]
+    dict set synchronizers $cell [list $next $sources]
+    dict set sampled_bits $sources $driver([lindex $connection($cell,D) 0]) 1
+}
+
+# Two bits of one register cleared at once can be caught on different edges,
+# so a vector synchronized bit by bit stays listed.
+dict for {cell chain} $synchronizers {
+    if {[dict size [dict get $sampled_bits [lindex $chain 1]]] > 1} {
+        dict unset synchronizers $cell
+    } else {
+        dict unset exposed $cell
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -381,6 +442,32 @@ dict for {cell body} $exposed {
 
 puts [format "port reset: %s, %d registers cleared at once by %s, %d cleared on any path" \
     $top [dict size $cleared_at_once] $reset_port [dict size $cleared]]
+
+# Synchronizers found
+array set chain_bits {}
+array set chain_second {}
+array set chain_indices {}
+array set chain_sources {}
+dict for {cell chain} $synchronizers {
+    lassign $chain next sources
+    lassign [register_name $cell] name index
+    lassign [register_name $next] next_name next_index
+    incr chain_bits($name)
+    if {$index ne ""} { lappend chain_indices($name) $index }
+    dict lappend chain_second($name) $next_name $next_index
+    lappend chain_sources($name) {*}$sources
+}
+foreach name [lsort [array names chain_second]] {
+    set first $name
+    if {[info exists chain_indices($name)]} { append first "\[[bit_ranges $chain_indices($name)]\]" }
+    set second {}
+    dict for {next_name indices} $chain_second($name) {
+        set indices [lsearch -all -inline -not -exact $indices ""]
+        lappend second [expr {[llength $indices] ? "$next_name\[[bit_ranges $indices]\]" : $next_name}]
+    }
+    puts [format "port reset: synchronizer: %s -> %s, %d bits, fed from %s" $first [join $second " "] \
+        $chain_bits($name) [join [lsort -unique $chain_sources($name)] " "]]
+}
 
 if {[array size vector_cells] == 0} {
     puts "port reset: $top: no register outside the port reset takes its asynchronous change"
