@@ -28,6 +28,10 @@ setting() {
   [ -n "$value" ] || { echo "error: config.mk sets no $1" >&2; exit 1; }
   echo "$value"
 }
+# An optional setting of config.mk, or empty
+optional() {
+  "${orfs[@]}" -s "print-$1" | sed -n "s/^$1: //p"
+}
 sdc=$(setting ROUND_SDC)
 modes=$(setting ROUND_MODES)
 [ -f "$sdc" ] || { echo "error: no round SDC $sdc" >&2; exit 1; }
@@ -40,9 +44,24 @@ declare -A scale=([slow]=1.12 [fast]=0.88)
 # After routing the hold rounds come first and the setup rounds last,
 # because a hold round that sees only the fast corner can spend the few
 # picoseconds that a path has at the slow one.
+# ROUND_SLOW_HOLD_MODES names the modes whose hold is also repaired and
+# checked at the slow corner, where their clock skew is larger.
+slow_hold_modes=$(optional ROUND_SLOW_HOLD_MODES)
 rounds=()
 for mode in $modes; do rounds+=("hold:$mode:fast"); done
+for mode in $slow_hold_modes; do
+  [[ " $modes " == *" $mode "* ]] || { echo "error: ROUND_SLOW_HOLD_MODES names $mode, which ROUND_MODES does not" >&2; exit 1; }
+  rounds+=("hold:$mode:slow")
+done
 for mode in $modes; do rounds+=("setup:$mode:slow"); done
+
+# Checks and their logs; a hold check at the slow corner names its corner
+checks=()
+for mode in $modes; do
+  checks+=("hold:$mode:fast")
+  [[ " $slow_hold_modes " == *" $mode "* ]] && checks+=("hold:$mode:slow")
+  checks+=("setup:$mode:slow")
+done
 
 extract() {
   local stem=$1
@@ -61,6 +80,7 @@ run_round() {
   local check=$1 mode=$2 corner=$3
   number=$((number + 1))
   local stem="5_4_round${number}_${check}_${mode}"
+  [ "$check:$corner" = hold:slow ] && stem="${stem}_slow"
   local output="$stem.odb"
   echo "== round $number: $check of mode $mode at the $corner corner ($(date '+%H:%M:%S'))"
   local begin
@@ -106,18 +126,18 @@ for pass in $(seq 0 "$passes"); do
   scale_spef "$stem" slow
   scale_spef "$stem" fast
   failing=()
-  for mode in $modes; do
-    for round in "hold:$mode:fast" "setup:$mode:slow"; do
-      IFS=: read -r check mode corner <<< "$round"
-      rm -f "$results/${stem}_${check}_$mode.slack"
-      "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/check.tcl" RUN_LOG_NAME_STEM="${stem}_${check}_$mode" \
-        ROUND_IN="$input" ROUND_SPEF="${stem}_$corner.spef" ROUND_CHECK="$check" ROUND_MODE="$mode" \
-        ROUND_STEM="${stem}_${check}_$mode"
-      read -r worst count < "$results/${stem}_${check}_$mode.slack" \
-        || { echo "error: check $stem left no slack of $check in mode $mode" >&2; exit 1; }
-      echo "== check $pass: $check of mode $mode at the $corner corner, worst $worst ns, $count failing"
-      if [ "$count" -gt 0 ]; then failing+=("$round"); fi
-    done
+  for round in "${checks[@]}"; do
+    IFS=: read -r check mode corner <<< "$round"
+    name="${stem}_${check}_$mode"
+    [ "$check:$corner" = hold:slow ] && name="${name}_slow"
+    rm -f "$results/$name.slack"
+    "${orfs[@]}" CORNERS="$corner" run RUN_SCRIPT="$here/check.tcl" RUN_LOG_NAME_STEM="$name" \
+      ROUND_IN="$input" ROUND_SPEF="${stem}_$corner.spef" ROUND_CHECK="$check" ROUND_MODE="$mode" \
+      ROUND_STEM="$name"
+    read -r worst count < "$results/$name.slack" \
+      || { echo "error: check $stem left no slack of $check in mode $mode at the $corner corner" >&2; exit 1; }
+    echo "== check $pass: $check of mode $mode at the $corner corner, worst $worst ns, $count failing"
+    if [ "$count" -gt 0 ]; then failing+=("$round"); fi
   done
   rm -f "$results/$stem.spef" "$results/${stem}_slow.spef" "$results/${stem}_fast.spef"
   [ ${#failing[@]} -gt 0 ] || break

@@ -147,9 +147,18 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # Every set is then timed again, and one that still fails gets another round.
 export ROUND_SDC          = $(PACKET_BUFFER_SDC)
 export ROUND_MODES        = full half
-export ROUND_SETUP_MARGIN = 0.02
 export ROUND_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUND_EXTRA_PASSES = 2
+
+# A setup round times its resized cells on the nets' parasitics before its
+# ECO route, and the route then took 0.08 to 0.12 ns from the slack that the
+# rounds of the 68-queue drop had read.
+export ROUND_SETUP_MARGIN = 0.12
+
+# In mode half the scheduler's clock lags clk_core's by more at the slow
+# corner than at the fast one, so its hold is repaired and checked at both.
+export ROUND_SLOW_HOLD_MODES = half
+
 # The hold rounds add the shortest delay cell. The scheduler's clock reaches
 # its registers about 0.3 ns after clk_core's at the fast corner in mode half,
 # so paths from the core side into the scheduler need hold delay there, while
