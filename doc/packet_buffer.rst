@@ -322,9 +322,15 @@ A path from the core side to the scheduler has one ``clk_core`` period in both
 modes. In mode half a path from the scheduler to the core side has two
 ``clk_core`` periods, because the core side acts on it only at the end of a
 phase cycle. The signals on such paths are ``dequeue_request``,
-``dequeue_queue``, ``read_done`` and ``read_value`` of ``u_scheduler``. A
-multicycle constraint on them holds only with a testbench assertion that the
-core side never acts on them when phase is low.
+``dequeue_queue``, ``read_done`` and ``read_value`` of ``u_scheduler``, and the
+constraints give them two periods in mode half. ``read_value`` is taken into the
+response FIFO one cycle after the answer, at the end of a cycle with phase low,
+but it changes only on the scheduler edge that raises ``read_done``, two cycles
+before the answer, and holds until the read is over. The testbench's phase check
+holds this rule. In mode half it replaces ``dequeue_request``,
+``dequeue_queue`` and ``read_done`` at the core side by random values in every
+``clk_core`` cycle with phase low, and ``read_value`` in the cycle after each
+change.
 
 6.3 Clock crossings
 -------------------
@@ -345,8 +351,8 @@ Instance                        Direction        Content                Depth (f
 ``u_config_fifo``               port to core     configuration request  2, 2
 ``u_response_fifo``             core to port     read data              2, 2
 ``u_port_at_core``              pin to core      ``rst_port_n``         two-flop synchronizer
-``u_port_clear``                pin to port      ``rst_port_n``         two-flop synchronizer
 ``u_port_reset``                pin to port      ``rst_port_n``         reset synchronizer
+``u_port_clear``                port to port     ``port_rst_n``         two-flop synchronizer
 ``u_core_at_port``              core to port     ``rst_core_n``         reset synchronizer
 ``u_mode_sync``                 pin to core      ``mode_half``          two-flop synchronizer
 ==============================  ===============  =====================  =======================
@@ -415,18 +421,22 @@ cells.
 8.1 Synchronization
 -------------------
 
-Each reset input is synchronized into both clocks and released on the second
-rising edge of each clock after the input goes high. ``rst_core_n`` is asserted
-at once. ``rst_port_n`` is taken as data by a two-flop synchronizer on each
-clock (``u_port_clear`` and ``u_port_at_core``), so the port logic and the core
-enter a port reset on the second rising edge of their own clock after the input
-falls, and no register that the reset does not clear changes between clock
-edges. Only the port pins follow ``rst_port_n`` at once, through
-``u_port_reset``. ``rst_port_n`` must therefore be held low for at least three
-cycles of the slower clock. Either reset clears both sides of all four crossing
-FIFOs. ``in_ready``,
+Each reset input is synchronized into both clocks. ``rst_core_n`` is asserted at
+once and released on the second rising edge of each clock after the input goes
+high. ``rst_port_n`` clears ``u_port_reset`` at once, which holds the port pins
+low, and ``u_port_reset`` releases them on the second rising edge of
+``clk_port`` after the input goes high. The port logic takes the pins' reset
+(``port_rst_n``) as data through the two-flop synchronizer ``u_port_clear``, so
+it enters a port reset on the second rising edge of ``clk_port`` after the input
+falls and leaves it two edges after the pins. The logic behind a port therefore
+never runs while that port's pins are held, and no register that the reset does
+not clear changes between clock edges. The core takes ``rst_port_n`` as data
+through ``u_port_at_core`` and enters and leaves a port reset on the second
+rising edge of ``clk_core`` after the input changes. ``rst_port_n`` must
+therefore be held low for at least three cycles of the slower clock. Either
+reset clears both sides of all four crossing FIFOs. ``in_ready``,
 ``out_valid``, ``cfg_ready`` and ``cfg_rvalid`` are low while either reset input
-is low, and rise at the earliest just after the second rising edge of
+is low, and rise at the earliest just after the fourth rising edge of
 ``clk_port`` that follows the later of the two releases. No port accepts or
 offers a transfer while the logic behind it is in reset.
 

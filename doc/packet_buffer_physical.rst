@@ -301,7 +301,11 @@ outputs, with a sg13g2_buf_4 driver and 10 fF of load. The resets are bounded
 to 5.2 ns with no hold check, and ``mode_half`` is held by case analysis in
 every mode and in the flow. Every path between
 ``clk_port`` and the ``clk_core`` family is bounded to 10.4 ns with
-``-ignore_clock_latency`` and has no hold check. Uncertainty is 0.15 ns for
+``-ignore_clock_latency`` and has no hold check. In mode half the paths from
+the scheduler's ``dequeue_request``, ``dequeue_queue``, ``read_done`` and
+``read_value`` registers to ``clk_core`` have two periods for setup, with the
+hold check on the launching edge, by the phase rule of the functional
+datasheet's section 6.2, which the testbench's phase check holds. Uncertainty is 0.15 ns for
 setup and 0.05 ns for hold, and the derate is 5% early and late.
 
 7 Flow
@@ -351,13 +355,10 @@ Capacitance, SRAM output           48 fF (25%)       69 fF of 64     35%
 Slew, SRAM address input           0.476 ns (20%)    0.641 ns        35%
 =================================  ================  ==============  ===========
 
-The hold margin was 0.15 ns up to release 2.0. With the mended RTL the
-reduced block's hold repair after the clock tree then added 759 delay cells,
-since some paths into the scheduler, whose registers the tree clocks up to
-1.1 ns after the core's at the fast corner, could not reach that margin and
-the repair went on adding cells elsewhere. The legalizer moved cells up to
-416 um to fit them, and global routing ended congested. At 0.10 ns the same
-repair adds 153 cells.
+The hold margin of 0.10 ns covers the SRAM address pin. Some paths into the
+scheduler, whose registers the tree clocks up to 1.1 ns after the core's at
+the fast corner, need delay cells to reach it, and a larger margin makes the
+repair add cells that mend nothing until the rows cannot hold them.
 
 Every stage's database is kept in the results folder
 (``results/ihp-sg13g2/packet_buffer/base``), from ``1_synth.odb`` to
@@ -502,10 +503,9 @@ the tool nothing to do in CI.
 11.1 Settings
 -------------
 
-The first release's starts missed setup at signoff's slow corner, because the
-flow repaired mode full alone with both corners loaded in one session, and its
-hold repair at a margin of 0.15 ns added about 3,000 buffers. The starts of the
-second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
+The first release's settings repair mode full alone, with both corners loaded
+in one session, and its starts miss setup at signoff's slow corner. The starts
+of the second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
 other setting of section 7 and changes those in the table below. The first
 release's settings stay the default, and CI's reduced block keeps them.
 
@@ -513,7 +513,7 @@ release's settings stay the default, and CI's reduced block keeps them.
 Setting                 Release 1                    Second release
 ======================  ===========================  =============================================
 ``CORNERS``             slow fast                    slow, up to routing
-``HOLD_SLACK_MARGIN``   0.10 ns (0.15 ns up to 2.0)  0.02 ns
+``HOLD_SLACK_MARGIN``   0.10 ns                      0.02 ns
 ``PLACE_DENSITY``       0.70                         0.76
 Repair rounds           none                         after routing, a hold round of each mode at
                                                      the fast corner, then a setup round of each
@@ -534,17 +534,21 @@ one. The setup rounds size, swap and clone cells but add no buffer, because
 rebuffering builds its tree from global routes, which a detail-routed net does
 not give (``RSZ-0074`` on the reduced block).
 
+The hold rounds add the shortest delay cell (``sg13g2_dlygate4sd1_1``, 0.08 ns
+at the fast corner and 0.18 ns at the slow one), and the longer delay gates are
+kept from them. In mode half the scheduler's registers are clocked about
+0.3 ns after the core's at the fast corner, so paths from the core side into
+the scheduler need hold delay there, while the same paths have one period in
+mode full. A ``sg13g2_dlygate4sd3_1`` adds 0.24 ns at the fast corner and up to
+0.68 ns at the slow one, which such a path cannot spare in mode full.
+
 After the rounds every mode is timed again, setup at the slow corner and hold
 at the fast one, each in a session of its own on a new extraction of the
 routed block. A set that still fails gets one more round, hold rounds first,
 and the check is repeated, up to two extra passes (``ROUND_EXTRA_PASSES``).
 A start that meets every set after the rounds is left as it is. The check is
 needed because a setup round times the resized cells with the parasitics of
-the nets before its ECO route. On the floorplan start of the 68-queue drop
-the last setup round read +0.023 ns and signoff −0.029 ns after the route
-(3 endpoints in mode half), with a hold miss of −0.0047 ns at the fast corner
-in the same mode (2 endpoints), and the check read exactly those figures on
-that layout. signoff then times all eight mode, corner and check sets.
+the nets before its ECO route. signoff then times all eight mode, corner and check sets.
 
 The hold margin covers only what changes after the hold rounds, since they time
 hold exactly as signoff does. In the owner's baseline of the first release the

@@ -6,10 +6,14 @@ set -euo pipefail
 
 # Each fault is built into a copy of the RTL under build/bench/faults and
 # every run of the bench is repeated on it. The script fails if any fault
-# passes every run. Run from the project's root:
-#   blocks/packet_buffer/tb/faults.sh [small|full]
+# passes every run. With "inside" it stops once the runs that reach inside
+# the design (the phase check and the skewed port reset) have passed on the
+# RTL as it stands. Run from the project's root:
+#   blocks/packet_buffer/tb/faults.sh [small|full] [inside]
 
 SIZE=${1:-small}
+ONLY_INSIDE=0
+[ "${2:-}" = inside ] && ONLY_INSIDE=1
 ROOT=$(pwd)
 RTL=$ROOT/blocks/packet_buffer/rtl
 CONFIG=signoff/packet_buffer.toml
@@ -20,7 +24,10 @@ OUT=$(realpath "build/bench/faults/$SIZE")
 RUNS=("+test=smoke" "+test=stalls" "+test=reset_port" "+test=reset_core"
       "+test=reset_port +mode=half" "+test=reset_core +mode=half"
       "+test=workload_full" "+test=workload_half +mode=half"
-      "+test=reset_quantum +mode=half" "+test=drop_next" "+test=reset_after_eop")
+      "+test=reset_quantum +mode=half" "+test=drop_next" "+test=reset_after_eop"
+      "+test=reset_port +mode=half +phase_check" "+test=reset_core +mode=half +phase_check"
+      "+test=workload_half +mode=half +phase_check" "+test=reset_quantum +mode=half +phase_check"
+      "+test=reset_skew" "+test=reset_skew +mode=half")
 
 # -----------------------------------------------------------------------------
 # Reference build
@@ -34,6 +41,57 @@ signoff run "$CONFIG" --only design,bench --out "$OUT/signoff" -j 3 > "$OUT/sign
 }
 BUILD_CMD=$(tail -1 "$OUT/signoff/bench/build.log.cmd")
 PERIOD=$(grep -o '+period_ns=[0-9.]*' "$OUT/signoff/bench/run.test=smoke.log.cmd")
+
+# Every copy is built with the phase check bound into the design and with the
+# skewed port reset run compiled in.
+BENCH=$ROOT/blocks/packet_buffer/tb/packet_buffer_tb.sv
+CHECK=$ROOT/blocks/packet_buffer/tb/pb_phase_check.sv
+TOP_OPTION="--top-module packet_buffer_tb"
+[ "${BUILD_CMD/$BENCH /}" != "$BUILD_CMD" ] || { echo "faults.sh: signoff's build line does not name $BENCH" >&2; exit 1; }
+[ "${BUILD_CMD/$TOP_OPTION /}" != "$BUILD_CMD" ] || { echo "faults.sh: signoff's build line has no $TOP_OPTION" >&2; exit 1; }
+BUILD_CMD=${BUILD_CMD/$BENCH /$BENCH $CHECK }
+BUILD_CMD=${BUILD_CMD/$TOP_OPTION /$TOP_OPTION -DPORT_RESET_SKEW }
+
+# Builds the bench against the RTL copy in $1/rtl
+build_copy() {
+  local copy=$1 cmd
+  cmd=${BUILD_CMD//$OUT\/signoff\/bench\/obj/$copy/obj}
+  cmd=${cmd//$RTL\//$copy/rtl/}
+  (eval "$cmd") > "$copy/build.log" 2>&1 || return 1
+  make -s -C "$copy/obj" -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$copy/compile.log" 2>&1
+}
+
+# Runs $2 on the bench of copy $1 and tells whether it passed
+run_copy() {
+  local copy=$1 run=$2 log
+  # shellcheck disable=SC2086
+  log=$(timeout 60 "$copy/obj/bench" $run "$PERIOD" 2>&1 || true)
+  echo "$log" > "$copy/run.${run//[ +=]/_}.log"
+  echo "$log" | grep -q '^BENCH PASS$' && ! echo "$log" | grep -q 'BENCH FAIL'
+}
+
+# -----------------------------------------------------------------------------
+# Runs inside the design, on the RTL as it stands
+# -----------------------------------------------------------------------------
+# signoff's bench takes neither pb_phase_check.sv nor the skewed port reset,
+# which reach inside the design, so their runs are shown to pass here before
+# any fault is planted.
+reference=$OUT/reference
+rm -rf "$reference"; mkdir -p "$reference/rtl"
+cp "$RTL"/*.sv "$reference/rtl/"
+build_copy "$reference" || { echo "faults.sh: the bench with the phase check does not build" >&2; exit 1; }
+for run in "${RUNS[@]}"; do
+  [[ $run == *+phase_check* || $run == *reset_skew* ]] || continue
+  run_copy "$reference" "$run" || {
+    echo "faults.sh: $run fails on the RTL as it stands, see $reference" >&2
+    exit 1
+  }
+  echo "faults.sh: $run passes"
+done
+if [ $ONLY_INSIDE -eq 1 ]; then
+  echo "faults.sh: the runs inside the design pass on the $SIZE top"
+  exit 0
+fi
 
 # -----------------------------------------------------------------------------
 # Faults: name, file, original text, planted text
@@ -56,6 +114,10 @@ FAULTS=(
   "read_across_reset ~~ pb_config.sv ~~ if (port_in_reset) read_waiting <= 1'b0; ~~ if (1'b0) read_waiting <= 1'b0;"
   "register_decode ~~ pb_config.sv ~~ assign register       = request_address[3:0]; ~~ assign register       = {1'b0, request_address[2:0]};"
   "cfg_ready ~~ packet_buffer.sv ~~ assign cfg_ready  = cfg_request_ready && !cfg_read_waiting && pins_live_n; ~~ assign cfg_ready  = cfg_request_ready && pins_live_n;"
+  "dequeue_phase ~~ pb_queue_manager.sv ~~ dequeue_request && phase && !dequeue_pending ~~ dequeue_request && !dequeue_pending"
+  "answer_phase ~~ pb_config.sv ~~ else if (scheduler_read_done && phase && scheduler_read_request) ~~ else if (scheduler_read_done && scheduler_read_request)"
+  "port_clear_raw ~~ packet_buffer.sv ~~ .d(port_rst_n), .q(port_clear_n)); ~~ .d(rst_port_n), .q(port_clear_n));"
+  "answer_early ~~ pb_config.sv ~~ (!(queue_field || scheduler_field) || answered); ~~ (!(queue_field || scheduler_field) || answered || scheduler_read_done && scheduler_read_request);"
 )
 
 # -----------------------------------------------------------------------------
@@ -79,19 +141,11 @@ if text.count(original) != 1:
 open(path, "w").write(text.replace(original, planted))
 PY
 
-  cmd=${BUILD_CMD//$OUT\/signoff\/bench\/obj/$copy/obj}
-  cmd=${cmd//$RTL\//$copy/rtl/}
-  (eval "$cmd") > "$copy/build.log" 2>&1 || { echo "faults.sh: $name does not build" >&2; exit 1; }
-  make -s -C "$copy/obj" -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$copy/compile.log" 2>&1
+  build_copy "$copy" || { echo "faults.sh: $name does not build" >&2; exit 1; }
 
   failed=()
   for run in "${RUNS[@]}"; do
-    # shellcheck disable=SC2086
-    log=$(timeout 60 "$copy/obj/bench" $run "$PERIOD" 2>&1 || true)
-    echo "$log" > "$copy/run.${run//[ +=]/_}.log"
-    if ! echo "$log" | grep -q '^BENCH PASS$' || echo "$log" | grep -q 'BENCH FAIL'; then
-      failed+=("${run//+/}")
-    fi
+    run_copy "$copy" "$run" || failed+=("${run//+/}")
   done
   printf '%-20s %-18s %s\n' "$name" "$file" "${#failed[@]} of ${#RUNS[@]}: ${failed[*]:-none}"
   [ ${#failed[@]} -eq 0 ] && missed=$((missed + 1))

@@ -313,6 +313,35 @@ module packet_buffer_tb;
     return expected[queue].pop_front();
   endfunction
 
+  // In the reset_skew run every packet is one word, which names it. Packets
+  // passed over in their queue's list are taken as lost in a port reset and
+  // are settled after the drain, so a packet that leaves twice, or after a
+  // later one of its queue, is still seen.
+  bit skip_lost = 1'b0;
+  int trial_ids [$];
+  bit packet_delivered [int];
+
+  function automatic int match_word(int queue, logic [31:0] data);
+    int places [$];
+    if (queue >= NUM_QUEUES) begin
+      fail($sformatf("out_queue %0d out of range", queue));
+      return 0;
+    end
+    places = expected[queue].find_first_index(id) with (word_of(id, 0) == data);
+    if (places.size() == 0) begin
+      places = trial_ids.find_first(id) with (word_of(id, 0) == data);
+      if (places.size() == 0)
+        fail($sformatf("word %08h on queue %0d names no packet sent", data, queue));
+      else if (packet_delivered.exists(places[0]))
+        fail($sformatf("packet %0d of queue %0d sent twice", places[0], queue));
+      else
+        fail($sformatf("packet %0d of queue %0d sent after a later packet of its queue", places[0], queue));
+      return 0;
+    end
+    repeat (places[0]) void'(expected[queue].pop_front());
+    return expected[queue].pop_front();
+  endfunction
+
   // ===========================================================================
   // Port processes
   // ===========================================================================
@@ -382,7 +411,6 @@ module packet_buffer_tb;
   int egress_id = 0;
   int egress_index = 0;
   bit egress_held = 1'b0;
-  bit packet_delivered [int];
   logic [41:0] egress_word;
 
   always @(posedge clk_port) begin
@@ -395,7 +423,7 @@ module packet_buffer_tb;
     if (out_valid && out_ready) begin
       if (out_sop) begin
         if (egress_id > 0) fail($sformatf("packet %0d ended without eop", egress_id));
-        egress_id    = match_packet(int'(out_queue));
+        egress_id    = skip_lost ? match_word(int'(out_queue), out_data) : match_packet(int'(out_queue));
         egress_index = 0;
       end else if (egress_id == 0) begin
         fail($sformatf("word %08h without sop on queue %0d", out_data, out_queue));
@@ -1336,6 +1364,189 @@ module packet_buffer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Port reset released late at the pins
+  // ---------------------------------------------------------------------------
+
+  // The input of u_port_reset is forced low until just after the first
+  // clk_port edge that follows each rise of rst_port_n, so that the pins leave
+  // a port reset one edge after the rest of the block sees its release. A
+  // one-word packet and a read are offered through the release, and each must
+  // be taken once. Packets lost in each reset are settled after a drain, as in
+  // reset_after_eop. The port clock is changed inside core resets, as in
+  // reset_quantum.
+  localparam int SKEW_TRIALS = 12;
+
+  // Packets that one port reset may lose: both ingress FIFO and egress FIFO
+  // contents, the word in the ingress engine, and the egress engine's packet
+  // and two reads in flight
+  localparam int SKEW_LOST_LIMIT = 2 * FIFO_DEPTH + 4;
+
+  // The force reaches inside dut, where the netlists have no such port, so it
+  // is compiled only with PORT_RESET_SKEW defined.
+`ifdef PORT_RESET_SKEW
+`ifdef SMALL
+  `define PORT_RESET dut.u_buffer.u_port_reset
+`elsif DROP
+  `define PORT_RESET dut.u_buffer.u_port_reset
+`else
+  `define PORT_RESET dut.u_port_reset
+`endif
+
+  task automatic release_port_late();
+    bit late;
+    force `PORT_RESET.async_rst_n = 1'b0;
+    rst_port_n = 1'b1;
+    @(posedge clk_port);
+    #0.1;
+    if (rst_port_n !== 1'b1 || `PORT_RESET.async_rst_n !== 1'b0)
+      fail("the force did not hold u_port_reset alone in reset");
+    release `PORT_RESET.async_rst_n;
+
+    // Released on the third edge instead of the second
+    @(posedge clk_port);
+    #0.1;
+    late = `PORT_RESET.sync_rst_n === 1'b0;
+    @(posedge clk_port);
+    #0.1;
+    if (!late || `PORT_RESET.sync_rst_n !== 1'b1)
+      fail("u_port_reset did not release at the third clk_port edge after rst_port_n rose");
+  endtask
+
+`undef PORT_RESET
+`endif
+
+  task automatic run_reset_skew();
+    real ratios [6] = '{1.0 / 3.0, 0.5, 1.0, 1.5, 3.0, 1.0073};
+    int resets = 0, lost_total = 0, lost_most = 0;
+
+`ifndef PORT_RESET_SKEW
+    fail("reset_skew needs the bench built with PORT_RESET_SKEW defined");
+    return;
+`endif
+
+    skip_lost        = 1'b1;
+    budget_off       = 1'b1;
+    ingress_gap_pct  = 0;
+    egress_stall_pct = 30;
+
+    foreach (ratios[r]) begin
+      // Clock ratio
+      @(posedge clk_port);
+      #(port_period / 2.0);
+      rst_core_n = 1'b0;
+      reset_model();
+      port_period = core_period * ratios[r];
+      repeat (pick(3, 8)) @(posedge clk_core);
+      #(core_period * pick(5, 95) / 100.0);
+      rst_core_n = 1'b1;
+      port_cycles(RESET_EDGES + 8);
+
+      for (int trial = 0; trial < SKEW_TRIALS; trial++) begin
+        int count = pick(16, 40);
+        int reset_after = pick(4, count / 2);
+        int start_taken = words_taken;
+        int lost = 0, tries = 0, cycles = 0, discard_rise, drop_rise;
+        bit reading = 1'b1;
+        logic [31:0] free, discards, drops, strays;
+
+        trial_ids.delete();
+        repeat (count) trial_ids.push_back(add_packet(pick(0, NUM_QUEUES - 1), 1));
+
+        fork
+          begin
+            // Port reset in mid-traffic
+            while (words_taken - start_taken < reset_after) @(posedge clk_port);
+            #(port_period * pick(10, 90) / 100.0);
+            rst_port_n = 1'b0;
+
+            // A port reset shorter than three cycles of the slower clock can
+            // pass the core unseen and is not allowed.
+            #(3.0 * (port_period > core_period ? port_period : core_period));
+            port_cycles(pick(1, 6));
+
+            // Packet and read held at the pins
+            if (!cfg_valid && request_write.size() == 0) cfg_post_read(GLOBAL | SIZES);
+            @(posedge clk_port);
+            #(port_period * pick(10, 90) / 100.0);
+            if (!(in_valid && in_sop && in_eop && int'(in_queue) < NUM_QUEUES && cfg_valid && !cfg_write))
+              fail("no one-word packet and read offered through the release");
+
+`ifdef PORT_RESET_SKEW
+            release_port_late();
+`endif
+            wait_sent();
+            reading = 1'b0;
+          end
+
+          // Reads throughout
+          while (reading) begin
+            if (!cfg_valid && request_write.size() == 0) cfg_post_read(GLOBAL | SIZES);
+            port_cycles(pick(1, 8));
+          end
+        join
+
+        // Drain
+        while (requests_taken != requests_made || read_outstanding) begin
+          @(posedge clk_port);
+          if (++cycles > 500) begin
+            fail("reads still waiting 500 cycles after the traffic");
+            return;
+          end
+        end
+        foreach (responses[i]) expect_value("sizes", responses[i], SIZES_VALUE);
+        responses.delete();
+
+        // The last words must reach the core before the free cells are read.
+        port_cycles(40);
+        do begin
+          cfg_read_register(GLOBAL | FREE, free);
+          if (++tries > 100) begin
+            fail($sformatf("free cells stay at %0d after a port reset, expected %0d", free, NUM_CELLS));
+            return;
+          end
+        end while (free != NUM_CELLS);
+        port_cycles(4 * FIFO_DEPTH + 10);
+
+        // Packets lost in the reset
+        foreach (trial_ids[i]) begin
+          int queue = packet_queue[trial_ids[i]];
+          int places [$];
+          if (packet_delivered.exists(trial_ids[i])) continue;
+          lost++;
+          cells_outstanding--;
+          places = expected[queue].find_first_index(id) with (id == trial_ids[i]);
+          if (places.size() != 0) expected[queue].delete(places[0]);
+        end
+        if (backlog() != 0) fail($sformatf("%0d packets still queued after the drain", backlog()));
+        if (lost > SKEW_LOST_LIMIT)
+          fail($sformatf("port reset lost %0d packets, at most %0d expected", lost, SKEW_LOST_LIMIT));
+
+        // Counters
+        cfg_read_register(GLOBAL | DISCARDS, discards);
+        cfg_read_register(GLOBAL | DROPS, drops);
+        cfg_read_register(GLOBAL | STRAYS, strays);
+        discard_rise = int'(discards) - discarded_model;
+        drop_rise    = int'(drops) - dropped_model;
+        expect_value("stray words", strays, stray_model);
+        if (discard_rise < 0 || discard_rise > 1 || drop_rise < 0 || drop_rise > 1 || discard_rise + drop_rise > lost)
+          fail($sformatf("port reset raised the discarded packets by %0d and the dropped packets by %0d, with %0d packets lost",
+                         discard_rise, drop_rise, lost));
+        discarded_model += discard_rise;
+        dropped_model   += drop_rise;
+
+        resets++;
+        lost_total += lost;
+        if (lost > lost_most) lost_most = lost;
+      end
+    end
+
+    trial_ids.delete();
+    check_counters();
+    $display("%0d port resets released late at the pins, %0d packets lost in them, at most %0d in one",
+             resets, lost_total, lost_most);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Workload
   // ---------------------------------------------------------------------------
 
@@ -1380,6 +1591,7 @@ module packet_buffer_tb;
       "reset_quantum":                  run_reset_quantum();
       "drop_next":                      run_drop_next();
       "reset_after_eop":                run_reset_after_eop();
+      "reset_skew":                     run_reset_skew();
       default: fail($sformatf("unknown test %s", test));
     endcase
     port_cycles(20);

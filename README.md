@@ -41,7 +41,10 @@ script's prefix search, the slack comparison and the judge's summary, the
 packet parser's testbench on its reduced top, the port reset check of the
 packet buffer's synthesized reduced top (`make test-reset`, with
 `RESET_TOP=packet_buffer` or `packet_buffer_drop` for the full and drop tops),
-and the planted faults. `.ci/run` installs what is missing and
+the packet buffer's bench runs that reach inside the design on its reduced top
+(`make test-bench-inside`: the phase check of the scheduler boundary and the
+skewed release of the port reset, `INSIDE_SIZE=full` for the full top), and
+the planted faults. `.ci/run` installs what is missing and
 runs the groups of `make test` in five lanes side by side, with the products
 that several groups share built once.
 
