@@ -16,8 +16,8 @@ CI_MODES  := full half
 
 # The reduced block meets the whole 5% with a wide margin, so it is judged as
 # a lower level of a hierarchy with 0.45% of VDD as its drop share, which its
-# start fails (0.486% of VDD). The engine aims at 97% of the share (pgstrap
-# specification, section 2.8).
+# start fails on both nets (the README gives the figures). The engine aims at
+# 97% of the share (pgstrap specification, section 2.8).
 CI_SHARE  := 0.45
 CI_AIM    := 0.97
 CI_LIMIT  := $(shell awk 'BEGIN { print $(CI_SHARE) * $(CI_AIM) }')

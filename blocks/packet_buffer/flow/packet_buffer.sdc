@@ -105,11 +105,12 @@ if {$mode eq "full"} {
 # =============================================================================
 # Scheduler boundary, mode half
 # =============================================================================
-# In mode half the core side takes the scheduler's dequeue request and read
-# answer no earlier than the scheduler edge after the one that launched them
-# (packet buffer datasheet, section 6.2), so these paths have two clk_core
-# periods. The hold check stays on the launching edge. The bench's phase check
-# puts random values on them at the core side in the cycle that could not.
+# In mode half the core side acts on the scheduler's dequeue request and read
+# answer only at the end of a cycle with phase high, which ends on the
+# scheduler edge after the one that launched them (packet buffer datasheet,
+# section 6.2), so these paths have two clk_core periods. The hold check stays
+# on the launching edge. The bench's phase check fails a run in which the core
+# side takes any of these signals at the end of a cycle with phase low.
 if {$mode eq "half"} {
   set boundary {}
   foreach signal {dequeue_request dequeue_queue read_done read_value} {

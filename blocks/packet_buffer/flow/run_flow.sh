@@ -48,4 +48,12 @@ case "$size-$start-$settings" in
   drop-platform-2|full-floorplan-1) rtl+=(--make-var "SKIP_ANTENNA_REPAIR=1") ;;
 esac
 
+# The reduced block repairs capacitance with a margin of 50% in place of the
+# 35% of config.mk. Its data SRAM's outputs leave the macro's lower edge towards
+# loads beyond its right side; the resizer put a repeater of A_DOUT[4] on the
+# macro, the legalizer moved it 108 um out past the halo, and signoff then
+# read 66.3 fF on the pin against the macro's 64 (CI of 99a4af8).
+# The margin is given here, on the flow's command line, so that the full-size
+# starts keep their stages.
+[ "$size" = small ] && rtl+=(--make-var "CAP_MARGIN=50")
 exec "$source_root/scripts/run_flow.sh" --block blocks/packet_buffer "${rtl[@]}" "${arguments[@]}"
