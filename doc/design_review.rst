@@ -16,8 +16,9 @@ GB, SP, PR, NW and WR come from the full-size runs and the tests that followed t
 Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
 RR, RL, TB and RE from the work on it. Rows PB-1 to PB-5 come from concrete
 cases worked through the packet buffer's RTL against its functional datasheet
-after the second release, and rows PB-6 and HM-1 from the full-size runs of
-the mended RTL.
+after the second release, rows PB-6 and HM-1 from the full-size runs of
+the mended RTL, and rows PB-7, PB-8, RR-5, RR-6 and CB-1 from the runs of the
+mended port reset.
 
 2 Findings
 ==========
@@ -632,3 +633,75 @@ table below. A row whose cover is a run names the record in runs/.
        SRAM address pin.
      - CI's reduced block (153 delay cells, every check passes); the first
        release's floorplan start of 80a442b (``runs/fullsize2_phase.md``).
+   * - PB-7
+     - high
+     - The port logic could leave a port reset one ``clk_port`` edge before
+       the port pins. ``u_port_clear`` took ``rst_port_n`` itself, apart from
+       ``u_port_reset``, which gates the pins, and the rise of an
+       asynchronous input reaches two synchronizers on either side of an
+       edge. The FIFOs' write enables then stored a word and a read that the
+       port had not accepted, and the port accepted them again.
+     - ``u_port_clear`` takes the pins' reset ``port_rst_n`` as data, so the
+       port logic leaves reset two ``clk_port`` edges after the pins whatever
+       the skew. The port reset check reports a two-flop synchronizer fed
+       straight from a register that ``rst_port_n`` clears at once as a
+       synchronizer, and keeps listing five near-misses.
+     - Testbench run ``+test=reset_skew`` on every top, built by
+       ``blocks/packet_buffer/tb/faults.sh inside`` and run in CI by ``make
+       test-bench-inside`` (fails on the RTL of f066517 with a packet sent
+       twice and a ``cfg_rvalid`` without a read); the planted fault
+       ``port_clear_raw``; ``make test-reset`` with the six cases of
+       ``tests/cases/port_reset/sync*.sv``.
+   * - PB-8
+     - high
+     - In mode half the core side takes the scheduler's dequeue request and
+       read answer only on the scheduler edge after the one that launched
+       them, but the constraints gave those paths one ``clk_core`` period.
+       They were the worst paths of mode half on the drop's platform start
+       (−0.095 ns) and the first release's floorplan start (−0.806 ns).
+     - The constraints give those paths two periods for setup in mode half,
+       with the hold check on the launching edge.
+     - The testbench's phase check (``pb_phase_check.sv``), which puts
+       random values on those signals at the core side in the cycles that
+       could not take them, in the four runs of mode half on every top; the
+       planted faults ``dequeue_phase``, ``answer_phase`` and
+       ``answer_early``, which only that check catches
+       (``runs/fullsize2_port_reset.md``).
+   * - RR-5
+     - high
+     - The hold round of mode half at the fast corner added two
+       ``dlygate4sd3`` cells on a path from ``u_config.answered`` into the
+       scheduler, which cost the drop's floorplan start 0.083 ns of setup in
+       mode full at the slow corner. The round cannot see the slow corner's
+       setup, and the setup rounds after it size cells only.
+     - The packet buffer's hold rounds add ``dlygate4sd1`` cells and may not
+       use the longer delay gates (``ROUND_HOLD_CELL``,
+       ``ROUND_HOLD_DONT_USE``).
+     - The drop's starts built again at 4e628f8, which meet setup in both
+       modes (``runs/fullsize2_port_reset.md``).
+   * - RR-6
+     - high
+     - With the shorter hold cells, signoff found hold misses of mode half at
+       the slow corner (−0.055 ns on the drop's floorplan start), where the
+       scheduler's clock lags ``clk_core``'s by more than at the fast corner
+       and which the rounds did not time for hold. The setup rounds read
+       +0.03 to +0.06 ns before their ECO routes, which then took up to
+       0.12 ns, and left −0.04 ns on both drop starts.
+     - Hold of mode half is repaired and checked at the slow corner too
+       (``ROUND_SLOW_HOLD_MODES``), and the setup rounds aim at 0.12 ns
+       (``ROUND_SETUP_MARGIN``).
+     - The drop's starts built again at 4e628f8 from their routed databases:
+       every check passes on both grids (``runs/fullsize2_port_reset.md``).
+   * - CB-1
+     - medium
+     - On CI's reduced block of the RTL of 967d14b, signoff found 66.3 fF on
+       the data SRAM's output ``A_DOUT[4]``, whose limit is 64 fF. The
+       resizer had put that pin's repeater on top of the macro, and the
+       legalizer moved it 108 um beyond the macro's halo, which left 300 um
+       of wire that the repair after global routing did not take up at a
+       capacitance margin of 35%.
+     - The reduced block takes a capacitance margin of 50%
+       (``blocks/packet_buffer/flow/run_flow.sh``); the full-size starts
+       keep 35%.
+     - CI's test-block, which fails on the start of 99a4af8 with that pin
+       listed and passes at 805694d (``runs/ci_time.md``, section 18).

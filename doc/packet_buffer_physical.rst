@@ -355,6 +355,12 @@ Capacitance, SRAM output           48 fF (25%)       69 fF of 64     35%
 Slew, SRAM address input           0.476 ns (20%)    0.641 ns        35%
 =================================  ================  ==============  ===========
 
+The reduced block takes a capacitance margin of 50%, which
+``blocks/packet_buffer/flow/run_flow.sh`` gives on the flow's command line.
+With 35% and the RTL of 967d14b, the resizer put the repeater of the data
+SRAM's output ``A_DOUT[4]`` on the macro, the legalizer moved it 108 um out
+past the halo, and signoff read 66.3 fF on the pin.
+
 The hold margin of 0.10 ns covers the SRAM address pin. Some paths into the
 scheduler, whose registers the tree clocks up to 1.1 ns after the core's at
 the fast corner, need delay cells to reach it, and a larger margin makes the
@@ -388,34 +394,30 @@ and the variables ``GRID_ESTIMATE_LIMIT_PCT = 2.5`` and
 8 Reduced block start
 =====================
 
-The reduced block with the floorplan start was judged by signoff on the layout
-of the committed settings (layout, timing, crossings, structure, size, equiv,
-rtl, drc and lvs, both modes) with the RTL of release 2.0. The bench-based
-checks other than power were not run here. The figures are given in the table
-below, beside those of CI's start at 7b68917, with the mended RTL, phase on
-``clk_core`` and the hold margin of 0.10 ns, whose judging left out drc and
-lvs.
+CI builds the reduced block with the floorplan start and judges it with
+signoff (layout, timing, both modes, without drc and lvs) and ``pgcheck em``.
+The figures of CI's start at 805694d, with the capacitance margin of 50%
+(section 7.1), are given in the table below.
 
-=================================  ===================================  ======================
-Figure                             Release 2.0 RTL                      Current RTL (CI)
-=================================  ===================================  ======================
-Placed cells                       8,184 (5,895 at the floorplan)       7,556
-Utilization (signoff, with SRAMs)  77.1%                                not read
-Power, workload of mode full       14.6 mW                              14.4 mW
-Static drop, worst net             8.9 mV (0.74% of VDD)                5.8 mV (0.49% of VDD)
-Setup slack, slow corner           −0.015 ns, 7 endpoints, both modes   +0.743 ns full, +1.174 ns half
-Hold slack, fast corner            0.135 ns                             0.080 ns
-Clock skew, latency                0.31 ns, 3.13 ns                     0.25 ns, 2.79 ns
-Router violations                  0                                    0
-=================================  ===================================  ======================
+=================================  ======================================
+Figure                             CI's start at 805694d
+=================================  ======================================
+Placed cells                       7,613
+Utilization (signoff, with SRAMs)  73.2%
+Power, workload of mode full       14.3 mW
+Static drop, VDD / VSS, mode full  0.652% / 0.472% of VDD
+Setup slack, slow corner           +0.870 ns full, +1.440 ns half
+Hold slack, fast corner            0.076 ns
+Clock skew, latency                0.26 ns, 2.79 ns
+Router violations                  0
+Current-density violations         0
+=================================  ======================================
 
-With the RTL of release 2.0 every check named above passed but slack. The
-seven endpoints that missed setup all lay behind the mode synchronizer's
-output (``u_mode_sync.q``), a single-drive register that carried 107 fF and
-two hold delay gates, whose path lost 0.2 ns between the flow's estimate at
-global route and extraction. The current RTL's start meets setup.
+Every check judged passes but the drop at CI's share of 0.45%. The worst
+drop of both nets lies between the core's left edge and the data SRAM's halo
+(x 30 to 141 um, y 294 to 447 um, as the tool's report gives the hot spot).
 
-Note that this start drops 0.74% of VDD, well within the 5% limit, although the
+Note that this start drops 0.65% of VDD, well within the 5% limit, although the
 floorplan estimate put 21.5 mV on its grid at about the same power (14.2 mW).
 The estimate takes the LEF's resistances (20 Ω per cut on Via1 to Via4) and
 the cells of a scratch placement, and signoff's solution of the routed block
@@ -424,45 +426,29 @@ reads less than half of its drop. The cause of the difference was not traced.
 9 Full block starts
 ===================
 
-Both full starts were built from the committed settings with 0.2 ns of setup
-margin and judged by signoff (layout, timing, crossings, structure and size,
-both modes). The figures are given in the table below.
+Both full starts of the first release's settings were built from the RTL of
+967d14b and judged by signoff (layout, timing, DRC, LVS, both modes) and
+``pgcheck em``. The figures are given in the table below.
 
 =================================  ====================  ====================
 Figure                             Platform start        Floorplan start
 =================================  ====================  ====================
-Placed cells                       34,872                34,756
-Utilization (signoff, with SRAMs)  80.7%                 80.6%
-Power, workload of mode full       50.6 mW               50.5 mW
-Static drop, worst net             9.8 mV (0.82%)        12.8 mV (1.07%)
-Setup slack, mode full             −0.75 ns, 948 ends    −0.18 ns, 173 ends
-Setup slack, mode half             −1.03 ns, 1,237 ends  −0.29 ns, 237 ends
-Hold slack                         0.14 ns               0.13 ns
-Recovery slack                     −0.35 ns              met
-Clock pin slew at typical          207 ps at one pin     188 ps at one pin
-Router violations                  0                     0
+Placed cells                       33,802                33,611
+Static drop, VDD / VSS, mode full  0.83% / 0.78%         1.06% / 1.01%
+Setup slack, mode full             −0.69 ns, 55 ends     −0.24 ns, 216 ends
+Setup slack, mode half             −0.69 ns, 5 ends      −0.06 ns, 1 end
+Hold slack                         0.09 ns               0.11 ns
+Slew at the slow corner            0.599 ns at one SRAM  met
+                                   data pin (0.595)
+Current density violations         0                     0
+Router violations, DRC, LVS        0, 0, pass            0, 0, pass
 =================================  ====================  ====================
 
-The flow's own last repair, at global route, had met setup with 0.15 to
-0.2 ns to spare in mode full. The worst paths after extraction are single-drive
-gates and repair buffers on wires that came out longer than global routing had
-them, most on the platform start, whose denser strap pitch puts a via stack
-through Metal2 to Metal5 at 1.7 times as many places.
-
-The run times of the stages are given in the table below (six cores each, in
-seconds).
-
-===========  ========  =========
-Stage        Platform  Floorplan
-===========  ========  =========
-Synthesis    40        40
-Floorplan    40        38
-Placement    268       268
-Clock tree   1,234     1,131
-Routing      1,500     1,538
-Finishing    156       168
-Total        3,238     3,183
-===========  ========  =========
+The flow repairs mode full alone and has its last setup repair at global
+route. The worst paths after extraction are single-drive gates and repair
+buffers on wires that came out longer than global routing had them, most on
+the platform start, whose denser strap pitch puts a via stack through Metal2
+to Metal5 at 1.7 times as many places.
 
 Both starts drop less than 1.1% of VDD on the workload of mode full, far
 within the specification's 5%, so neither gives the drop check anything to
@@ -482,13 +468,13 @@ shares are given in the table below.
 =============  ===========  ====================  ==========================================
 Size           Share        Start drop            Reason
 =============  ===========  ====================  ==========================================
-Full           1% (12 mV)   0.82% platform,       between the two starts, so the floorplan
-                            1.07% floorplan       start fails it and the platform start
+Full           1% (12 mV)   0.83% platform,       between the two starts, so the floorplan
+                            1.06% floorplan       start fails it and the platform start
                                                   shows a start that meets it
 Full, reach    0.6%         as above              a share that the tool may not fully meet,
                                                   to show where it stops and why
-Reduced        0.45%        0.49%                 below the reduced start, which meets 0.5%
-               (5.4 mV)
+Reduced        0.45%        0.65%                 below the reduced start; set when the
+               (5.4 mV)                           start read 0.49% and met 0.5%
 =============  ===========  ====================  ==========================================
 
 The reduced block has its own share, because it is a test configuration and
@@ -507,7 +493,8 @@ The first release's settings repair mode full alone, with both corners loaded
 in one session, and its starts miss setup at signoff's slow corner. The starts
 of the second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
 other setting of section 7 and changes those in the table below. The first
-release's settings stay the default, and CI's reduced block keeps them.
+release's settings stay the default, and CI's reduced block keeps them, with
+its own capacitance margin (section 7.1).
 
 ======================  ===========================  =============================================
 Setting                 Release 1                    Second release
@@ -516,9 +503,10 @@ Setting                 Release 1                    Second release
 ``HOLD_SLACK_MARGIN``   0.10 ns                      0.02 ns
 ``PLACE_DENSITY``       0.70                         0.76
 Repair rounds           none                         after routing, a hold round of each mode at
-                                                     the fast corner, then a setup round of each
-                                                     mode at the slow corner, then up to two more
-                                                     rounds of a set that still fails
+                                                     the fast corner and of mode half at the slow
+                                                     one, then a setup round of each mode at the
+                                                     slow corner aiming at 0.12 ns, then up to two
+                                                     more rounds of a set that still fails
 ======================  ===========================  =============================================
 
 Each repair round is a session of its own with one corner loaded. The routed
@@ -540,10 +528,18 @@ kept from them. In mode half the scheduler's registers are clocked about
 0.3 ns after the core's at the fast corner, so paths from the core side into
 the scheduler need hold delay there, while the same paths have one period in
 mode full. A ``sg13g2_dlygate4sd3_1`` adds 0.24 ns at the fast corner and up to
-0.68 ns at the slow one, which such a path cannot spare in mode full.
+0.68 ns at the slow one, which such a path cannot spare in mode full. The
+scheduler's clock lags ``clk_core``'s by more at the slow corner than at the
+fast one in mode half, so hold of mode half is repaired and checked at the
+slow corner too (``ROUND_SLOW_HOLD_MODES``).
+
+A setup round aims at 0.12 ns of slack (``ROUND_SETUP_MARGIN``), because it
+times its resized cells on the nets' parasitics before the ECO route, and
+that route took 0.08 to 0.12 ns from the slack that the rounds of the
+68-queue drop had read.
 
 After the rounds every mode is timed again, setup at the slow corner and hold
-at the fast one, each in a session of its own on a new extraction of the
+at the fast one (and at the slow one for mode half), each in a session of its own on a new extraction of the
 routed block. A set that still fails gets one more round, hold rounds first,
 and the check is repeated, up to two extra passes (``ROUND_EXTRA_PASSES``).
 A start that meets every set after the rounds is left as it is. The check is
@@ -613,13 +609,10 @@ the pin placer otherwise moves them with each new placement, and the 72-queue
 drop's pins had moved. Both starts therefore keep one pin plan when the
 netlist changes.
 
-The 68-queue drop placed 34,050 cells on the floorplan grid and 34,048 on
-the platform grid, 173 and 175 under the estimate, at 638.5 cells for each
-added queue on the floorplan grid. These figures are of the RTL of release
-2.0. With the RTL that takes the port reset through synchronizers the
-pre-drop start places 31,865 cells, and the drop had no finished start. With
-phase on ``clk_core`` (8d66ffd) the pre-drop start places 32,912 cells and
-the drop 34,612 on the floorplan grid and 34,552 on the platform grid.
+The count was set on the builds named in the tables above. With the RTL of
+967d14b and the repair rounds of 4e628f8 the pre-drop start places 33,114
+cells, and the drop 34,723 on the floorplan grid and 34,684 on the platform
+grid.
 
 12 Open items
 =============
@@ -633,4 +626,7 @@ Antenna diodes beside SRAM inputs   not placed; the kit's SRAM LEFs carry antenn
                                     so the flow's own antenna repair sees their pins
 Mode half in the flow               the flow repairs mode full alone; mode half is met by
                                     the same layout on the reduced block at signoff
+First release's floorplan start     −0.24 ns of setup in mode full, 0.06 ns more than the
+                                    start of release 1.0; the worst path carries five
+                                    dlygate4sd3 cells of the hold repair after the clock tree
 ==================================  ========================================================
