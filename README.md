@@ -116,77 +116,96 @@ which leave the platform start byte for byte as it was).
 The first drop, of 72 queues, was built at 5c42a2f and superseded because it
 placed more than 35,000 cells.
 
-Commit 619ba87 mends the packet buffer's RTL, and 8d66ffd makes its phase a
-`clk_core` register, so none of those starts is built any more. The starts of
-the RTL of 8d66ffd keep every setting above, with four changes made after
-builds of the mended RTL stopped: the pre-drop start takes its signal pins
-from the drop's pin plan (a2d5736), the drop's platform start and the first
-release's floorplan start repair antennas after detailed routing only
-(a5f2288), a repair round legalizes every cell when its resized cells find no
-room (a5f2288), and the first release's settings repair hold after the clock
-tree at a margin of 0.10 ns instead of 0.15 ns (80a442b). The second
-release's starts were built and frozen at 8d66ffd, the first release's
-floorplan start at 80a442b (`runs/fullsize2_phase.md`).
+Commit 619ba87 mends the packet buffer's RTL, 8d66ffd makes its phase a
+`clk_core` register, 967d14b mends the order in which the port logic leaves a
+port reset and gives the scheduler's outputs into the core side two
+`clk_core` periods in mode half, and 4e628f8 changes the repair rounds of the
+second release's settings, so none of the starts above is built any more.
+The settings keep four changes made after builds of the mended RTL stopped:
+the pre-drop start takes its signal pins from the drop's pin plan (a2d5736),
+the drop's platform start and the first release's floorplan start repair
+antennas after detailed routing only (a5f2288), a repair round legalizes
+every cell when its resized cells find no room (a5f2288), and the first
+release's settings repair hold after the clock tree at a margin of 0.10 ns
+(80a442b).
+The first release's floorplan and platform starts were built whole at
+967d14b; their settings have no repair rounds, so 4e628f8 leaves every stage
+of them as it was. The second release's starts of the packet buffer were
+built up to detailed routing at 967d14b, and their repair rounds and
+finishing at 4e628f8 (`runs/fullsize2_port_reset.md`). These are frozen for
+the tool's runs. No input of a full-size start's stages changed after
+4e628f8; the reduced block's capacitance margin (805694d) is given on the
+flow's command line for the reduced block alone.
 
 ## Status
 
-### Packet buffer with the mended RTL
+### Packet buffer with the mended port reset
 
-Commit 619ba87 mends four faults of the packet buffer's RTL (review rows PB-1
-to PB-5), and 8d66ffd makes its phase a `clk_core` register, which removed a
-setup path of about 1 ns from the divided clock into the queue side. The
-packet buffer's starts were built again from the RTL of 8d66ffd
-(`runs/fullsize2_phase.md`). The second release's starts and runs were made
-by `make release RELEASE_BLOCKS=packet_buffer` from a fresh clone of 8d66ffd
-with an empty build folder. The first release's floorplan start stopped there
-in its clock-tree stage, so it and its 1% run were made in a fresh clone of
-80a442b, which lowers the first release's hold margin, and the replay of its
-change list onto the drop by that stage's commands in the release clone.
-Every figure was judged by `scripts/judge.sh` (signoff 1.6d with DRC and LVS,
-and `pgcheck em`) in a fresh process. Drops are those of mode full, the worse
-mode, as VDD / VSS; setup slacks are at the slow corner, as mode full / mode
-half.
+Commit 967d14b makes the port logic leave a port reset after the port pins
+(review row PB-7), gives the scheduler's outputs into the core side two
+`clk_core` periods in mode half (PB-8) and has the repair rounds add the
+shortest delay gate (RR-5); 4e628f8 repairs hold of mode half at the slow
+corner too and aims the setup rounds at 0.12 ns (RR-6)
+(`runs/fullsize2_port_reset.md`). The figures below come from `make release
+RELEASE_BLOCKS=packet_buffer` in a fresh clone of 4e628f8, run from 14:44
+UTC on 2026-12-24, into whose build folder the databases of a release run of
+967d14b had been copied: the drop's starts with their rounds of 4e628f8 made
+and judged in the same clone, the first release's floorplan start, whose
+stages the run kept, and the pre-drop start up to routing, whose rounds and
+finishing the run made again. The first release's platform start was built
+and judged at 967d14b outside the release target, with no tool run on it.
+No input of these starts' stages, of the tool or of the judge changed
+between 4e628f8 and the final commit. Every figure was judged by
+`scripts/judge.sh` (signoff 1.6d with DRC and LVS, and `pgcheck em`) in a
+fresh process. Drops are those of mode full, the worse mode, as VDD / VSS;
+setup slacks are at the slow corner, as mode full / mode half.
 
 | Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | 68-queue drop, floorplan grid, 1% | 68-queue drop, floorplan grid, 0.6% | 68-queue drop, platform grid, 0.6% | First release's floorplan start, 1% |
 |---|---|---|---|---|---|---|
-| Start | 32,912 cells, 1.072% / 1.058%, setup +0.216 / +0.058 ns, hold +0.021 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,612 cells, 1.148% / 1.096%, setup −0.083 / −0.011 ns (43 and 2 endpoints), hold +0.022 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,552 cells, 0.921% / 0.891%, setup −0.0015 / −0.095 ns (1 and 8 endpoints), hold +0.009 ns, DRC 0, LVS pass, 0 current-density violations | 33,603 cells, 1.049% / 1.048%, setup −0.249 / −0.806 ns (164 and 1,207 endpoints), hold +0.096 ns, DRC 0, LVS pass, 0 current-density violations |
-| Drop below the share, both nets, both modes | met: 0.884% / 0.885%, 8 groups | not met: 0.666% / 0.623%, 48 groups (`timing_keepout` on VDD, `stack_blocked` on VSS); the probe reaches 0.625% on VDD (`stack_blocked`) | not met: 1.083% / 1.046%, 8 groups (`withdraw_only`) | not met: 1.035% / 1.019%, 29 groups (`timing_keepout` on VDD, `withdraw_only` on VSS) | not met: 0.854% / 0.836%, 30 groups (`timing_keepout`, `withdraw_only`) | met: 0.993% / 0.983%, 14 groups |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup +0.203 / +0.056 ns, hold +0.021 ns, DRC 0, LVS pass, no change | met: the same, setup +0.202 / +0.051 ns | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change | met against the start: the same | met against the start: the same | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met, the same | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | not run |
+| Start | 33,114 cells, 1.027% / 1.046%, setup +0.137 / +0.194 ns, hold +0.010 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,723 cells, 1.150% / 1.107%, setup +0.049 / +0.049 ns, hold +0.017 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,684 cells, 0.936% / 0.855%, setup +0.021 / +0.021 ns, hold +0.019 ns, DRC 0, LVS pass, 0 current-density violations | 33,611 cells, 1.057% / 1.009%, setup −0.242 / −0.063 ns (216 and 1 endpoints), hold +0.106 ns, DRC 0, LVS pass, 0 current-density violations |
+| Drop below the share, both nets, both modes | met: 0.922% / 0.968%, 6 groups | not met: 0.624% / 0.629%, 49 groups (`timing_keepout` on wires of `clk_core`, `clk_port` and `mode_half`); the probe reaches 0.581% on VDD and leaves VSS at 0.614% (`stack_blocked`) | met: 0.821% / 0.895%, 16 groups | not met: 0.701% / 0.660%, 66 groups (`timing_keepout` on wires of `clk_core`, `mode_half` and `clk_port`) | met: 0.597% / 0.574%, 33 groups | met: 0.983% / 0.974%, 14 groups, 6 withdrawn |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup +0.137 / +0.192 ns, hold +0.010 ns, DRC 0, LVS pass, no change | met: the same, setup +0.130 / +0.186 ns | met: 0 violations, setup +0.048 / +0.048 ns, hold +0.017 ns, DRC 0, LVS pass, no change | met: the same, setup +0.038 / +0.038 ns | met: 0 violations, setup +0.012 / +0.012 ns, hold +0.018 ns, DRC 0, LVS pass, no change | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | not run |
 | Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set | not run |
 | Guard timing against signoff's | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree |
-| Tool time, export to guarded result | 345 s, 130 s of it the engine's build | 480 s, 129 s of it the build | 890 s | 1,758 s | 2,522 s | 1,326 s, 151 s of it the build |
+| Tool time, export to guarded result | 217 s | 294 s | 504 s | 370 s | 365 s, 114 s of it the engine's build | 742 s, 118 s of it the build |
 
 Replays of a 1% list onto the drop's floorplan start, and the owner's
 baselines there:
 
 | Run | Drop | Timing | Checks |
 |---|---|---|---|
-| Pre-drop start's 1% list, replayed | 1.110% / 1.065%, 3 of its groups kept | the start's slacks | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
-| First release's 1% list, replayed | 1.060% / 1.027%, 15 of its groups kept, 1 dropped | the start's slacks | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
-| Owner's baseline, 1% | 1.043% / 0.965%, no cell added | setup −0.015 / −0.0000 ns, one endpoint newly failing | DRC 0, LVS pass |
-| Owner's baseline, 0.6% | 0.843% / 0.780%, 7 cells added | setup −0.051 / −0.087 ns, three endpoints newly failing | DRC 0, LVS pass |
+| Pre-drop start's 1% list, replayed | met: 0.947% / 0.907%, all 6 of its groups kept, 6 new | setup +0.046 / +0.046 ns, hold +0.017 ns | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
+| First release's 1% list, replayed | met: 0.822% / 0.866%, 13 of its 14 groups kept (one dropped for spacing), 14 new | setup +0.046 / +0.046 ns, hold +0.017 ns | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
+| Owner's baseline, 1% | 0.994% / 0.956%, no cell added | setup −0.044 / −0.044 ns, 35 endpoints newly failing | DRC 0, LVS pass; decks, run after the release run: no new marker, `equiv` passes |
+| Owner's baseline, 0.6% | 0.811% / 0.775%, 2 cells added | setup +0.006 / +0.049 ns | DRC 0, LVS pass, one current-density violation in mode full; decks: no new marker, `equiv` passes |
+
+The first release's platform start, built at 967d14b: 33,802 cells,
+0.829% / 0.780%, setup −0.688 / −0.688 ns (55 and 5 endpoints), hold
++0.092 ns, DRC 0, LVS pass, 0 current-density violations, one SRAM data pin
+at 0.599 ns of slew against 0.595 ns.
 
 Met and open:
 
-- Pre-drop start: every bar met at 1%. At 0.6% the drop is open, with
-  0.666% / 0.623% left where new metal would cross timing-critical nets or
-  find no legal stack site.
-- 68-queue drop: both starts now exist, below the tool's 35,000 cells, but
-  their repair rounds leave small setup misses on paths across the scheduler
-  boundary (`answered` into the scheduler's deficits, and `dequeue_request`
-  into the queue side in mode half). The tool keeps those slacks and adds no
-  violation, and the layouts whose metal reached those paths were withdrawn,
-  so the drop shares are open on both grids.
-- First release's floorplan start: 33,603 cells and no current-density
-  violation with the 0.10 ns hold margin; it misses setup, as the first
-  release's starts did, because that flow repairs mode full alone.
-- The packet parser is not touched by the mend, and its figures stay those of
-  release 2.0 below.
+- 68-queue drop: both starts meet every timing set, and the tool meets 1% on
+  the floorplan grid, fresh and with either 1% list replayed, and 0.6% on
+  the platform grid, each with no new violation. At 0.6% on the
+  floorplan grid the drop is open, with 0.701% / 0.660% left where new metal
+  would cross wires of `clk_core`, `clk_port` and `mode_half`. The owner's
+  baseline at 1% meets the share but loses 0.093 ns of setup (35 new
+  endpoints), and at 0.6% meets neither the share nor the current limits.
+- Pre-drop start: every bar met at 1%; at 0.6% the drop is open as above.
+- First release's floorplan start: every bar met at 1%, but the start misses
+  setup by 0.242 ns in mode full, 0.06 ns more than the first release's
+  start of release 1.0 (−0.18 ns); mode half misses by 0.063 ns, where that
+  start missed by 0.29 ns. The worst path of mode full, `u_scheduler.current`
+  to `u_scheduler.deficit[4]`, carries five `dlygate4sd3` cells that the
+  first release's hold repair after the clock tree added (3.5 ns at the slow
+  corner). That flow was not changed.
+- The packet parser is not touched by the mends, and its figures stay those
+  of release 2.0 below.
 
-![Pre-drop start at 1%, with the added straps](runs/fullsize2_phase_predrop_share1.png)
-
-![68-queue drop, floorplan grid, at 0.6%, with the added straps](runs/fullsize2_phase_drop_floorplan_share06.png)
+![68-queue drop, floorplan grid, at 1%, with the grid and the added straps](runs/fullsize2_port_reset_drop_share1.png)
 
 ### Release 2.0
 
@@ -211,8 +230,8 @@ margin, so the tool is judged at the block shares of 1% and 0.6% of VDD
 (architecture, section 11.5).
 
 Its packet buffer figures (`runs/release_2_0.md`, sections 3 to 5) were made
-with the RTL before the mend of section "Packet buffer with the mended RTL"
-above, which replaces them.
+with the RTL before the mends of section "Packet buffer with the mended port
+reset" above, which replaces them.
 
 The packet parser's bars are given in the table below.
 
@@ -236,44 +255,40 @@ Release 1.0 is commit 2ef0962, whose CI passed every group (run 9 of
 `runs/ci_time.md`). Its full-size figures come from the release run, `make
 release` from a clean checkout of commit 83af4e4 (`runs/release_1_0.md`),
 with the RTL before the mend. Of its full-size layouts only the floorplan
-start and its 1% run were built again with the mended RTL (section "Packet
-buffer with the mended RTL"). The platform start, the owner's baseline and
-the reach runs at 0.6% (`runs/fullsize_floorplan_share06_try4.md`) were not
-made again, so their figures are not given here.
+start and its 1% run, and the platform start without a tool run, were built
+again with the mended RTL (section "Packet buffer with the mended port
+reset"). The owner's baseline and the reach runs at 0.6%
+(`runs/fullsize_floorplan_share06_try4.md`) were not made again, so their
+figures are not given here.
 
 The reduced block, which CI builds and judges end to end at a share of 0.45%,
-is given in the table below, from the CI run of 7b68917 in a fresh clone with
-an empty HOME (`runs/ci_time.md`, section 17).
+is given in the table below, from the CI run of 805694d in a fresh clone with
+an empty HOME (`runs/ci_time.md`, section 18).
 
 | Bar | Reduced block (CI), 0.45% share |
 |---|---|
-| Start | 7,556 placed cells, 0.486% / 0.389% in mode full, setup +0.743 ns and hold +0.080 ns, no pending item |
-| Drop below the share | met: 0.440% / 0.389% in mode full, 0.437% / 0.375% in mode half, 10 groups |
-| Current density, timing | met: 0 violations, setup +0.740 ns, hold +0.080 ns |
+| Start | 7,613 placed cells, 0.652% / 0.472% in mode full, setup +0.870 ns and hold +0.076 ns, no other failing or pending item |
+| Drop below the share | not met: 0.623% / 0.468% in mode full, 0.619% / 0.457% in mode half, 9 groups. Every instance over the share lies in the one hot spot of each net, between the core's left edge and the data SRAM's halo, where the probe finds no legal stack site (`stack_blocked`); the bar lets a drop stay there (pgstrap specification, section 2.9) |
+| Current density, timing | met: 0 violations, setup +0.867 ns, hold +0.076 ns |
 | No new DRC or LVS error | not judged in CI (decks left out for time) |
 | Guard timing against signoff's | all 8 mode, corner and check sets agree |
-| Tool run time, export to guarded result | 72 s on 6 cores |
-| CI within twenty minutes | met: 13 of 13 groups in 899 s on 6 cores beside full-size flows |
+| Tool run time, export to guarded result | 140 s on 4 cores, beside a release run |
+| CI within twenty minutes | not met in this run: 14 of 14 groups in 1,620 s on 4 cores beside a release run of eight stages; 13 of 13 in 647 s at d972554 on a quiet machine |
 
 ## Known issues
 
-- The 68-queue drop's starts keep small setup misses after their repair
-  rounds: −0.083 ns in mode full on the floorplan grid (43 endpoints, from
-  the configuration read's `answered` flag into the scheduler's deficits)
-  and −0.095 ns in mode half on the platform grid (8 endpoints, from the
-  scheduler's `dequeue_request` into the queue side). The rounds size cells
-  only. The tool holds a result to the start's slacks, so its layouts whose
-  metal reached those paths were withdrawn, and no drop share is met on the
-  drop (`runs/fullsize2_phase.md`, section 5). The owner's baseline at 1% on
-  the floorplan start met neither the share (1.043%) nor the start's slacks
-  (one new endpoint at −0.0000 ns in mode half).
-- In mode half a path from the scheduler to the queue side has two
-  `clk_core` periods by the phase rule (functional datasheet, section 6.2),
-  but the constraints time it in one, because a multicycle path needs a
-  testbench assertion that the core never acts on it with phase low, which
-  has not been written. These paths are the worst of the first release's
-  floorplan start (−0.806 ns in mode half, 1,207 endpoints; −0.249 ns in mode
-  full, whose setup that flow alone repairs) and of the drop's platform start.
+- The first release's floorplan start misses setup by 0.242 ns in mode full,
+  0.06 ns more than the start of release 1.0. Its worst path carries five
+  `dlygate4sd3` cells from the first release's hold repair after the clock
+  tree (3.5 ns at the slow corner), as the repair rounds of the second
+  release did before review row RR-5. That repair was not changed, since a
+  change rebuilds the first release's starts from the clock tree
+  (`runs/fullsize2_port_reset.md`, section 6).
+- The drop's floorplan start and the pre-drop start miss 0.6%: 0.701% /
+  0.660% and 0.624% / 0.629% in mode full, where new metal would cross wires
+  of `clk_core`, `clk_port` and `mode_half` on Metal3 (`timing_keepout`).
+  Without the timing rule the probe reaches 0.581% on the pre-drop start's
+  VDD and leaves its VSS at 0.614% (`stack_blocked`).
 - The first release's settings now repair hold after the clock tree at a
   margin of 0.10 ns. At 0.15 ns, with the mended RTL, that repair added delay
   cells that mended nothing once some paths into the late-clocked scheduler
@@ -282,26 +297,28 @@ an empty HOME (`runs/ci_time.md`, section 17).
   floorplan start stopped in legalization). The scheduler's registers are
   clocked up to 1.1 ns after the core's at the fast corner on the reduced
   block, and the tree builder's balancing of the divided clock was not
-  changed. The first release's platform start, its owner's baseline and its
-  reach runs at 0.6% were not built again.
-- The pre-drop start misses 0.6%: 0.666% / 0.623% in mode full, where new
-  metal would cross timing-critical nets on VDD (`timing_keepout`) or finds
-  no legal stack site on VSS (`stack_blocked`); the probe reaches 0.625% on
-  VDD.
-- The second release's starts and runs were made by one `make release
-  RELEASE_BLOCKS=packet_buffer` from a clean checkout of 8d66ffd, but the
-  first release's floorplan start stopped there, so it and its 1% run were
-  made at 80a442b in a clean checkout of their own, and the replay of its
-  change list onto the drop by that stage's commands in the release clone.
-  The later commits change only the first release's hold margin, CI's
-  share and documents. `make release RELEASE_BLOCKS=packet_buffer` at the
-  final commit has not been run whole.
+  changed. The first release's platform start was built again at 967d14b
+  and judged, with no tool run on it; its owner's baseline and its reach
+  runs at 0.6% were not built again.
+- The figures of the mended port reset come from `make release
+  RELEASE_BLOCKS=packet_buffer` in a clone of 4e628f8 into which the
+  databases of a release run of 967d14b were copied: the first release's
+  floorplan start whole, the pre-drop start up to routing, and the drop's
+  starts up to routing with their rounds and judging made at 4e628f8 in the
+  same clone. The first release's platform start was built at 967d14b
+  outside the release target. `make release RELEASE_BLOCKS=packet_buffer`
+  at the final commit has not been run whole; no input of a full-size stage,
+  the tool or the judge changed after 4e628f8. The target does not run the
+  decks of a baseline that fails its check against the start's slacks, so
+  those of the drop's 1% baseline were run after it in the same clone.
 - `rst_port_n` must be held low for at least three cycles of the slower
   clock, because both domains take it through two-flop synchronizers
-  (functional datasheet, section 8.1). The bench's planted fault
-  `reset_release` is no longer caught, because the port side now leaves a
-  reset through `u_port_clear` (`blocks/packet_buffer/tb/README.rst`,
-  section 7).
+  (functional datasheet, section 8.1). The bench's `reset_after_eop` run
+  holds some port resets for two `clk_port` cycles, below that minimum
+  (`blocks/packet_buffer/tb/README.rst`, section 8). The planted fault
+  `reset_release` is caught only by the `reset_skew` runs, which signoff's
+  bench can't hold and `make test-bench-inside` runs on the reduced top in
+  CI; the full and drop tops were run with them outside CI.
 - In the release run of release 2.0 the kernel killed three of signoff's
   router-checker sessions for memory (`openroad exited with -9`) while eight
   stages judged and routed side by side, so the routing check of the drop's
@@ -331,8 +348,8 @@ an empty HOME (`runs/ci_time.md`, section 17).
   second extra pass was needed; the other second-release starts met every
   set at the check and were left as they were.
 - The no-edit reruns of the five second-release starts read a timing noise
-  of 0 on every set (release run of release 2.0), and so does that of the
-  mended pre-drop start. signoff's frozen check
+  of 0 on every set (release run of release 2.0), and so do those of the
+  pre-drop and drop starts of 4e628f8. signoff's frozen check
   reports an error on a no-edit result, which is the start's database
   unchanged ("frozen.start is the final layout itself"), and on a tool run
   whose change list is empty; the release run of release 2.0 met it again on
@@ -373,15 +390,11 @@ an empty HOME (`runs/ci_time.md`, section 17).
   drop's platform result at 0.6%), because the export feeds each net at its
   block pins where signoff feeds it at the source boxes of its
   configuration. The engine aims at 97% of the share to cover it.
-- CI's time depends on the load of the machine. At 1ec2076 a fresh clone
-  passed its 12 groups in about 700 s on 8 cores beside two full-size flows
-  (`runs/ci_time.md`, section 12). On a quiet machine the
-  landing check of 4465362 passed in 984 s, within the twenty-minute aim;
-  run 9 at 2ef0962 took 1,554 s at a load of 18 to 21, with the reduced
-  block's flow 1,208 s of it (`runs/ci_time.md`). Only two whole runs on a
-  quiet machine are on record (1,241 s at 06682a3, before the start's
-  judging moved beside the tool, and 984 s), and neither kept its group
-  times.
+- CI's time depends on the load of the machine. On a quiet machine a fresh
+  clone of d972554 passed its 13 groups in 647 s on all 15 cores; 805694d
+  passed its 14 groups in 1,620 s on four cores beside a release run of
+  eight stages, over the twenty-minute aim (`runs/ci_time.md`, sections 17
+  and 18). Earlier runs are in the same record.
 - No layout has metal fill, so every start and result breaks the kit's
   twelve minimum-density rules. The density bar is held rule by rule against
   the start, and the tool's result adds no marker there, but the block's
@@ -409,13 +422,21 @@ an empty HOME (`runs/ci_time.md`, section 17).
   them.
 - The reduced block has 5,744 synthesized cells against an aim of about
   5,000, because the FIFOs and engines that both sizes share take about 3,500.
+- CI's reduced block does not meet its share of 0.45%: the tool takes VDD
+  from 0.652% to 0.623% in mode full, and both nets' worst drop stays in one
+  hot spot between the core's left edge and the data SRAM's halo, where the
+  probe finds no legal stack site. The bar accepts that (pgstrap
+  specification, section 2.9), so test-block passes, but the run no longer
+  shows the share met, as it did on the RTL of 8d66ffd (0.486% to 0.440%).
+- The reduced block takes a capacitance margin of 50%, given on the flow's
+  command line, where `config.mk` says 35% for every start (review row
+  CB-1). The resizer can put a repeater on an SRAM, and the legalizer then
+  moves it past the halo; the full-size starts passed signoff's capacitance
+  check at 35%.
 - The flow repairs mode full only. With both corners in one session the
   divided clock takes the slow corner's latency at the fast corner, and hold
   repair of mode half chased misses that no single corner shows. Mode half is
   judged by signoff.
-- The scheduler-to-core paths of mode half have two clk_core cycles by design,
-  but they are timed as single-cycle paths, since no assertion proves the
-  multicycle.
 - pgcheck judges via arrays on their summed current and leaves out branches
   that lie only on cell-pin metal (crates/pgcheck/README.md).
 - signoff's `frozen` check reports an error on the no-edit reruns and on the
