@@ -525,6 +525,11 @@ CI=true`).
   195 s, test-early 46 s, test-parser 41 s, test-tcl-planted 26 s,
   pgcheck-test 12 s, test-reset 12 s, test-sdc 12 s, test-scripts 9 s and
   test-floorplan 7 s. Over the twenty-minute aim, on a loaded machine.
+- 99a560f (records and documents of the release run), on all 15 cores of a
+  quiet machine: 14 of 14 groups passed in 608 s, with test-block 608 s,
+  test-faults 367 s, test-tcl 211 s, test-engine 145 s, test-tcl-run 133 s
+  and test-bench-inside 78 s. The reduced start and result gave the figures
+  of 805694d to the last digit.
 
 ## 19 Not run
 
