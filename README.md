@@ -280,7 +280,8 @@ an empty HOME (`runs/ci_time.md`, section 18).
 - The first release's floorplan start misses setup by 0.242 ns in mode full,
   0.06 ns more than the start of release 1.0. Its worst path carries five
   `dlygate4sd3` cells from the first release's hold repair after the clock
-  tree (3.5 ns at the slow corner), as the repair rounds of the second
+  tree (3.5 ns at the slow corner), whose hold paths keep +2.2 ns of slack
+  at the fast corner on the final layout, as the repair rounds of the second
   release did before review row RR-5. That repair was not changed, since a
   change rebuilds the first release's starts from the clock tree
   (`runs/fullsize2_port_reset.md`, section 6).

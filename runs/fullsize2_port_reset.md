@@ -297,11 +297,23 @@ the first release's hold repair after the clock tree added, 3.5 ns of its
                                        -0.2421   slack (VIOLATED)
 ```
 
-It resembles review row RR-5, here in the first release's own flow, which
-repairs hold at both corners in one session after the clock tree and has no
-rounds. Which hold path those cells were added for was not traced. A change
-to that repair would rebuild the first release's starts from the clock tree,
-and none was made.
+On the judged layout the same five cells lie on hold paths from the queue
+side into the deficits, which have +2.2 ns of hold at the fast corner in mode
+full (`u_queue_manager.head_length[366]` to `u_scheduler.deficit[6]`, read
+with signoff's own timing script of that start, its constraints and
+extraction, and `report_checks -path_delay min -through hold17290/X`):
+
+```
+u_scheduler.deficit[6]$_DFFE_PN0P_/D (sg13g2_dfrbpq_1)    0.98    3.19    2.21 (MET)
+```
+
+So the cells overshoot by more than they add there. It resembles review row
+RR-5, here in the first release's own flow, which repairs hold at both
+corners in one session after the clock tree and has no rounds; with both
+corners in one session the divided clock took the slow corner's latency at
+the fast corner (README, known issues). What the repair saw when it added
+them was not traced. A change to that repair would rebuild the first
+release's starts from the clock tree, and none was made.
 
 ## 7 Earlier settings and figures
 
