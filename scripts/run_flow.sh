@@ -7,7 +7,8 @@ set -euo pipefail
 
 usage() {
   echo "usage: $0 --block DIR --size SIZE --start platform|floorplan --work DIR" \
-    "[--design NAME] [--rtl DIR]... [--make-var NAME=FILE]... [--settings 1|2] [--source DIR] [--cores N] [--to STAGE]" >&2
+    "[--design NAME] [--rtl DIR]... [--make-var NAME=FILE]... [--settings 1|2] [--rounds]" \
+    "[--source DIR] [--cores N] [--to STAGE]" >&2
   exit 2
 }
 
@@ -21,6 +22,7 @@ work=""
 source_root="$(cd "$(dirname "$0")/.." && pwd)"
 cores=4
 settings=1
+with_rounds=0
 last=finish
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -34,6 +36,7 @@ while [ $# -gt 0 ]; do
     --source)   source_root="$(cd "$2" && pwd)"; shift 2 ;;
     --cores)    cores="$2"; shift 2 ;;
     --settings) settings="$2"; shift 2 ;;
+    --rounds)   with_rounds=1; shift ;;
     --to)       last="$2"; shift 2 ;;
     *)          usage ;;
   esac
@@ -43,8 +46,13 @@ case "$settings" in 1|2) ;; *) usage ;; esac
 case "$start" in platform|floorplan) ;; *) usage ;; esac
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 
+# The second release's settings have repair rounds after routing; --rounds
+# gives them to a start of the first release's settings too. The stamps of
+# the stages before the rounds do not depend on it.
 stages=(synth floorplan place cts route finish)
-[ "$settings" = 2 ] && stages=(synth floorplan place cts route rounds finish)
+if [ "$settings" = 2 ] || [ "$with_rounds" = 1 ]; then
+  stages=(synth floorplan place cts route rounds finish)
+fi
 case " ${stages[*]} " in *" $last "*) ;; *) echo "unknown stage $last" >&2; exit 2 ;; esac
 
 # Block folder and RTL, relative to the source root unless absolute

@@ -48,6 +48,17 @@ case "$size-$start-$settings" in
   drop-platform-2|full-floorplan-1) rtl+=(--make-var "SKIP_ANTENNA_REPAIR=1") ;;
 esac
 
+# The first release's floorplan start takes the repair rounds of the second
+# release's settings after routing (scripts/rounds). Its hold repair after the
+# clock tree loads both corners in one session, where the scheduler's divided
+# clocks get the slow corner's latency at the fast one too, so it adds delay
+# cells that sign-off, one corner at a time, does not need: with the RTL of
+# 967d14b its worst path of mode full carried five dlygate4sd3 cells (3.5 ns at
+# the slow corner) on hold paths with 2.2 ns of slack at the fast corner, and
+# the start missed setup by 0.242 ns. The rounds time each corner alone on the
+# extracted block. The stages before them keep their stamps.
+[ "$size-$start-$settings" = full-floorplan-1 ] && rtl+=(--rounds)
+
 # The reduced block repairs capacitance with a margin of 50% in place of the
 # 35% of config.mk. Its data SRAM's outputs leave the macro's lower edge towards
 # loads beyond its right side; the resizer put a repeater of A_DOUT[4] on the
