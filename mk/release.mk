@@ -61,16 +61,16 @@ release2_grid     = $(lastword $(subst -, ,$(1)))
 release2_folder   = $$(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s release-folder $(release2_$(1)))
 
 release2_starts   := first-floorplan predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
-release2_noedit   := predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
+release2_noedit   := first-floorplan predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
 release2_share1   := first-floorplan predrop-floorplan drop-floorplan
 release2_share0.6 := predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
 
 # Every start, tool result, replay and baseline gets the decks, and each
 # run folder's decks are compared with its start's, rule by rule. A run
 # folder is named START-SHARE[SUFFIX], as FULL_SHARE and FULL_SUFFIX name it.
-release2_results1   := predrop-floorplan drop-floorplan
+release2_results1   := first-floorplan predrop-floorplan drop-floorplan
 release2_results0.6 := predrop-floorplan drop-floorplan drop-platform parser-floorplan parser-platform
-release2_compare    := predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
+release2_compare    := first-floorplan-1 predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
   drop-platform-0.6 parser-floorplan-0.6 parser-platform-0.6 drop-floorplan-1-replay-predrop \
   drop-floorplan-1-replay-first drop-floorplan-1-share1 drop-floorplan-0.6-share0.6
 
@@ -87,7 +87,7 @@ release2_targets := $(addprefix release2-start/,$(release2_starts)) \
   release2-decks-baseline1/drop-floorplan release2-decks-baseline0.6/drop-floorplan \
   release2-decks-baseline0.6/parser-floorplan \
   $(addprefix release2-compare/,$(release2_compare)) \
-  $(addprefix release2-picture1/,drop-floorplan predrop-floorplan) \
+  $(addprefix release2-picture1/,first-floorplan drop-floorplan predrop-floorplan) \
   $(addprefix release2-picture0.6/,drop-floorplan parser-floorplan)
 
 .PHONY: release2-stages $(release2_targets)
@@ -190,6 +190,7 @@ release2_compare_share  = $(word 3,$(subst -, ,$(1)))
 release2_compare_suffix = $(subst $(release2_compare_start)-$(release2_compare_share),,$(1))
 release2_compare_first  = $(if $(filter -replay-first,$(1)),-replay-r1,$(1))
 
+release2-compare/first-floorplan-1: release2-decks-start/first-floorplan release2-decks-result1/first-floorplan
 release2-compare/predrop-floorplan-1: release2-decks-start/predrop-floorplan release2-decks-result1/predrop-floorplan
 release2-compare/predrop-floorplan-0.6: release2-decks-start/predrop-floorplan release2-decks-result0.6/predrop-floorplan
 release2-compare/drop-floorplan-1: release2-decks-start/drop-floorplan release2-decks-result1/drop-floorplan
@@ -209,7 +210,7 @@ $(addprefix release2-compare/,$(release2_compare)): release2-compare/%:
 	  FULL_SUFFIX=$(call release2_compare_first,$(call release2_compare_suffix,$*)))
 
 # Pictures
-$(addprefix release2-picture1/,drop-floorplan predrop-floorplan): release2-picture1/%: release2-pgstrap1/%
+$(addprefix release2-picture1/,first-floorplan drop-floorplan predrop-floorplan): release2-picture1/%: release2-pgstrap1/%
 	$(call release2_stage,picture1-$*,$(call release2_vars,$*) release-picture-of/$(call release2_grid,$*) \
 	  FULL_SHARE=1 PICTURE=$(RELEASE2_DIR)/$*-share1.png)
 

@@ -105,6 +105,7 @@ start_items "parser floorplan" "$parser/floorplan"
 start_items "parser platform" "$parser/platform"
 
 # No-edit reruns
+show "first release floorplan no-edit rerun" "$first/floorplan/noedit_judge/figures.txt"
 show "pre-drop floorplan no-edit rerun" "$predrop/floorplan/noedit_judge/figures.txt"
 show "drop floorplan no-edit rerun" "$drop/floorplan/noedit_judge/figures.txt"
 show "drop platform no-edit rerun" "$drop/platform/noedit_judge/figures.txt"
@@ -132,12 +133,14 @@ baseline_items "parser floorplan baseline at 0.6%" "$parser/floorplan-share0.6"
 
 # Decks of each start and of each result, replay and baseline on it, and
 # each run folder's decks against its start's
-for start in "pre-drop floorplan:$predrop/floorplan" "drop floorplan:$drop/floorplan" \
+for start in "first release floorplan:$first/floorplan" \
+             "pre-drop floorplan:$predrop/floorplan" "drop floorplan:$drop/floorplan" \
              "drop platform:$drop/platform" "parser floorplan:$parser/floorplan" \
              "parser platform:$parser/platform"; do
   show "${start%%:*} start, decks" "${start#*:}/decks_extra/rules.txt"
 done
-for run in "pre-drop floorplan pgstrap at 1%:$predrop/floorplan-share1/result" \
+for run in "first release floorplan pgstrap at 1%:$first/floorplan-share1/result" \
+           "pre-drop floorplan pgstrap at 1%:$predrop/floorplan-share1/result" \
            "pre-drop floorplan pgstrap at 0.6%:$predrop/floorplan-share0.6/result" \
            "drop floorplan pgstrap at 1%:$drop/floorplan-share1/result" \
            "drop floorplan pgstrap at 0.6%:$drop/floorplan-share0.6/result" \
@@ -151,13 +154,14 @@ for run in "pre-drop floorplan pgstrap at 1%:$predrop/floorplan-share1/result" \
            "parser floorplan baseline at 0.6%:$parser/floorplan-share0.6/baseline"; do
   show "${run%%:*}, decks" "${run#*:}_decks_extra/rules.txt"
 done
-for stage in predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
+for stage in first-floorplan-1 predrop-floorplan-1 predrop-floorplan-0.6 drop-floorplan-1 drop-floorplan-0.6 \
              drop-platform-0.6 parser-floorplan-0.6 parser-platform-0.6 drop-floorplan-1-replay-predrop \
              drop-floorplan-1-replay-first drop-floorplan-1-share1 drop-floorplan-0.6-share0.6; do
   show "$stage, decks against the start" "$release/compare-$stage.log"
 done
 
 # Pictures
+picture "first release floorplan pgstrap at 1%, picture" "$release/first-floorplan-share1.png"
 picture "drop floorplan pgstrap at 1%, picture" "$release/drop-floorplan-share1.png"
 picture "drop floorplan pgstrap at 0.6%, picture" "$release/drop-floorplan-share0.6.png"
 picture "pre-drop floorplan pgstrap at 1%, picture" "$release/predrop-floorplan-share1.png"

@@ -49,14 +49,13 @@ case "$size-$start-$settings" in
 esac
 
 # The first release's floorplan start takes the repair rounds of the second
-# release's settings after routing (scripts/rounds). Its hold repair after the
-# clock tree loads both corners in one session, where the scheduler's divided
-# clocks get the slow corner's latency at the fast one too, so it adds delay
-# cells that sign-off, one corner at a time, does not need: with the RTL of
-# 967d14b its worst path of mode full carried five dlygate4sd3 cells (3.5 ns at
-# the slow corner) on hold paths with 2.2 ns of slack at the fast corner, and
-# the start missed setup by 0.242 ns. The rounds time each corner alone on the
-# extracted block. The stages before them keep their stamps.
+# release's settings after routing (scripts/rounds). Its flow repairs setup
+# last at global route, with both corners in one session, and with the RTL of
+# 967d14b the extracted block missed setup by 0.242 ns in mode full, on a path
+# from the scheduler's current queue into its deficits that also carries five
+# delay cells of the hold repair after the clock tree. The rounds time one
+# corner at a time on the extracted block. The stages before them keep their
+# stamps, since --rounds is not a make variable.
 [ "$size-$start-$settings" = full-floorplan-1 ] && rtl+=(--rounds)
 
 # The reduced block repairs capacitance with a margin of 50% in place of the
