@@ -141,9 +141,11 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # -----------------------------------------------------------------------------
 # Repair rounds
 # -----------------------------------------------------------------------------
-# Second-release starts only: after routing, a hold round of each mode at the
-# fast corner, then a setup round of each mode at the slow corner, each timed
-# on the extracted block with signoff's constraints and capacitance scale.
+# Second-release starts, and the first release's floorplan start of the full
+# block (run_flow.sh gives it --rounds): after routing, a hold round of each
+# mode at the fast corner, then a setup round of each mode at the slow corner,
+# each timed on the extracted block with signoff's constraints and capacitance
+# scale.
 # Every set is then timed again, and one that still fails gets another round.
 export ROUND_SDC          = $(PACKET_BUFFER_SDC)
 export ROUND_MODES        = full half
