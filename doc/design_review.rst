@@ -17,7 +17,7 @@ Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
 RR, RL, TB and RE from the work on it. Rows PB-1 to PB-5 come from concrete
 cases worked through the packet buffer's RTL against its functional datasheet
 after the second release, rows PB-6 and HM-1 from the full-size runs of
-the mended RTL, and rows PB-7, PB-8, RR-5, RR-6 and CB-1 from the runs of the
+the mended RTL, and rows PB-7, PB-8, RR-5, RR-6, RR-7 and CB-1 from the runs of the
 mended port reset.
 
 2 Findings
@@ -692,6 +692,23 @@ table below. A row whose cover is a run names the record in runs/.
        (``ROUND_SETUP_MARGIN``).
      - The drop's starts built again at 4e628f8 from their routed databases:
        every check passes on both grids (``runs/fullsize2_port_reset.md``).
+   * - RR-7
+     - high
+     - With the RTL of 967d14b the first release's floorplan start missed
+       setup by 0.242 ns in mode full at signoff, 0.06 ns more than the start
+       of release 1.0. Its flow repairs setup last at global route and has no
+       repair after routing; the worst path after extraction, from
+       ``u_scheduler.current`` into the deficits, also carries five
+       ``dlygate4sd3`` cells of the hold repair after the clock tree.
+     - That start takes the repair rounds of the second release's settings
+       after routing (``run_flow.sh --rounds``), with the first release's
+       hold margin of 0.10 ns. The stages before the rounds keep their
+       stamps.
+     - The start built again at 980f8b8 from its routed database: the
+       rounds sized six single-drive cells up, and signoff passes every
+       check but the share, which the start is built to fail, with
+       +0.106 / +0.158 ns of setup and 0.106 ns of hold
+       (``runs/fullsize2_port_reset.md``, section 9).
    * - CB-1
      - medium
      - On CI's reduced block of the RTL of 967d14b, signoff found 66.3 fF on

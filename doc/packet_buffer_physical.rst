@@ -338,6 +338,9 @@ Clock tree   ``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE = 100``;
 Routing      layer adjustment 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4
              and Metal5 (``global_route.tcl``); antenna repair on; fill cells
              sg13g2_fill_1, _2, _4 and _8, without decap
+Rounds       the full block's floorplan start only: the repair rounds of
+             section 11.1 after routing, with a hold margin of 0.10 ns
+             (``run_flow.sh --rounds``)
 ===========  =====================================================================
 
 The per-layer adjustment is set only before global routing, because the placer
@@ -427,17 +430,18 @@ reads less than half of its drop. The cause of the difference was not traced.
 ===================
 
 Both full starts of the first release's settings were built from the RTL of
-967d14b and judged by signoff (layout, timing, DRC, LVS, both modes) and
-``pgcheck em``. The figures are given in the table below.
+967d14b, the floorplan start with the repair rounds of 980f8b8 after routing
+(section 7.1), and judged by signoff (layout, timing, DRC, LVS, both modes)
+and ``pgcheck em``. The figures are given in the table below.
 
 =================================  ====================  ====================
 Figure                             Platform start        Floorplan start
 =================================  ====================  ====================
-Placed cells                       33,802                33,611
+Placed cells                       33,802                33,613
 Static drop, VDD / VSS, mode full  0.83% / 0.78%         1.06% / 1.01%
-Setup slack, mode full             −0.69 ns, 55 ends     −0.24 ns, 216 ends
-Setup slack, mode half             −0.69 ns, 5 ends      −0.06 ns, 1 end
-Hold slack                         0.09 ns               0.11 ns
+Setup slack, mode full             −0.69 ns, 55 ends     +0.106 ns
+Setup slack, mode half             −0.69 ns, 5 ends      +0.158 ns
+Hold slack                         0.09 ns               0.106 ns
 Slew at the slow corner            0.599 ns at one SRAM  met
                                    data pin (0.595)
 Current density violations         0                     0
@@ -448,7 +452,11 @@ The flow repairs mode full alone and has its last setup repair at global
 route. The worst paths after extraction are single-drive gates and repair
 buffers on wires that came out longer than global routing had them, most on
 the platform start, whose denser strap pitch puts a via stack through Metal2
-to Metal5 at 1.7 times as many places.
+to Metal5 at 1.7 times as many places. On the floorplan start the repair
+rounds sized six single-drive cells up, three of them repair buffers, and
+swapped the pins of two, which took the worst path of mode full from
+−0.243 ns to +0.106 ns as the rounds read it, and added two
+``dlygate4sd1`` hold cells. The platform start has no rounds.
 
 Both starts drop less than 1.1% of VDD on the workload of mode full, far
 within the specification's 5%, so neither gives the drop check anything to
@@ -490,7 +498,8 @@ the tool nothing to do in CI.
 -------------
 
 The first release's settings repair mode full alone, with both corners loaded
-in one session, and its starts miss setup at signoff's slow corner. The starts
+in one session, and their last setup repair is at global route, so a start
+without repair rounds misses setup at signoff's slow corner. The starts
 of the second release are built with ``PACKET_BUFFER_SETTINGS = 2``, which keeps every
 other setting of section 7 and changes those in the table below. The first
 release's settings stay the default, and CI's reduced block keeps them, with
@@ -502,11 +511,11 @@ Setting                 Release 1                    Second release
 ``CORNERS``             slow fast                    slow, up to routing
 ``HOLD_SLACK_MARGIN``   0.10 ns                      0.02 ns
 ``PLACE_DENSITY``       0.70                         0.76
-Repair rounds           none                         after routing, a hold round of each mode at
-                                                     the fast corner and of mode half at the slow
-                                                     one, then a setup round of each mode at the
-                                                     slow corner aiming at 0.12 ns, then up to two
-                                                     more rounds of a set that still fails
+Repair rounds           those of the second release  after routing, a hold round of each mode at
+                        on the full block's          the fast corner and of mode half at the slow
+                        floorplan start alone,       one, then a setup round of each mode at the
+                        with a hold margin of        slow corner aiming at 0.12 ns, then up to two
+                        0.10 ns; none elsewhere      more rounds of a set that still fails
 ======================  ===========================  =============================================
 
 Each repair round is a session of its own with one corner loaded. The routed
@@ -626,7 +635,6 @@ Antenna diodes beside SRAM inputs   not placed; the kit's SRAM LEFs carry antenn
                                     so the flow's own antenna repair sees their pins
 Mode half in the flow               the flow repairs mode full alone; mode half is met by
                                     the same layout on the reduced block at signoff
-First release's floorplan start     −0.24 ns of setup in mode full, 0.06 ns more than the
-                                    start of release 1.0; the worst path carries five
-                                    dlygate4sd3 cells of the hold repair after the clock tree
+First release's platform start      −0.69 ns of setup in both modes; it has no repair rounds
+                                    and no tool run
 ==================================  ========================================================

@@ -70,10 +70,12 @@ make fullsize-start/floorplan FULL_BLOCK=packet_parser                 # a start
 The runs that `make release` makes on each start are given in the table
 below. Every start is judged before the runs on it, and every pgstrap result
 and baseline is judged too. The decks (density, the kit's extra rules and
-equivalence) of each second-release start and of every result, replay and
+equivalence) of each start and of every result, replay and
 baseline on it are compared with the start's rule by rule. The added metal
-is drawn for the drop's floorplan results at 1% and 0.6%, the pre-drop
-start's 1% result and the parser's floorplan result. The release run of
+is drawn for the drop's floorplan results at 1% and 0.6%, the 1% results of
+the pre-drop start and the first release's floorplan start, and the
+parser's floorplan result. The target runs the first release's floorplan
+start's no-edit rerun, decks and picture since 2dc75bd. The release run of
 release 2.0 was made with the target of e3a8b33, which ran the decks only
 where the last column says "at e3a8b33"; the others were run after it on the
 same layouts (`runs/release_2_0.md`, section 8).
@@ -85,7 +87,7 @@ same layouts (`runs/release_2_0.md`, section 8).
 | Packet buffer drop, platform grid | 0.6% | | yes | | start, result |
 | Packet parser, floorplan grid | 0.6% | | yes | 0.6% | start, result, baseline (all at e3a8b33) |
 | Packet parser, platform grid | 0.6% | | yes | | start, result |
-| Packet buffer, first release, floorplan grid | 1% | | | | |
+| Packet buffer, first release, floorplan grid | 1% | | yes | | start, result |
 
 Stages run side by side where their inputs allow, eight at a time with four
 cores each by default (`RELEASE_JOBS`, `FULL_CORES`). A stage fails when its
@@ -93,7 +95,8 @@ judging is incomplete, a missing current-density report included, and a
 judged figure that misses its bar is reported, not stopped on. The engine
 and `pgcheck` are built during the run, so it needs the Rust toolchain of
 the user's own HOME (rustup's `RUSTUP_HOME`). `make release1` runs
-the first release's stages as they were, on six cores each.
+the first release's set of runs on its two starts, on six cores each; its
+floorplan start is the one that `make release` builds, with repair rounds.
 
 ## Frozen sources
 
@@ -128,14 +131,15 @@ antennas after detailed routing only (a5f2288), a repair round legalizes
 every cell when its resized cells find no room (a5f2288), and the first
 release's settings repair hold after the clock tree at a margin of 0.10 ns
 (80a442b).
-The first release's floorplan and platform starts were built whole at
-967d14b; their settings have no repair rounds, so 4e628f8 leaves every stage
-of them as it was. The second release's starts of the packet buffer were
+The first release's platform start was built whole at 967d14b. Its
+floorplan start was built up to detailed routing at 967d14b, and since
+980f8b8 it takes the repair rounds of the second release's settings after
+routing (`run_flow.sh --rounds`), which were run with its finishing at
+980f8b8. The second release's starts of the packet buffer were
 built up to detailed routing at 967d14b, and their repair rounds and
 finishing at 4e628f8 (`runs/fullsize2_port_reset.md`). These are frozen for
-the tool's runs. No input of a full-size start's stages changed after
-4e628f8; the reduced block's capacitance margin (805694d) is given on the
-flow's command line for the reduced block alone.
+the tool's runs. The reduced block's capacitance margin (805694d) is given
+on the flow's command line for the reduced block alone.
 
 ## Status
 
@@ -145,30 +149,35 @@ Commit 967d14b makes the port logic leave a port reset after the port pins
 (review row PB-7), gives the scheduler's outputs into the core side two
 `clk_core` periods in mode half (PB-8) and has the repair rounds add the
 shortest delay gate (RR-5); 4e628f8 repairs hold of mode half at the slow
-corner too and aims the setup rounds at 0.12 ns (RR-6)
+corner too and aims the setup rounds at 0.12 ns (RR-6), and 980f8b8 gives
+the first release's floorplan start the repair rounds (RR-7)
 (`runs/fullsize2_port_reset.md`). The figures below come from `make release
 RELEASE_BLOCKS=packet_buffer` in a fresh clone of 4e628f8, run from 14:44
 UTC on 2026-12-24, into whose build folder the databases of a release run of
 967d14b had been copied: the drop's starts with their rounds of 4e628f8 made
-and judged in the same clone, the first release's floorplan start, whose
-stages the run kept, and the pre-drop start up to routing, whose rounds and
-finishing the run made again. The first release's platform start was built
-and judged at 967d14b outside the release target, with no tool run on it.
-No input of these starts' stages, of the tool or of the judge changed
-between 4e628f8 and the final commit. Every figure was judged by
+and judged in the same clone, and the pre-drop start up to routing, whose
+rounds and finishing the run made again. The first release's floorplan start
+and every run on it, and the replay of its 1% list onto the drop, come from
+the same clone checked out at 980f8b8, run from 19:58 UTC with the targets
+that `make release` uses (`runs/fullsize2_port_reset.md`, section 9); its
+stages up to routing are those of the 967d14b run. The first release's
+platform start was built and judged at 967d14b outside the release target,
+with no tool run on it. No input of these starts' stages, of the tool or of
+the judge changed after those runs but a comment of `config.mk`'s rounds
+section (484b749). Every figure was judged by
 `scripts/judge.sh` (signoff 1.6d with DRC and LVS, and `pgcheck em`) in a
 fresh process. Drops are those of mode full, the worse mode, as VDD / VSS;
 setup slacks are at the slow corner, as mode full / mode half.
 
 | Bar | Pre-drop start, 1% | Pre-drop start, 0.6% | 68-queue drop, floorplan grid, 1% | 68-queue drop, floorplan grid, 0.6% | 68-queue drop, platform grid, 0.6% | First release's floorplan start, 1% |
 |---|---|---|---|---|---|---|
-| Start | 33,114 cells, 1.027% / 1.046%, setup +0.137 / +0.194 ns, hold +0.010 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,723 cells, 1.150% / 1.107%, setup +0.049 / +0.049 ns, hold +0.017 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,684 cells, 0.936% / 0.855%, setup +0.021 / +0.021 ns, hold +0.019 ns, DRC 0, LVS pass, 0 current-density violations | 33,611 cells, 1.057% / 1.009%, setup −0.242 / −0.063 ns (216 and 1 endpoints), hold +0.106 ns, DRC 0, LVS pass, 0 current-density violations |
-| Drop below the share, both nets, both modes | met: 0.922% / 0.968%, 6 groups | not met: 0.624% / 0.629%, 49 groups (`timing_keepout` on wires of `clk_core`, `clk_port` and `mode_half`); the probe reaches 0.581% on VDD and leaves VSS at 0.614% (`stack_blocked`) | met: 0.821% / 0.895%, 16 groups | not met: 0.701% / 0.660%, 66 groups (`timing_keepout` on wires of `clk_core`, `mode_half` and `clk_port`) | met: 0.597% / 0.574%, 33 groups | met: 0.983% / 0.974%, 14 groups, 6 withdrawn |
-| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup +0.137 / +0.192 ns, hold +0.010 ns, DRC 0, LVS pass, no change | met: the same, setup +0.130 / +0.186 ns | met: 0 violations, setup +0.048 / +0.048 ns, hold +0.017 ns, DRC 0, LVS pass, no change | met: the same, setup +0.038 / +0.038 ns | met: 0 violations, setup +0.012 / +0.012 ns, hold +0.018 ns, DRC 0, LVS pass, no change | met against the start: 0 violations, the start's slacks, DRC 0, LVS pass, no change |
-| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | not run |
-| Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set | not run |
+| Start | 33,114 cells, 1.027% / 1.046%, setup +0.137 / +0.194 ns, hold +0.010 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,723 cells, 1.150% / 1.107%, setup +0.049 / +0.049 ns, hold +0.017 ns, DRC 0, LVS pass, 0 current-density violations | same start | 34,684 cells, 0.936% / 0.855%, setup +0.021 / +0.021 ns, hold +0.019 ns, DRC 0, LVS pass, 0 current-density violations | 33,613 cells, 1.057% / 1.009%, setup +0.106 / +0.158 ns, hold +0.106 ns, DRC 0, LVS pass, 0 current-density violations |
+| Drop below the share, both nets, both modes | met: 0.922% / 0.968%, 6 groups | not met: 0.624% / 0.629%, 49 groups (`timing_keepout` on wires of `clk_core`, `clk_port` and `mode_half`); the probe reaches 0.581% on VDD and leaves VSS at 0.614% (`stack_blocked`) | met: 0.821% / 0.895%, 16 groups | not met: 0.701% / 0.660%, 66 groups (`timing_keepout` on wires of `clk_core`, `mode_half` and `clk_port`) | met: 0.597% / 0.574%, 33 groups | met: 0.859% / 0.928%, 5 groups |
+| Current density, timing, DRC, LVS, frozen | met: 0 violations, setup +0.137 / +0.192 ns, hold +0.010 ns, DRC 0, LVS pass, no change | met: the same, setup +0.130 / +0.186 ns | met: 0 violations, setup +0.048 / +0.048 ns, hold +0.017 ns, DRC 0, LVS pass, no change | met: the same, setup +0.038 / +0.038 ns | met: 0 violations, setup +0.012 / +0.012 ns, hold +0.018 ns, DRC 0, LVS pass, no change | met: 0 violations, setup +0.103 / +0.155 ns, hold +0.106 ns, DRC 0, LVS pass, no change |
+| Density and extra rules against the start, equivalence | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes | met: no new marker, `equiv` passes |
+| Timing noise (no-edit rerun) | 0 on every set | | 0 on every set | | 0 on every set | 0 on every set |
 | Guard timing against signoff's | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree | all 8 sets agree |
-| Tool time, export to guarded result | 217 s | 294 s | 504 s | 370 s | 365 s, 114 s of it the engine's build | 742 s, 118 s of it the build |
+| Tool time, export to guarded result | 217 s | 294 s | 504 s | 370 s | 365 s, 114 s of it the engine's build | 142 s, the engine already built |
 
 Replays of a 1% list onto the drop's floorplan start, and the owner's
 baselines there:
@@ -176,7 +185,7 @@ baselines there:
 | Run | Drop | Timing | Checks |
 |---|---|---|---|
 | Pre-drop start's 1% list, replayed | met: 0.947% / 0.907%, all 6 of its groups kept, 6 new | setup +0.046 / +0.046 ns, hold +0.017 ns | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
-| First release's 1% list, replayed | met: 0.822% / 0.866%, 13 of its 14 groups kept (one dropped for spacing), 14 new | setup +0.046 / +0.046 ns, hold +0.017 ns | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
+| First release's 1% list, replayed | met: 0.941% / 0.898%, all 5 of its groups kept, 3 new | setup +0.049 / +0.049 ns, hold +0.017 ns | DRC 0, LVS pass, no change; decks: no new marker, `equiv` passes |
 | Owner's baseline, 1% | 0.994% / 0.956%, no cell added | setup −0.044 / −0.044 ns, 35 endpoints newly failing | DRC 0, LVS pass; decks, run after the release run: no new marker, `equiv` passes |
 | Owner's baseline, 0.6% | 0.811% / 0.775%, 2 cells added | setup +0.006 / +0.049 ns | DRC 0, LVS pass, one current-density violation in mode full; decks: no new marker, `equiv` passes |
 
@@ -195,13 +204,13 @@ Met and open:
   baseline at 1% meets the share but loses 0.093 ns of setup (35 new
   endpoints), and at 0.6% meets neither the share nor the current limits.
 - Pre-drop start: every bar met at 1%; at 0.6% the drop is open as above.
-- First release's floorplan start: every bar met at 1%, but the start misses
-  setup by 0.242 ns in mode full, 0.06 ns more than the first release's
-  start of release 1.0 (−0.18 ns); mode half misses by 0.063 ns, where that
-  start missed by 0.29 ns. The worst path of mode full, `u_scheduler.current`
-  to `u_scheduler.deficit[4]`, carries five `dlygate4sd3` cells that the
-  first release's hold repair after the clock tree added (3.5 ns at the slow
-  corner). That flow was not changed.
+- First release's floorplan start: with the repair rounds of 980f8b8 it
+  meets every timing set (+0.106 / +0.158 ns), where the start of release
+  1.0 missed by 0.18 / 0.29 ns, and every bar is met at 1%. Its hold repair
+  after the clock tree was not changed, and the five `dlygate4sd3` cells
+  that it put on the worst path of mode full stay.
+- First release's platform start: it has no repair rounds and misses setup
+  by 0.688 ns in both modes (release 1.0: 0.75 / 1.03 ns).
 - The packet parser is not touched by the mends, and its figures stay those
   of release 2.0 below.
 
@@ -273,18 +282,19 @@ an empty HOME (`runs/ci_time.md`, section 18).
 | No new DRC or LVS error | not judged in CI (decks left out for time) |
 | Guard timing against signoff's | all 8 mode, corner and check sets agree |
 | Tool run time, export to guarded result | 140 s on 4 cores, beside a release run |
-| CI within twenty minutes | met: 14 of 14 groups in 608 s at 99a560f on a quiet machine; 1,620 s at 805694d on 4 cores beside a release run of eight stages |
+| CI within twenty minutes | met: 14 of 14 groups in 630 s at 484b749 beside one deck run, 608 s at 99a560f on a quiet machine; 1,620 s at 805694d on 4 cores beside a release run of eight stages |
 
 ## Known issues
 
-- The first release's floorplan start misses setup by 0.242 ns in mode full,
-  0.06 ns more than the start of release 1.0. Its worst path carries five
-  `dlygate4sd3` cells from the first release's hold repair after the clock
-  tree (3.5 ns at the slow corner), whose hold paths keep +2.2 ns of slack
-  at the fast corner on the final layout, as the repair rounds of the second
-  release did before review row RR-5. That repair was not changed, since a
-  change rebuilds the first release's starts from the clock tree
-  (`runs/fullsize2_port_reset.md`, section 6).
+- The first release's floorplan start takes the second release's repair
+  rounds after routing (review row RR-7), while its platform start and CI's
+  reduced block, of the same settings, do not. The platform start misses
+  setup by 0.688 ns in both modes. The hold repair after the clock tree of
+  the first release's settings, with both corners in one session, still adds
+  delay cells that signoff, one corner at a time, does not need: five
+  `dlygate4sd3` cells lie on the floorplan start's worst path of mode full,
+  on hold paths that had +2.2 ns of slack at the fast corner on the layout
+  before the rounds (`runs/fullsize2_port_reset.md`, sections 6 and 9).
 - The drop's floorplan start and the pre-drop start miss 0.6%: 0.701% /
   0.660% and 0.624% / 0.629% in mode full, where new metal would cross wires
   of `clk_core`, `clk_port` and `mode_half` on Metal3 (`timing_keepout`).
@@ -303,15 +313,20 @@ an empty HOME (`runs/ci_time.md`, section 18).
   runs at 0.6% were not built again.
 - The figures of the mended port reset come from `make release
   RELEASE_BLOCKS=packet_buffer` in a clone of 4e628f8 into which the
-  databases of a release run of 967d14b were copied: the first release's
-  floorplan start whole, the pre-drop start up to routing, and the drop's
-  starts up to routing with their rounds and judging made at 4e628f8 in the
-  same clone. The first release's platform start was built at 967d14b
-  outside the release target. `make release RELEASE_BLOCKS=packet_buffer`
-  at the final commit has not been run whole; no input of a full-size stage,
-  the tool or the judge changed after 4e628f8. The target does not run the
-  decks of a baseline that fails its check against the start's slacks, so
-  those of the drop's 1% baseline were run after it in the same clone.
+  databases of a release run of 967d14b were copied: the pre-drop start up
+  to routing, and the drop's starts up to routing with their rounds and
+  judging made at 4e628f8 in the same clone. The first release's floorplan
+  start, its runs and the replay of its list were made in the same clone at
+  980f8b8 by the targets that the release run uses, one after another, not
+  by the release target. The first release's platform start was built at
+  967d14b outside the release target. `make release RELEASE_BLOCKS=packet_buffer`
+  at the final commit has not been run whole. The comment of `config.mk`'s
+  rounds section changed at 484b749, after those runs; no setting changed,
+  but the stamps count that text, so a build folder made before it runs the
+  rounds and finishing of every start with rounds again. The target does not
+  run the decks of a baseline that fails its check against the start's
+  slacks, so those of the drop's 1% baseline were run after it in the same
+  clone.
 - `rst_port_n` must be held low for at least three cycles of the slower
   clock, because both domains take it through two-flop synchronizers
   (functional datasheet, section 8.1). The bench's `reset_after_eop` run
@@ -392,7 +407,8 @@ an empty HOME (`runs/ci_time.md`, section 18).
   block pins where signoff feeds it at the source boxes of its
   configuration. The engine aims at 97% of the share to cover it.
 - CI's time depends on the load of the machine. On a quiet machine a fresh
-  clone of 99a560f passed its 14 groups in 608 s on all 15 cores; 805694d
+  clone of 99a560f passed its 14 groups in 608 s on all 15 cores, and
+  484b749 in 630 s beside a deck run of six cores; 805694d
   passed them in 1,620 s on four cores beside a release run of eight
   stages, over the twenty-minute aim (`runs/ci_time.md`, section 18).
   Earlier runs are in the same record.

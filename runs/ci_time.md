@@ -531,6 +531,14 @@ CI=true`).
   and test-bench-inside 78 s. The reduced start and result gave the figures
   of 805694d to the last digit.
 
+- 484b749 (repair rounds on the first release's floorplan start, release
+  target and summary, a comment of config.mk), on 15 cores beside one deck
+  run of six cores: 14 of 14 groups passed in 630 s, with test-block 630 s,
+  test-faults 417 s, test-tcl 248 s, test-engine 160 s, test-tcl-run 146 s
+  and test-bench-inside 67 s. The reduced start (7,613 cells, worst drop
+  0.652% in mode full, setup +0.870 ns) and its result (0.623%) gave the
+  figures of 805694d to the last digit; `--rounds` does not reach the reduced block.
+
 ## 19 Not run
 
 The decks were not run in CI.

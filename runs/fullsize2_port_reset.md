@@ -2,7 +2,8 @@
 
 This record follows `runs/fullsize2_phase.md`, whose starts of 8d66ffd left
 the 68-queue drop with setup misses on both grids. It covers commits 967d14b
-to 805694d.
+to 805694d, and the repair rounds of the first release's floorplan start at
+980f8b8 (section 9).
 
 ## 1 Port reset release order
 
@@ -313,7 +314,8 @@ corners in one session after the clock tree and has no rounds; with both
 corners in one session the divided clock took the slow corner's latency at
 the fast corner (README, known issues). What the repair saw when it added
 them was not traced. A change to that repair would rebuild the first
-release's starts from the clock tree, and none was made.
+release's starts from the clock tree, and none was made; section 9 gives
+the repair rounds that met the start's timing instead.
 
 ## 7 Earlier settings and figures
 
@@ -373,8 +375,10 @@ with that of 8d66ffd 32,912, and the drop 34,612 and 34,552.
   judge changed after 4e628f8.
 - The first release's platform start has no tool run, baseline or decks
   comparison; its owner's baseline and the reach runs at 0.6% were not built.
-- The first release's hold repair after the clock tree was not changed, so
-  that start's mode-full miss stays (section 6).
+- The first release's hold repair after the clock tree was not changed; its
+  five `dlygate4sd3` cells stay on the worst path of mode full, which the
+  repair rounds of 980f8b8 brought to +0.106 ns by sizing other cells
+  (section 9).
 - The packet parser was not built again; the mends do not touch it.
 - The decks of the drop's 1% baseline were run after the release run, by
   `make fullsize-decks-baseline/floorplan FULL_RELEASE=2 FULL_SIZE=drop
@@ -382,3 +386,109 @@ with that of 8d66ffd 32,912, and the drop 34,612 and 34,552.
   skips the decks of a baseline whose check against the start fails.
 - The `reset_skew` and phase check runs were made on the RTL of 967d14b; the
   later commits change no RTL.
+
+## 9 Repair rounds on the first release's floorplan start (980f8b8)
+
+Cause. The first release's settings repair setup last at global route, with
+both corners loaded in one session, and have no repair after routing. With
+the RTL of 967d14b the extracted floorplan start missed setup by 0.242 ns in
+mode full (216 endpoints), 0.06 ns more than the start of release 1.0. The
+worst path, `u_scheduler.current` to `u_scheduler.deficit[4]`, carries the
+five `dlygate4sd3` cells of section 6. Section 6 traced the miss to those
+cells; the run below shows that sizing six single-drive cells up, three of
+them repair buffers, recovers more than the miss with the delay cells left
+in place. Which wires those six cells drive, and how much longer they came
+out than global routing had them, was not traced.
+
+Fix. `scripts/run_flow.sh` takes `--rounds`, which gives a start of the
+first release's settings the repair rounds of the second release
+(`scripts/rounds`), and the packet buffer's flow wrapper gives it to the full
+block's floorplan start alone. The rounds run with the first release's hold
+margin of 0.10 ns, the `dlygate4sd1` hold cell and the 0.12 ns setup aim.
+`--rounds` is not a make variable, so the stamps of the stages up to routing
+stayed, and the hold repair after the clock tree was not changed.
+
+Run. In the clone of section 6, checked out at 980f8b8, a script ran `make
+FULL_RELEASE=1 FULL_SIZE=full fullsize-start/floorplan` (ten cores), then the
+tool at 1%, the no-edit rerun, the start's decks, the result's decks, the
+first release's new 1% list replayed onto the drop's floorplan start, and
+that replay's decks, each with the make target that `make release` uses and
+its time in `build/fullsize2/first_rounds/times.txt` (19:58 to 21:15
+UTC on 2026-12-24). The stages up to routing were kept; the rounds took
+613 s, finishing 125 s, and judging the rest of the 1,577 s:
+
+```
+== round 1: hold of mode full at the fast corner (19:58:07)
+5_4_round1_hold_full: repair added 2 cells, resized 0 and removed 0; 4 nets to route
+5_4_round4_setup_full: repair added 0 cells, resized 6 and removed 0; 17 nets to route
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.243 |     -119.9 |      -13.6 |    452 | u_scheduler.deficit\[4\]$_DFFE_PN0P_/D
+    final |       0 |       6 |        0 |      0 |     2 |    +0.0% |    0.105 |     -119.6 |        0.0 |      1 | u_scheduler.deficit\[4\]$_DFFE_PN0P_/D
+== check 0: hold of mode full at the fast corner, worst 0.104349 ns, 0 failing
+== check 0: setup of mode full at the slow corner, worst 0.105681 ns, 0 failing
+== check 0: hold of mode half at the slow corner, worst 0.225008 ns, 0 failing
+== check 0: setup of mode half at the slow corner, worst 0.157579 ns, 0 failing
+```
+
+The setup round of mode full sized up `_25052_` (inv_1 to inv_2), `_25839_`
+(and2_1 to and2_2), `_27636_` (nor2_1 to nor2_2) and the repair buffers
+`place14736`, `place14741` and `place14440` (buf_1 to buf_2), and swapped
+the pins of two cells; the hold round of mode full added `hold17332` and
+`hold17333` (`dlygate4sd1`). The five `dlygate4sd3` cells `hold17290` to
+`hold17294` are still there (read from both databases with odb). No extra
+pass was needed. signoff's figures of the start:
+
+```
+setup/full/slow_1p08V_125C  0.10568 ns (at least 0), u_scheduler.current[1]$_DFFE_PN1P_/Q to u_scheduler.deficit[4]$_DFFE_PN0P_/D
+drop/VDD  1.0572 % (at most 5), 12.7 mV at delaybuf_46_clk_core (804.72, 453.092)
+drop/VSS  1.0085 % (at most 5), 12.1 mV at hold16545 (737.478, 450.027)
+```
+
+| First release's floorplan start | Cells | Drop | Setup, ns | Hold, worst, ns | EM, DRC, LVS |
+|---|---|---|---|---|---|
+| 967d14b, no rounds | 33,611 | 1.057% / 1.009% | −0.242 (216 endpoints) / −0.063 (1) | +0.106 | 0, 0, pass |
+| 980f8b8, with rounds | 33,613 | 1.057% / 1.009% | +0.106 / +0.158 | +0.106 | 0, 0, pass |
+| Release 1.0 (section 7) | 34,756 | 1.07% | −0.18 (173) / −0.29 (237) | | |
+
+Every check of signoff passes on the start but the share, which it is built
+to fail. The tool's runs on it and on the drop with its new list, before and
+after (mode full, VDD / VSS; setup at the slow corner, mode full / mode half):
+
+| Run | Drop before | Drop after | Groups | Setup before | Setup after | Bar |
+|---|---|---|---|---|---|---|
+| First release, floorplan grid, 1%, 967d14b start | 1.057% / 1.009% | 0.983% / 0.974% | 14 (6 withdrawn) | −0.242 / −0.063 | −0.242 / −0.063 | met |
+| First release, floorplan grid, 1%, 980f8b8 start | 1.057% / 1.009% | 0.859% / 0.928% | 5, none withdrawn | +0.106 / +0.158 | +0.103 / +0.155 | met |
+| Drop, floorplan grid, first release's 1% list of 967d14b | 1.150% / 1.107% | 0.822% / 0.866% | 13 of 14 replayed, 14 new | +0.049 / +0.049 | +0.046 / +0.046 | met |
+| Drop, floorplan grid, first release's 1% list of 980f8b8 | 1.150% / 1.107% | 0.941% / 0.898% | 5 of 5 replayed, 3 new | +0.049 / +0.049 | +0.049 / +0.049 | met |
+
+Both new results keep their start's cells, add no current-density violation
+(`pgcheck em`, both modes), DRC error or LVS difference, and pass signoff's
+frozen check; their guards' timing agrees with signoff's on all eight sets.
+The tool took 142 s from export to guarded result on the first release's
+start and 161 s on the replay, with the engine already built in that
+clone. The start's no-edit rerun read every slack of the start (noise: WNS
+0 ns, TNS 0 ns). The start's decks break the same twelve density and extra
+rules with 32 markers as the second release's starts, and `equiv` passes
+(5,165 registers, 1,040 macro inputs).
+
+The decks of both new results were compared rule by rule with their
+starts' (`make fullsize-decks-compare/floorplan`, which fails on a rule
+whose markers rise). Both comparisons passed with the same twelve rules and
+32 markers as their starts, and `equiv` passed on both results. Lines of
+the first release's comparison:
+
+```
+rule                          start     result_decks_extra
+M2Fil.h                           6                     6
+M5.j                              1                     1
+TM2.c                             1                     1
+```
+
+![First release's floorplan start with the rounds, at 1%, with the grid and the added straps](fullsize2_port_reset_first_share1.png)
+
+What was not run: the first release's platform start has no rounds and
+stays at −0.688 ns in both modes; no owner's baseline and no 0.6% reach run
+was made on the first release's floorplan start; `make release` was not run
+whole at 980f8b8 or later. The comment of `config.mk`'s rounds section was
+changed at 484b749 after these runs; it changes no setting, but that text
+is part of the rounds stage's stamp, so in a build folder made before it the
+rounds and finishing of every start with rounds run again.
