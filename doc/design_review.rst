@@ -17,8 +17,8 @@ Rows R2-1 to R2-5 come from the review of the second release's plan, and rows
 RR, RL, TB and RE from the work on it. Rows PB-1 to PB-5 come from concrete
 cases worked through the packet buffer's RTL against its functional datasheet
 after the second release, rows PB-6 and HM-1 from the full-size runs of
-the mended RTL, and rows PB-7, PB-8, RR-5, RR-6, RR-7 and CB-1 from the runs of the
-mended port reset.
+the mended RTL, and rows PB-7, PB-8, RR-5, RR-6, RR-7 and CB-1 from the runs
+of the mended port reset.
 
 2 Findings
 ==========

@@ -636,5 +636,4 @@ Antenna diodes beside SRAM inputs   not placed; the kit's SRAM LEFs carry antenn
 Mode half in the flow               the flow repairs mode full alone; mode half is met by
                                     the same layout on the reduced block at signoff
 First release's platform start      −0.69 ns of setup in both modes; it has no repair rounds
-                                    and no tool run
 ==================================  ========================================================

@@ -194,6 +194,16 @@ The first release's platform start, built at 967d14b: 33,802 cells,
 +0.092 ns, DRC 0, LVS pass, 0 current-density violations, one SRAM data pin
 at 0.599 ns of slew against 0.595 ns.
 
+The first release's set of runs, `make release1` in the same clone at
+2dc75bd, from 21:23 UTC (`runs/fullsize2_port_reset.md`, section 10), gave
+the floorplan start's 1% result above to the last digit, and:
+
+| Run | Drop | Timing | Checks |
+|---|---|---|---|
+| Platform start, 1% | met at the start: 0.829% / 0.780%, empty list | the start's: −0.688 / −0.688 ns, hold +0.092 ns | DRC 0, LVS pass, 0 current-density violations, no-edit noise 0 |
+| Floorplan start, reach at 0.6% | not met: 0.626% / 0.601%, 38 groups (`timing_keepout` on wires of `clk_port`, `clk_core_regs` and `clk_core`); the probe meets VSS and leaves VDD open (`stack_blocked`) | setup +0.100 / +0.146 ns, hold +0.106 ns | DRC 0, LVS pass, 0 current-density violations |
+| Owner's baseline, floorplan start, 1% | met: 0.992% / 0.970%, 1 cell added | setup +0.037 / +0.037 ns (0.069 / 0.121 ns lost, no endpoint failing), hold +0.105 ns | DRC 0, LVS pass, 0 current-density violations; decks: no new marker, `equiv` passes |
+
 Met and open:
 
 - 68-queue drop: both starts meet every timing set, and the tool meets 1% on
@@ -210,7 +220,10 @@ Met and open:
   after the clock tree was not changed, and the five `dlygate4sd3` cells
   that it put on the worst path of mode full stay.
 - First release's platform start: it has no repair rounds and misses setup
-  by 0.688 ns in both modes (release 1.0: 0.75 / 1.03 ns).
+  by 0.688 ns in both modes (release 1.0: 0.75 / 1.03 ns); it meets 1% at
+  its start. At 0.6% on the floorplan start the drop is open behind
+  `timing_keepout` (0.626% / 0.601%), and the owner's 1% baseline meets the
+  share with 0.069 ns less setup than the start.
 - The packet parser is not touched by the mends, and its figures stay those
   of release 2.0 below.
 
@@ -263,12 +276,9 @@ or LVS error and no current-density violation, and moves no cell.
 Release 1.0 is commit 2ef0962, whose CI passed every group (run 9 of
 `runs/ci_time.md`). Its full-size figures come from the release run, `make
 release` from a clean checkout of commit 83af4e4 (`runs/release_1_0.md`),
-with the RTL before the mend. Of its full-size layouts only the floorplan
-start and its 1% run, and the platform start without a tool run, were built
-again with the mended RTL (section "Packet buffer with the mended port
-reset"). The owner's baseline and the reach runs at 0.6%
-(`runs/fullsize_floorplan_share06_try4.md`) were not made again, so their
-figures are not given here.
+with the RTL before the mend. Its starts and runs were made again with the
+mended RTL, and their figures are those of section "Packet buffer with the
+mended port reset" above.
 
 The reduced block, which CI builds and judges end to end at a share of 0.45%,
 is given in the table below, from the CI run of 805694d in a fresh clone with
@@ -308,9 +318,7 @@ an empty HOME (`runs/ci_time.md`, section 18).
   floorplan start stopped in legalization). The scheduler's registers are
   clocked up to 1.1 ns after the core's at the fast corner on the reduced
   block, and the tree builder's balancing of the divided clock was not
-  changed. The first release's platform start was built again at 967d14b
-  and judged, with no tool run on it; its owner's baseline and its reach
-  runs at 0.6% were not built again.
+  changed.
 - The figures of the mended port reset come from `make release
   RELEASE_BLOCKS=packet_buffer` in a clone of 4e628f8 into which the
   databases of a release run of 967d14b were copied: the pre-drop start up
@@ -318,7 +326,8 @@ an empty HOME (`runs/ci_time.md`, section 18).
   judging made at 4e628f8 in the same clone. The first release's floorplan
   start, its runs and the replay of its list were made in the same clone at
   980f8b8 by the targets that the release run uses, one after another, not
-  by the release target. The first release's platform start was built at
+  by the release target, and the first release's set of runs by `make
+  release1` at 2dc75bd. The first release's platform start was built at
   967d14b outside the release target. `make release RELEASE_BLOCKS=packet_buffer`
   at the final commit has not been run whole. The comment of `config.mk`'s
   rounds section changed at 484b749, after those runs; no setting changed,

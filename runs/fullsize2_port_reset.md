@@ -373,8 +373,8 @@ with that of 8d66ffd 32,912, and the drop 34,612 and 34,552.
   commit, nor from an empty build folder at 4e628f8; section 6 says which
   databases were copied in. No input of a full-size stage, the tool or the
   judge changed after 4e628f8.
-- The first release's platform start has no tool run, baseline or decks
-  comparison; its owner's baseline and the reach runs at 0.6% were not built.
+- The first release's platform start has no decks and no repair rounds;
+  its tool run at 1% found the share met at the start (section 10).
 - The first release's hold repair after the clock tree was not changed; its
   five `dlygate4sd3` cells stay on the worst path of mode full, which the
   repair rounds of 980f8b8 brought to +0.106 ns by sizing other cells
@@ -486,9 +486,64 @@ TM2.c                             1                     1
 ![First release's floorplan start with the rounds, at 1%, with the grid and the added straps](fullsize2_port_reset_first_share1.png)
 
 What was not run: the first release's platform start has no rounds and
-stays at −0.688 ns in both modes; no owner's baseline and no 0.6% reach run
-was made on the first release's floorplan start; `make release` was not run
-whole at 980f8b8 or later. The comment of `config.mk`'s rounds section was
+stays at −0.688 ns in both modes; the owner's baseline and the 0.6% reach
+run on the first release's floorplan start came after, with `make release1`
+(section 10); `make release` was not run whole at 980f8b8 or later. The comment of `config.mk`'s rounds section was
 changed at 484b749 after these runs; it changes no setting, but that text
 is part of the rounds stage's stamp, so in a build folder made before it the
 rounds and finishing of every start with rounds run again.
+
+## 10 The first release's set of runs on the mended starts (`make release1`, 2dc75bd)
+
+`make release1 RELEASE_JOBS=6 FULL_CORES=4` ran in the same clone,
+checked out at 2dc75bd, from 21:23 UTC, with the first release's platform
+start of 967d14b copied into its build folder. Both starts were kept as
+built and judged (the floorplan start with the rounds of section 9), and the
+target made the tool's runs at 1% on both starts, the reach run at 0.6% and
+the owner's baseline at 1% on the floorplan start, both no-edit reruns and
+the decks of the floorplan start, its 1% result and its baseline
+(`build/fullsize/release/times.txt`).
+
+| Run | Drop before | Drop after | Groups | Setup before | Setup after | Bar |
+|---|---|---|---|---|---|---|
+| Platform start, 1% | 0.829% / 0.780% | 0.829% / 0.780% | none (the start meets 1%) | −0.688 / −0.688 | −0.688 / −0.688 | met at the start |
+| Floorplan start, 1% | 1.057% / 1.009% | 0.859% / 0.928% | 5 | +0.106 / +0.158 | +0.103 / +0.155 | met |
+| Floorplan start, reach 0.6% | 1.057% / 1.009% | 0.626% / 0.601% | 38 | +0.106 / +0.158 | +0.100 / +0.146 | not met (`timing_keepout`) |
+| Owner's baseline, floorplan start, 1% | 1.057% / 1.009% | 0.992% / 0.970% | 1 cell added | +0.106 / +0.158 | +0.037 / +0.037 | met, with 0.069 / 0.121 ns of setup lost and no endpoint failing |
+
+The 1% run on the floorplan start gave the figures of section 9 to the last
+digit. The tool's results add no current-density violation, DRC error or
+LVS difference; their guards' timing agrees with signoff's on all eight sets,
+and both no-edit reruns read a noise of 0 (WNS and TNS). The platform start
+meets 1% at its start, so its list is empty; signoff's frozen check reports
+an error on such a result, as on the no-edit reruns, and its slack and
+slew items fail as the start's do (−0.688 ns, `g_sram.u_data_4/A_DIN[5]` at
+0.5989 ns against 0.5952).
+
+The reach run leaves both nets above 0.6% in mode full: VDD where new metal
+would cross wires of `clk_port` and `clk_core_regs` on Metal5, VSS beside
+`clk_core` on Metal3 and clock nets on Metal5 (`timing_keepout`). Without the
+timing rule the probe meets VSS and leaves VDD open for want of a stack site
+through signal wires on Metal2 (`stack_blocked`):
+
+```
+SPOT VDD.full.1 VDD full drop 3760 4900 1585375 898520 12.506 7.312 6.984 open timing_keepout clknet_3_0_0_clk_port@Metal5 clknet_5_23_0_clk_core_regs@Metal5 clknet_5_25_0_clk_core_regs@Metal5
+SPOT VDD.full.1 VDD full drop 3760 4900 1585375 898520 12.506 7.312 6.984 open stack_blocked _00021_@Metal2 _01110_@Metal2 _01424_@Metal2 ...
+```
+
+(the first line from the result's report, the second from the probe's).
+The owner's baseline adds straps by `pdngen` (2,251 supply shapes) and
+reroutes 429 nets:
+
+```
+baseline: pdngen added 2251 supply shapes
+baseline: repair added 1 cells, resized 0 and removed 0; 429 nets to route, 427 of them beside the new metal
+full/slow_1p08V_125C       setup       0.1057    0.0367      0.000      0.000       0       0     0
+half/slow_1p08V_125C       setup       0.1576    0.0367      0.000      0.000       0       0     0
+```
+
+The decks of the floorplan start, its 1% result and its baseline break the
+same twelve rules with 32 markers, compared rule by rule by
+`scripts/decks_rules.tcl --start` (exit 0 on both), and `equiv` passes on
+all three. The target ended at 22:38 UTC without a failed stage, and its
+summary (`build/fullsize/release/summary.txt`) names no missing item.
