@@ -216,14 +216,14 @@ Met and open:
 - Pre-drop start: every bar met at 1%; at 0.6% the drop is open as above.
 - First release's floorplan start: with the repair rounds of 980f8b8 it
   meets every timing set (+0.106 / +0.158 ns), where the start of release
-  1.0 missed by 0.18 / 0.29 ns, and every bar is met at 1%. Its hold repair
-  after the clock tree was not changed, and the five `dlygate4sd3` cells
-  that it put on the worst path of mode full stay.
+  1.0 missed by 0.18 / 0.29 ns, and every bar is met at 1%. At 0.6% the
+  drop is open behind `timing_keepout` (0.626% / 0.601%), and the owner's
+  1% baseline meets the share with 0.069 ns less setup than the start. Its
+  hold repair after the clock tree was not changed, and the five
+  `dlygate4sd3` cells that it put on the worst path of mode full stay.
 - First release's platform start: it has no repair rounds and misses setup
   by 0.688 ns in both modes (release 1.0: 0.75 / 1.03 ns); it meets 1% at
-  its start. At 0.6% on the floorplan start the drop is open behind
-  `timing_keepout` (0.626% / 0.601%), and the owner's 1% baseline meets the
-  share with 0.069 ns less setup than the start.
+  its start.
 - The packet parser is not touched by the mends, and its figures stay those
   of release 2.0 below.
 
