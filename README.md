@@ -292,7 +292,7 @@ an empty HOME (`runs/ci_time.md`, section 18).
 | No new DRC or LVS error | not judged in CI (decks left out for time) |
 | Guard timing against signoff's | all 8 mode, corner and check sets agree |
 | Tool run time, export to guarded result | 140 s on 4 cores, beside a release run |
-| CI within twenty minutes | met: 14 of 14 groups in 630 s at 484b749 beside one deck run, 608 s at 99a560f on a quiet machine; 1,620 s at 805694d on 4 cores beside a release run of eight stages |
+| CI within twenty minutes | met: 14 of 14 groups in 528 s at 68485b3 on a quiet machine, 630 s at 484b749 beside one deck run; 1,620 s at 805694d on 4 cores beside a release run of eight stages |
 
 ## Known issues
 
@@ -416,7 +416,7 @@ an empty HOME (`runs/ci_time.md`, section 18).
   block pins where signoff feeds it at the source boxes of its
   configuration. The engine aims at 97% of the share to cover it.
 - CI's time depends on the load of the machine. On a quiet machine a fresh
-  clone of 99a560f passed its 14 groups in 608 s on all 15 cores, and
+  clone of 68485b3 passed its 14 groups in 528 s on all 15 cores, and
   484b749 in 630 s beside a deck run of six cores; 805694d
   passed them in 1,620 s on four cores beside a release run of eight
   stages, over the twenty-minute aim (`runs/ci_time.md`, section 18).

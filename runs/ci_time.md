@@ -538,6 +538,10 @@ CI=true`).
   and test-bench-inside 67 s. The reduced start (7,613 cells, worst drop
   0.652% in mode full, setup +0.870 ns) and its result (0.623%) gave the
   figures of 805694d to the last digit; `--rounds` does not reach the reduced block.
+- 68485b3 (records and documents of the first release's runs), on all 15
+  cores of a quiet machine: 14 of 14 groups passed in 528 s, with test-block
+  528 s, test-faults 323 s, test-tcl 191 s, test-engine 129 s, test-tcl-run
+  113 s and test-bench-inside 61 s.
 
 ## 19 Not run
 
